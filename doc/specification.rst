@@ -1,0 +1,237 @@
+Nephrite-PE specification
+=========================
+
+Nephrite-PE is a microcoded pairing engine for BLS12-381 and BN254. A job brings two pairs of points, and the
+engine returns the product of their two optimal-ate Miller loops after one final exponentiation. A VLIW sequencer
+reads a 1,024-word microcode store and drives four Montgomery multiplier lanes and one modular adder, which all read
+and write a shared operand register file of 128 words of 384 bits. Every branch depends on counters, the curve and
+public constants, and every unit has a fixed latency, so the time of a job depends on its curve alone.
+
+The block is one flat level, ``nephrite_pe``, built on ASAP7 for 1.175 GHz at the slow corner (0.63 V, 100 C).
+Its ports, registers and job format are in the Nephrite-PE interface document. This document describes how the
+engine is built, and why.
+
+Arithmetic
+----------
+
+The tower is Fp2 = Fp[u]/(u^2+1), Fp6 = Fp2[v]/(v^3 - xi) and Fp12 = Fp6[w]/(w^2 - v), with xi = u+1 for
+BLS12-381 and u+9 for BN254. Every value in the register file is an integer in [0, 2p), held in Montgomery form
+with R = 2^384 for BLS12-381 and R = 2^256 for BN254. Because 4p < R for both curves, a Montgomery product of two
+values below 2p is again below 2p, and the adder keeps its results in the same range by correcting with 2p. A
+separate reduce operation brings a value into [0, p) for output. BN254 words have bits 383:256 zero.
+
+=========== ==================================================================================================
+Curve       Constants
+=========== ==================================================================================================
+BLS12-381   p = 0x1a0111ea397fe69a4b1ba7b6434bacd764774b84f38512bf6730d2a0f6b0f6241eabfffeb153ffffb9feffffffffaaab,
+            -p^-1 mod 2^32 = 0xfffcfffd, x = -0xd201000000010000
+BN254       p = 0x30644e72e131a029b85045b68181585d97816a916871ca8d3c208c16d87cfd47,
+            -p^-1 mod 2^32 = 0xe4866389, u = 0x44e992b44a6909f1, 6u+2 = 0x19d797039be763ba8
+=========== ==================================================================================================
+
+The four operations give exactly these results for inputs a and b in [0, 2p):
+
+========= ========================================================================================
+Operation Result
+========= ========================================================================================
+``MUL``   (a*b + m*p) / R with m = (-a*b*p^-1) mod R, with no final subtraction
+``ADD``   a + b, less 2p when the sum is 2p or more
+``SUB``   a - b, plus 2p when the difference is negative
+``RED``   a, less p when a is p or more (b is read and ignored)
+========= ========================================================================================
+
+Units
+-----
+
+=========================== ===================================================================== ============
+Unit                        Contents                                                              Instances
+=========================== ===================================================================== ============
+``montgomery_lane``         64x32 digit-serial Montgomery multiplier, 384-bit carry-save          ``LANES`` (4)
+                            accumulator, staging and result registers, own clock gate
+``modular_adder``           three-stage add, subtract and reduce with correction by 2p            1
+``register_file``           two copies of six 128x64 macros, two read ports, one write port       1
+``operand_crossbar``        read-data registers, fan-out to the lanes, adder and packer,           1
+                            write-back arbiter
+``sequencer``               fetch, decode, scoreboard, issue, loop counter, call stack, base      1
+                            registers, bit test, job phases
+``microcode_store``         four 256x128 single-port macros                                       1
+``curve_constants``         p, -p^-1 mod 2^32 and the bit strings of both curves                  1
+``operand_unpacker``        operand beats to register words, operand checks                       1
+``result_packer``           register words to result beats, is-one test                           1
+``config_port``             AXI4-Lite slave, registers, microcode loader, crossing events, irq    1
+=========================== ===================================================================== ============
+
+The wrappers ``regfile_bank``, ``microcode_bank`` and ``clock_gate`` hold the macros and the clock-gate cell.
+The two macro types have behavioral models of their own in ``rtl/models/`` with the Liberty views' pins, because
+the platform's models have other ports or OR their writes.
+
+Montgomery lane
+~~~~~~~~~~~~~~~
+
+A lane runs word-serial CIOS with 32-bit digits of b. For each digit b_i it spends one cycle per 64-bit limb on
+a_j * b_i and one per limb on p_j * q_i, so a BLS12-381 product takes 12 digits of 6 + 6 cycles (144 cycles) and
+a BN254 product 8 digits of 4 + 4 cycles (64 cycles). The digit q_i = (t_0 * (-p^-1)) mod 2^32 comes from a
+separate 32x32 low-half multiplier on the resolved low word of the accumulator, while the a * b cycles of the
+same digit still run. Partial products stay in carry-save form. The accumulator adds one product and, at the end
+of a digit, shifts right by 32 bits in the same cycle, so its loop closes in one cycle. The 32 bits shifted out
+are zero as a sum, so their carry into the upper part is the OR of their sum bits. At the end, the carry-save pair
+is resolved 64 bits a cycle into the result register, which holds the destination address until the write port
+takes it.
+
+Staging registers take the next operands while a product runs, so back-to-back products on one lane lose at most
+about 8 cycles. p and -p^-1 are selected by the job's curve, which is static during a job. Each lane has its own
+clock gate, closed while the lane is idle.
+
+Modular adder
+~~~~~~~~~~~~~
+
+An add or subtract takes 6 cycles from the register-file read to the write-back, and the schedule depends on that
+figure:
+
+===== ==========================================================================
+Cycle Step
+===== ==========================================================================
+1     the sequencer presents both read addresses
+2     the macros' data is registered in the crossbar
+3     operand select
+4     a + b or a - b with the full 384-bit carry
+5     correction by 2p (p for reduce) and select
+6     the write port writes both copies
+===== ==========================================================================
+
+The adder is fully pipelined and takes one operation a cycle.
+
+Register file and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 128 words of 384 bits are held twice, in copies A and B of six ``fakeregfile_128x64`` banks each. Bank k holds
+bits 64k to 64k+63. Copy A serves read port 0 (operand a) and copy B read port 1 (operand b). Every write goes to
+both copies at the same address in the same cycle, with the write mask tied high. The RTL asserts that no address
+is read in the cycle of its write.
+
+The crossbar registers both read ports in cycle 2 and drives the lanes, the adder and, during output, the result
+packer. The write port takes one result a cycle, with the adder first, then a constant load, then the lanes by
+number. The unpacker writes only during the operand phase, when no other unit is active.
+
+Microcode
+---------
+
+A microcode word is 128 bits. Each word can issue one operation and perform one control action.
+
+========= ========== ==================================================================================
+Bits      Field      Meaning
+========= ========== ==================================================================================
+3:0       op         0 none, 1 ``MUL``, 2 ``ADD``, 3 ``SUB``, 4 ``RED``, others none
+5:4       pred       0 always, 1 BLS12-381 jobs only, 2 BN254 jobs only, 3 never
+12:6      a_off      offset of operand a
+14:13     a_base     base register of operand a
+21:15     b_off      offset of operand b
+23:22     b_base     base register of operand b
+30:24     d_off      offset of the destination
+32:31     d_base     base register of the destination
+36:33     ctl        control action (below)
+46:37     target     microcode address
+62:47     imm        16-bit immediate
+127:63               zero
+========= ========== ==================================================================================
+
+A register address is (base + offset) mod 128. A word whose predicate is false does nothing and takes one issue
+cycle. The operation of a word uses the bases and the counter as they were before the word, and its control
+action comes after.
+
+===== ============ =============================================================================================
+ctl   Action       Meaning
+===== ============ =============================================================================================
+0     ``NEXT``     continue with the next word
+1     ``JUMP``     continue at target
+2     ``LOOP``     decrement the counter, and continue at target unless it is now zero
+3     ``CALL``     push the return address, the counter and the four bases, continue at target
+4     ``RET``      pop them and continue at the return address
+5     ``BSET``     continue at target when bit ``counter`` of string ``imm[1:0]`` is 1
+6     ``BCLR``     continue at target when that bit is 0
+7     ``SETLOOP``  counter = imm
+8     ``SETBASE``  base[imm[9:8]] = (imm[10] ? base[imm[12:11]] : 0) + imm[6:0], mod 128
+9     ``LDC``      load the 384-bit constant held in words target, target+1 and target+2 (low part first)
+                   into the destination
+10    ``EMIT``     wait until every unit is idle, then send the 12 registers from the destination upwards as
+                   the 18 result beats, and continue when the last beat has been taken
+11    ``END``      wait until every unit is idle, then end the job
+12-15              as ``NEXT``
+===== ============ =============================================================================================
+
+The counter is 16 bits wide and the call stack has four levels. At the start of a job the sequencer begins at
+``ENTRY`` with the counter and the bases at zero. The unpacker has written the 12 input elements, in canonical
+form, to registers 0 to 11.
+
+===== ============================================== ===============================================
+Bit   BLS12-381                                      BN254
+string
+===== ============================================== ===============================================
+0     bits of \|x\| (Miller loop digits)             nonzero digits of the NAF of 6u+2 (66 digits)
+1     zero (no negative digits)                      negative digits of that NAF
+2     bits of \|x\| (final exponentiation)           bits of u
+3     bits of p-2 (inversion)                        bits of p-2
+===== ============================================== ===============================================
+
+Issue and timing
+~~~~~~~~~~~~~~~~
+
+The sequencer issues words in order, one a cycle. A word waits, with every word after it, while an operand or its
+destination has a register write pending, while no lane can accept a ``MUL``, or while the constant register of a
+previous ``LDC`` is still full. A scoreboard holds one busy bit for each register, set at issue and cleared in the
+cycle that the write port writes that register. A ``MUL`` goes to the lowest-numbered lane that can accept it.
+Fetch takes two cycles, so a taken branch costs two cycles, and ``LDC`` holds fetch while it reads its three words.
+
+The assembler orders the words of a routine to keep the lanes busy, but the hardware checks every dependency, so
+correctness never rests on the assembler's timing. Each wait depends only on the image, the curve and fixed
+latencies, so the job stays constant-time. This interlock replaces the assembled wait counts of the first plan,
+because both curves share one image and their products take 144 and 64 cycles.
+
+Microcode image and budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model's assembler builds one image that holds the code for both curves and the constant table, and
+it fails when the image exceeds 1,024 words. It prints the words, products, adder operations and estimated cycles
+of every routine. Multiplication by xi is the only place where the two curves need different code: the words for
+u+1 carry the BLS12-381 predicate and those for u+9 the BN254 predicate, so every routine is shared.
+
+The straight-line Fp12 multiplication is the routine that the workload measures, entered from the image's own
+test entry points, so its figure holds for real jobs. Its 54 products on four lanes take 14 rounds of about 152
+cycles, about 2,200 cycles, with the adder operations overlapped.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``cfg_clk`` enter as ports. In functional mode the constraints define ``cfg_clk`` as a generated clock
+of ``clk`` divided by two on its port, and in shift mode as one divided by one, so the two are always timed as one
+domain and both trees are balanced together. No crossing needs a synchronizer.
+
+Every event between the domains is a toggle in the sending domain and a copy of it in the receiving domain, which
+acts when the copy differs, so it acts exactly once whichever ``clk`` edge sees it. There are three events: the
+microcode word write (toward ``clk``), its answer (toward ``cfg_clk``, with a performed bit), and the job-done event
+(toward ``cfg_clk``, with the job's error bit). ``IMAGE_VALID``, ``ENTRY`` and ``BUSY`` cross as levels that are
+only read when they are stable.
+
+======================= ======================================================================================
+Reset                   Effect
+======================= ======================================================================================
+``rst_n`` alone         No job runs, ``op_ready`` and ``res_valid`` are low, and microcode and job-control
+                        writes are refused. A running job is abandoned. The image and ``IMAGE_VALID`` are kept.
+``cfg_rst_n`` alone     The AXI4-Lite port accepts nothing and ``irq`` is low. A running job continues.
+                        ``IMAGE_VALID`` is cleared, so the image must be loaded again.
+======================= ======================================================================================
+
+While either reset is low, every receiver's copy follows the sender's toggle without acting, so a reset of one
+side alone never creates or repeats an event, and an event sent toward a domain in reset is dropped. Each
+receiver needs one edge of its own clock while the reset is asserted to take the sender's reset value. This gives
+the minimum lengths: ``rst_n`` at least 4 ``clk`` cycles (two ``cfg_clk`` edges), and ``cfg_rst_n`` at least 2
+``cfg_clk`` cycles.
+
+Scan and clock gating
+---------------------
+
+The design has full scan in 16 chains that differ by at most one flop, stitched by location after placement, with
+a lockup latch where a chain passes from ``clk`` to ``cfg_clk`` registers. ``scan_en`` is the test enable of every
+clock gate. In shift mode every macro's chip enable and write enable are held low.
+
+Each lane has its own clock gate, and synthesis adds gates for register groups with a common enable.
