@@ -1,0 +1,19 @@
+// Clock gate, ASAP7 cell
+
+// Synthesis reads this file in place of rtl/clock_gate.sv, so every instance
+// becomes one integrated clock gate cell with the same latch and AND function.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
