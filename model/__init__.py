@@ -1,0 +1,1 @@
+"""Nephrite-PE reference model"""
