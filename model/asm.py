@@ -787,8 +787,24 @@ def _reachable(assembler, roots):
     return seen
 
 
+def _call_depth(assembler, name, active=()):
+    if name in active:
+        raise AsmError(f"recursive call through {name}")
+    routine = assembler.routines[name]
+    depth = 0
+    for item in routine.items:
+        if item.label is None and item.ctl in BRANCH_CTLS and item.target not in routine.labels:
+            callee = _call_depth(assembler, item.target, active + (name,))
+            depth = max(depth, callee + (1 if item.ctl == CTL_CALL else 0))
+    return depth
+
+
 def _link(assembler, job, tests, schedule):
     names = _reachable(assembler, [job] + tests)
+    for name in [job] + tests:
+        depth = _call_depth(assembler, name)
+        if depth > STACK_DEPTH:
+            raise AsmError(f"{name} nests {depth} calls, over the {STACK_DEPTH}-level stack")
     placed = [job] + [name for name in assembler.routines if name in names and name != job]
 
     # Place code
