@@ -1,29 +1,4 @@
-"""Nephrite-PE microcode assembler
-
-Routines are written in Python against a small DSL and linked into one image::
-
-    from model.asm import Assembler, B0, B1, B2, BLS, BN
-
-    asm = Assembler()
-    asm.constant("one", bls=R_BLS % P_BLS, bn=R_BN % P_BN)
-
-    job = asm.routine("job", entry=True)
-    job.ldc(B0[20], "one")
-    job.call("square")
-    job.emit(B0[0])
-    job.end()
-
-    square = asm.routine("square", disjoint=True)
-    square.mul(B1[0], B0[0], B0[0])
-    with square.only(BN):
-        square.add(B1[0], B1[0], B1[0])
-    square.ret()
-
-    image = asm.link(job="job", tests=["square"])
-
-Registers are named base-relative as ``Bk[offset]`` (base 0..3, offset 0..127) and resolve to
-(base[k] + offset) mod 128 when the word issues.
-"""
+"""Nephrite-PE microcode assembler"""
 
 import contextlib
 from dataclasses import dataclass, replace
@@ -405,7 +380,18 @@ class Constant:
 
 
 class Assembler:
-    """Collects constants and routines and links them into an Image."""
+    """Collects constants and routines and links them into an Image.
+
+    A program is a module with a function ``define(asm)`` that adds its constants and routines. The image
+    builder calls ``model.ucode.define(asm)`` and links with ``job="job"`` and the test entries named in
+    ``model.ucode.TEST_ENTRIES`` (by default ``test_fp12_mul_1`` and ``test_fp12_mul_9``). A test entry named
+    ``test_fp12_mul_N`` is expected to emit a^(2^N) in canonical form for the Fp12 value a held canonical in
+    registers 0..11. Any other test entry needs a function in ``model.ucode.TEST_REFERENCE[name]`` taking
+    (curve, 12 elements) and returning the 12 expected values.
+
+    A constant's table entry is three store words (bits 127:0 first). Values equal for both curves share one
+    entry, and equal values of different names share one too.
+    """
 
     def __init__(self):
         self.routines = {}

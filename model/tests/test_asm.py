@@ -315,3 +315,41 @@ def test_setbase_word():
     word = decode(GOLDEN_SETBASE)
     assert word.ctl == CTL_SETBASE and word.imm == (0x33 | (2 << 8) | (1 << 10) | (1 << 11))
     assert CTL_CALL == 3
+
+
+def test_written_files(tmp_path):
+    print("writing and reading back the image and vector files")
+    from model.build import HEADER, Record, write_image, write_vectors
+
+    asm = Assembler()
+    job = asm.routine("job", entry=True)
+    job.emit(B0[0])
+    job.end()
+    square = asm.routine("test_fp12_mul_1", entry=True)
+    square.mul(B0[0], B0[0], B0[0])
+    square.emit(B0[0])
+    square.end()
+    image = asm.link(tests=["test_fp12_mul_1"])
+    write_image(tmp_path, image)
+
+    lines = (tmp_path / "ucode_image.hex").read_text().splitlines()
+    assert lines[0] == HEADER and len(lines) == 1 + IMAGE_WORDS
+    assert all(len(line) == 32 for line in lines[1:])
+    assert int(lines[1], 16) == image.words[0]
+    entries = (tmp_path / "ucode_entries.hex").read_text().splitlines()
+    assert entries == [HEADER, "000", "002"]
+
+    # One record of each kind
+    records = [Record("plain", 1, BN, list(range(12)), [1] + [0] * 11, True, False),
+               Record("bad", 0, BLS, [MODULUS[BLS]] + [0] * 11, [0] * 12, False, True)]
+    write_vectors(tmp_path / "tests.hex", records)
+    lines = (tmp_path / "tests.hex").read_text().splitlines()
+    assert lines[0] == HEADER and lines[-1] == "ff"
+    assert len(lines) == 2 + 2 * 38
+    assert lines[1] == "03" and lines[38] == "02" and lines[39] == "00" and lines[76] == "01"
+    assert all(len(line) == 64 for line in lines[2:38])
+
+    # Beat 0 carries limbs 0..3 of element 0, limb 3 leftmost
+    assert int(lines[2], 16) == 0
+    assert lines[3] == "0" * 31 + "1" + "0" * 32 and int(lines[3], 16) == (1 << 128)
+    assert int(lines[20], 16) == 1
