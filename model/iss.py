@@ -273,6 +273,10 @@ class Iss:
                 fetch += 1
                 pc += 1
                 continue
+            if op > OP_RED:
+                op = 0
+            if op and (ctl == CTL_LDC or ctl == CTL_EMIT):
+                fail("operation combined with ldc or emit")
             if fetch > CYCLE_LIMIT:
                 fail("cycle limit reached")
             cycle = fetch

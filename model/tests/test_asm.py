@@ -218,6 +218,12 @@ def build_random(seed):
     job.setbase(3, 60)
     random_stretch(job, generator, [0, 1, 2, 3], 60, 12, True)
 
+    # Loop over a stretch three times
+    job.setloop(3)
+    job.label("again")
+    random_stretch(job, generator, [0, 1, 2, 3], 20, 12, True)
+    job.loop("again")
+
     # Called routine with unknown bases, declared disjoint only where they are
     job.setbase(0, 20)
     job.setbase(1, 40)
