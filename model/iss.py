@@ -131,12 +131,16 @@ class Iss:
         self.decoded = [tuple((value >> low) & ((1 << width) - 1) for low, width in FIELDS.values())
                         for value in words]
 
-    def run_job(self, curve, elements, entry=0, timing=True):
-        """Run a job on 12 input elements and return its Result with the error override applied."""
+    def run_job(self, curve, elements, entry=0, timing=True, trace=None):
+        """Run a job on 12 input elements and return its Result with the error override applied.
+
+        ``timing=False`` skips the cycle model (registers are then written at issue). A list given as ``trace``
+        receives (cycle, address) for every word that issues.
+        """
         written, error = check_elements(curve, elements)
         registers = [0] * REGISTERS
         registers[:ELEMENTS] = written
-        result = self._execute(curve, entry, registers, timing, stop_on_return=False)
+        result = self._execute(curve, entry, registers, timing, False, trace)
         if not result.emits:
             raise IssError("the job ended without EMIT")
         result.elements = list(result.emits[-1])
@@ -149,16 +153,16 @@ class Iss:
             result.beats = pack_beats(result.elements)
         return result
 
-    def run_routine(self, curve, address, registers=None, timing=True):
+    def run_routine(self, curve, address, registers=None, timing=True, trace=None):
         """Run from an address with the given registers (zero by default) and return the Result."""
         registers = list(registers) if registers is not None else [0] * REGISTERS
-        result = self._execute(curve, address, registers, timing, stop_on_return=True)
+        result = self._execute(curve, address, registers, timing, True, trace)
         if result.emits:
             result.elements = list(result.emits[-1])
             result.beats = pack_beats(result.elements)
         return result
 
-    def _execute(self, curve, pc, registers, timing, stop_on_return):
+    def _execute(self, curve, pc, registers, timing, stop_on_return, trace):
         modulus = MODULUS[curve]
         twice = 2 * modulus
         bits = MONT_BITS[curve]
@@ -339,6 +343,8 @@ class Iss:
                     registers[d_addr] = value
 
             # Act on the control field
+            if trace is not None:
+                trace.append((cycle, pc))
             fetch = cycle + 1
             next_pc = pc + 1
             if ctl == CTL_JUMP:

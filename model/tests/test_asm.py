@@ -259,7 +259,9 @@ def test_scheduler_keeps_semantics():
             registers = [generator.randrange(2 * MODULUS[BN]) for _ in range(128)]
             first = Iss(scheduled.words).run_routine(curve, 0, registers)
             second = Iss(plain.words).run_routine(curve, 0, registers)
+            untimed = Iss(scheduled.words).run_routine(curve, 0, registers, timing=False)
             assert first.registers == second.registers, f"seed {seed} curve {curve}"
+            assert first.registers == untimed.registers, f"seed {seed} curve {curve} without timing"
         if seed % 10 == 9:
             print(f"  {seed + 1} programs, {reordered} reordered")
     assert reordered >= 30

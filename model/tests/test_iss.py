@@ -259,3 +259,18 @@ def test_long_run_speed():
     print(f"  {result.cycles} cycles, {result.issued} words in {elapsed:.1f} s")
     assert result.cycles > 500_000
     assert elapsed < 20
+
+
+def test_trace():
+    print("tracing issued words")
+    asm = Assembler()
+    job = asm.routine("job", entry=True)
+    job.add(B0[1], B0[0], B0[0])
+    job.add(B0[2], B0[1], B0[1], pred=PRED_BN)
+    job.add(B0[3], B0[1], B0[1])
+    job.end()
+    trace = []
+    result = Iss(asm.link().words).run_routine(BLS, 0, trace=trace)
+    assert [address for _, address in trace] == [0, 2]
+    assert trace[1][0] - trace[0][0] == ADDER_WRITE + 1
+    assert result.issued == 3
