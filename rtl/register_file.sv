@@ -1,0 +1,53 @@
+// Operand register file
+
+module register_file (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         read0_en,
+  input  logic [6:0]   read0_addr,
+  output logic [383:0] read0_data,
+  input  logic         read1_en,
+  input  logic [6:0]   read1_addr,
+  output logic [383:0] read1_data,
+  input  logic         write_en,
+  input  logic [6:0]   write_addr,
+  input  logic [383:0] write_data
+);
+
+  // Copy A feeds port 0 and copy B feeds port 1, and every write goes to both
+  for (genvar bank = 0; bank < 6; bank++) begin : g_bank
+    regfile_bank u_copy_a (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .read_en    (read0_en),
+      .read_addr  (read0_addr),
+      .read_data  (read0_data[64*bank +: 64]),
+      .write_en   (write_en),
+      .write_addr (write_addr),
+      .write_data (write_data[64*bank +: 64])
+    );
+
+    regfile_bank u_copy_b (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .read_en    (read1_en),
+      .read_addr  (read1_addr),
+      .read_data  (read1_data[64*bank +: 64]),
+      .write_en   (write_en),
+      .write_addr (write_addr),
+      .write_data (write_data[64*bank +: 64])
+    );
+  end
+
+  // Check read against write
+  // The macro gives no defined data when one address is read and written in a cycle.
+  always_ff @(posedge clk) begin
+    if (read0_en === 1'b1 && write_en === 1'b1) begin
+      assert (read0_addr != write_addr);
+    end
+    if (read1_en === 1'b1 && write_en === 1'b1) begin
+      assert (read1_addr != write_addr);
+    end
+  end
+
+endmodule

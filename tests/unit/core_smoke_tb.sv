@@ -1,0 +1,526 @@
+// Core smoke test
+
+module core_smoke_tb;
+  import nephrite_pkg::*;
+
+  localparam int ENTRY_ADDR  = 10'h010;
+  localparam int SUB_ADDR    = 10'h100;
+  localparam int CONST_ADDR  = 10'h300;
+  localparam int EMIT_FIRST  = 16;
+  localparam int TIMEOUT     = 20000;
+
+  logic         clk;
+  logic         cfg_clk;
+  logic         rst_n;
+  logic         cfg_rst_n;
+  logic         op_valid;
+  logic         op_ready;
+  logic [255:0] op_data;
+  logic         op_last;
+  logic         op_curve;
+  logic         res_valid;
+  logic         res_ready;
+  logic [255:0] res_data;
+  logic         res_last;
+  logic         res_is_one;
+  logic         res_error;
+  logic [15:0]  s_axi_awaddr;
+  logic [2:0]   s_axi_awprot;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [15:0]  s_axi_araddr;
+  logic [2:0]   s_axi_arprot;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic         irq;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  nephrite_pe #(
+    .LANES (4)
+  ) dut (
+    .*
+  );
+
+  // Clocks, cfg_clk rising with every second clk edge
+  initial begin
+    clk     = 1'b0;
+    cfg_clk = 1'b0;
+    forever begin
+      #1;
+      clk     = 1'b1;
+      cfg_clk = !cfg_clk;
+      #1;
+      clk     = 1'b0;
+    end
+  end
+
+  longint unsigned cycle;
+  int              failures;
+  int              passed;
+  int              failed;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Reference arithmetic
+  function automatic logic [383:0] modulus_of(input logic curve);
+    return curve ? P_BN : P_BLS;
+  endfunction
+
+  function automatic logic [383:0] mont_mul(input logic [383:0] a, input logic [383:0] b, input logic curve);
+    logic [767:0] p;
+    logic [767:0] mask;
+    logic [767:0] inverse;
+    logic [767:0] product;
+    logic [767:0] m;
+    logic [769:0] sum;
+    int           bits;
+    bits = curve ? 256 : 384;
+    mask = (768'd1 << bits) - 768'd1;
+    p    = {384'd0, modulus_of(curve)};
+    inverse = 768'd1;
+    for (int step = 0; step < 10; step++) begin
+      inverse = (inverse * (768'd2 - p * inverse)) & mask;
+    end
+    product = {384'd0, a} * {384'd0, b};
+    m       = ((mask + 768'd1 - (product & mask)) * inverse) & mask;
+    sum     = ({2'b0, product} + {2'b0, m * p}) >> bits;
+    return sum[383:0];
+  endfunction
+
+  function automatic logic [383:0] mod_add(input logic [383:0] a, input logic [383:0] b, input logic curve);
+    logic [385:0] sum;
+    logic [385:0] twice;
+    sum   = {2'b0, a} + {2'b0, b};
+    twice = {1'b0, modulus_of(curve), 1'b0};
+    return (sum >= twice) ? 384'(sum - twice) : sum[383:0];
+  endfunction
+
+  function automatic logic [383:0] mod_sub(input logic [383:0] a, input logic [383:0] b, input logic curve);
+    logic [385:0] twice;
+    twice = {1'b0, modulus_of(curve), 1'b0};
+    return (a < b) ? 384'({2'b0, a} + twice - {2'b0, b}) : a - b;
+  endfunction
+
+  function automatic logic [383:0] mod_red(input logic [383:0] a, input logic curve);
+    return (a >= modulus_of(curve)) ? a - modulus_of(curve) : a;
+  endfunction
+
+  // Microcode words
+  function automatic logic [127:0] encode(input logic [3:0] op, input logic [1:0] pred,
+                                          input int a, input int a_base, input int b, input int b_base,
+                                          input int d, input int d_base, input logic [3:0] ctl,
+                                          input int target, input int imm);
+    ucode_word_t word;
+    word.op     = op;
+    word.pred   = pred;
+    word.a_off  = 7'(a);
+    word.a_base = 2'(a_base);
+    word.b_off  = 7'(b);
+    word.b_base = 2'(b_base);
+    word.d_off  = 7'(d);
+    word.d_base = 2'(d_base);
+    word.ctl    = ctl;
+    word.target = 10'(target);
+    word.imm    = 16'(imm);
+    return {65'd0, word};
+  endfunction
+
+  function automatic logic [127:0] op_word(input logic [3:0] op, input int a, input int a_base,
+                                           input int b, input int b_base, input int d, input int d_base);
+    return encode(op, PRED_ALWAYS, a, a_base, b, b_base, d, d_base, CTL_NEXT, 0, 0);
+  endfunction
+
+  function automatic logic [127:0] ctl_word(input logic [3:0] ctl, input int target, input int imm);
+    return encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 0, ctl, target, imm);
+  endfunction
+
+  function automatic int setbase(input int dst, input int relative, input int src, input int offset);
+    return (src << 11) | (relative << 10) | (dst << 8) | offset;
+  endfunction
+
+  logic [127:0] image [0:1023];
+  logic [383:0] constant_value;
+
+  task automatic build_image();
+    for (int address = 0; address < 1024; address++) begin
+      image[address] = '0;
+    end
+    constant_value = 384'h0d0c0b0a_09080706_05040302_01000f0e_0d0c0b0a_09080706_05040302_01000f0e_1122334455667788_99aabbccddeeff00;
+
+    // Main routine
+    image[ENTRY_ADDR + 0]  = ctl_word(CTL_SETBASE, 0, setbase(1, 0, 0, EMIT_FIRST));
+    image[ENTRY_ADDR + 1]  = op_word(OP_MUL, 0, 0, 1, 0, 0, 1);
+    image[ENTRY_ADDR + 2]  = op_word(OP_MUL, 2, 0, 3, 0, 1, 1);
+    image[ENTRY_ADDR + 3]  = op_word(OP_ADD, 4, 0, 5, 0, 2, 1);
+    image[ENTRY_ADDR + 4]  = op_word(OP_SUB, 6, 0, 7, 0, 3, 1);
+    image[ENTRY_ADDR + 5]  = op_word(OP_RED, 2, 1, 2, 1, 4, 1);
+    image[ENTRY_ADDR + 6]  = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 5, 1, CTL_LDC, CONST_ADDR, 0);
+    image[ENTRY_ADDR + 7]  = op_word(OP_MUL, 0, 1, 2, 1, 6, 1);
+    image[ENTRY_ADDR + 8]  = ctl_word(CTL_SETLOOP, 0, 3);
+    image[ENTRY_ADDR + 9]  = op_word(OP_ADD, 9, 0, 10, 0, 7, 1);
+    image[ENTRY_ADDR + 10] = encode(OP_ADD, PRED_ALWAYS, 7, 1, 11, 0, 7, 1, CTL_LOOP, ENTRY_ADDR + 10, 0);
+    image[ENTRY_ADDR + 11] = ctl_word(CTL_SETLOOP, 0, 16);
+    image[ENTRY_ADDR + 12] = ctl_word(CTL_CALL, SUB_ADDR, 0);
+    image[ENTRY_ADDR + 13] = op_word(OP_ADD, 0, 1, 1, 1, 8, 1);
+    image[ENTRY_ADDR + 14] = ctl_word(CTL_BSET, ENTRY_ADDR + 16, 0);
+    image[ENTRY_ADDR + 15] = op_word(OP_ADD, 0, 0, 0, 0, 9, 1);
+    image[ENTRY_ADDR + 16] = encode(OP_SUB, PRED_BN, 1, 0, 0, 0, 9, 1, CTL_NEXT, 0, 0);
+    image[ENTRY_ADDR + 17] = op_word(OP_SUB, 0, 0, 1, 0, 9, 1);
+    image[ENTRY_ADDR + 18] = ctl_word(CTL_BCLR, ENTRY_ADDR + 20, 0);
+    image[ENTRY_ADDR + 19] = op_word(OP_ADD, 2, 0, 3, 0, 10, 1);
+    image[ENTRY_ADDR + 20] = encode(OP_MUL, PRED_BLS, 4, 0, 5, 0, 11, 1, CTL_NEXT, 0, 0);
+    image[ENTRY_ADDR + 21] = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 1, CTL_EMIT, 0, 0);
+    image[ENTRY_ADDR + 22] = ctl_word(CTL_END, 0, 0);
+
+    // Subroutine that moves the bases and the counter
+    image[SUB_ADDR + 0] = ctl_word(CTL_SETBASE, 0, setbase(1, 0, 0, 40));
+    image[SUB_ADDR + 1] = ctl_word(CTL_SETLOOP, 0, 0);
+    image[SUB_ADDR + 2] = op_word(OP_MUL, 0, 0, 0, 0, 0, 1);
+    image[SUB_ADDR + 3] = ctl_word(CTL_SETBASE, 0, setbase(2, 1, 1, 2));
+    image[SUB_ADDR + 4] = op_word(OP_ADD, 0, 1, 1, 0, 0, 2);
+    image[SUB_ADDR + 5] = ctl_word(CTL_RET, 0, 0);
+
+    // Constant in three words
+    image[CONST_ADDR + 0] = constant_value[127:0];
+    image[CONST_ADDR + 1] = constant_value[255:128];
+    image[CONST_ADDR + 2] = constant_value[383:256];
+  endtask
+
+  // Expected registers, kept across jobs like the register file
+  logic [383:0] model [0:127];
+
+  task automatic run_model(input logic curve, input logic [383:0] element [12]);
+    logic bit16;
+    for (int index = 0; index < 12; index++) begin
+      model[index] = element[index];
+    end
+    bit16 = curve ? 1'b0 : 1'b1;
+    model[16] = mont_mul(model[0], model[1], curve);
+    model[17] = mont_mul(model[2], model[3], curve);
+    model[18] = mod_add(model[4], model[5], curve);
+    model[19] = mod_sub(model[6], model[7], curve);
+    model[20] = mod_red(model[18], curve);
+    model[21] = constant_value;
+    model[22] = mont_mul(model[16], model[18], curve);
+    model[23] = mod_add(model[9], model[10], curve);
+    for (int turn = 0; turn < 3; turn++) begin
+      model[23] = mod_add(model[23], model[11], curve);
+    end
+    model[40] = mont_mul(model[0], model[0], curve);
+    model[42] = mod_add(model[40], model[1], curve);
+    model[24] = mod_add(model[16], model[17], curve);
+    if (!bit16) begin
+      model[25] = mod_add(model[0], model[0], curve);
+    end
+    if (curve) begin
+      model[25] = mod_sub(model[1], model[0], curve);
+    end
+    model[25] = mod_sub(model[0], model[1], curve);
+    if (bit16) begin
+      model[26] = mod_add(model[2], model[3], curve);
+    end
+    if (!curve) begin
+      model[27] = mont_mul(model[4], model[5], curve);
+    end
+  endtask
+
+  // Step to the settled point before the next edge
+  // Inputs change at the falling clk edge and outputs are read shortly after, so the
+  // testbench never races the rising edge.
+  task automatic clk_step();
+    @(negedge clk);
+  endtask
+
+  task automatic cfg_step();
+    @(negedge clk);
+    while (cfg_clk != 1'b0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // AXI4-Lite write
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    int wait_cycles;
+    cfg_step();
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hf;
+    s_axi_wvalid  = 1'b1;
+    wait_cycles   = 0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      #0.1;
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken    = s_axi_wvalid && s_axi_wready;
+      cfg_step();
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+      end
+      wait_cycles++;
+      if (wait_cycles > 100) begin
+        $fatal(1, "FAIL axi write to %h not accepted", address);
+      end
+    end
+    s_axi_bready = 1'b1;
+    #0.1;
+    while (!s_axi_bvalid) begin
+      cfg_step();
+      #0.1;
+      wait_cycles++;
+      if (wait_cycles > 200) begin
+        $fatal(1, "FAIL axi write to %h got no response", address);
+      end
+    end
+    if (s_axi_bresp != 2'b00) begin
+      $display("FAIL axi write to %h answered %0d", address, s_axi_bresp);
+      failures++;
+    end
+    cfg_step();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic load_image();
+    int words;
+    words = 0;
+    for (int address = 0; address < 1024; address++) begin
+      if (image[address] != '0) begin
+        words++;
+        axi_write(16'h0100, 32'(address));
+        axi_write(16'h0104, image[address][31:0]);
+        axi_write(16'h0108, image[address][63:32]);
+        axi_write(16'h010c, image[address][95:64]);
+        axi_write(16'h0110, image[address][127:96]);
+      end
+    end
+    axi_write(16'h000c, 32'(ENTRY_ADDR));
+    axi_write(16'h0008, 32'd1);
+    $display("load image: %0d words written over AXI", words);
+  endtask
+
+  // Job stimulus and checks
+  longint unsigned first_beat_cycle;
+  longint unsigned run_start_cycle;
+  longint unsigned emit_start_cycle;
+  longint unsigned last_beat_cycle;
+  longint unsigned end_cycle;
+
+  always @(posedge clk) begin
+    if (dut.u_sequencer.run_start) begin
+      run_start_cycle <= cycle;
+    end
+    if (dut.emit_start) begin
+      emit_start_cycle <= cycle;
+    end
+    if (dut.u_sequencer.job_end) begin
+      end_cycle <= cycle;
+    end
+  end
+
+  task automatic make_elements(input logic curve, input int seed, output logic [383:0] element [12]);
+    logic [383:0] value;
+    logic [63:0]  state;
+    state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
+    for (int index = 0; index < 12; index++) begin
+      for (int limb = 0; limb < 6; limb++) begin
+        state = state * 64'h5851f42d4c957f2d + 64'h14057b7ef767814f;
+        value[64*limb +: 64] = state;
+      end
+      element[index] = value % modulus_of(curve);
+    end
+  endtask
+
+  task automatic run_job(input string name, input logic curve, input int seed, input bit throttle);
+    logic [383:0] element [12];
+    logic [4607:0] operands;
+    logic [4607:0] expected;
+    logic [4607:0] received;
+    int            beat;
+    int            wait_cycles;
+    bit            saw_last;
+    bit            flag_error;
+    int            errors_before;
+    bit            taken;
+
+    $display("run %s: curve %s", name, curve ? "BN254" : "BLS12-381");
+    make_elements(curve, seed, element);
+    run_model(curve, element);
+    for (int index = 0; index < 12; index++) begin
+      operands[384*index +: 384] = element[index];
+      expected[384*index +: 384] = model[EMIT_FIRST + index];
+    end
+
+    // Send the operand beats
+    beat        = 0;
+    wait_cycles = 0;
+    clk_step();
+    while (beat < 18) begin
+      op_valid = 1'b1;
+      op_data  = operands[256*beat +: 256];
+      op_last  = (beat == 17);
+      op_curve = curve;
+      #0.1;
+      taken = op_ready;
+      if (taken && beat == 0) begin
+        first_beat_cycle = cycle;
+      end
+      clk_step();
+      if (taken) begin
+        beat++;
+      end
+      wait_cycles++;
+      if (wait_cycles > TIMEOUT) begin
+        $fatal(1, "FAIL %s: operands not taken", name);
+      end
+    end
+    op_valid = 1'b0;
+    op_last  = 1'b0;
+
+    // Collect the result beats
+    beat          = 0;
+    saw_last      = 1'b0;
+    flag_error    = 1'b0;
+    errors_before = failures;
+    wait_cycles   = 0;
+    received      = '0;
+    while (!saw_last) begin
+      res_ready = throttle ? ((cycle % 3) != 0) : 1'b1;
+      #0.1;
+      if (res_valid && res_ready) begin
+        received[256*beat +: 256] = res_data;
+        if (res_last != (beat == 17)) begin
+          $display("FAIL %s: res_last %0d on beat %0d", name, res_last, beat);
+          failures++;
+        end
+        if (!res_last && (res_is_one || res_error)) begin
+          $display("FAIL %s: is_one or error high on beat %0d", name, beat);
+          failures++;
+        end
+        if (res_last) begin
+          saw_last = 1'b1;
+          last_beat_cycle = cycle;
+          if (res_is_one || res_error) begin
+            $display("FAIL %s: is_one %0d error %0d", name, res_is_one, res_error);
+            failures++;
+          end
+        end
+        beat++;
+      end
+      clk_step();
+      wait_cycles++;
+      if (wait_cycles > TIMEOUT || beat > 18) begin
+        $fatal(1, "FAIL %s: result stream broken after %0d beats", name, beat);
+      end
+    end
+    res_ready = 1'b0;
+
+    // Compare element by element
+    for (int index = 0; index < 12; index++) begin
+      if (received[384*index +: 384] != expected[384*index +: 384]) begin
+        $display("FAIL %s: register %0d is %h, expected %h", name, EMIT_FIRST + index,
+                 received[384*index +: 384], expected[384*index +: 384]);
+        failures++;
+        flag_error = 1'b1;
+      end
+    end
+
+    if (failures != errors_before) begin
+      flag_error = 1'b1;
+    end
+
+    // Wait for the job to end
+    wait_cycles = 0;
+    while (dut.engine_busy) begin
+      clk_step();
+      wait_cycles++;
+      if (wait_cycles > TIMEOUT) begin
+        $fatal(1, "FAIL %s: END never completed", name);
+      end
+    end
+
+    if (flag_error) begin
+      failed++;
+    end else begin
+      passed++;
+    end
+    $display("run %s: %s, %0d cycles first beat to last result, %0d from ENTRY to EMIT, %0d EMIT to last beat",
+             name, flag_error ? "mismatch" : "result matches", last_beat_cycle - first_beat_cycle,
+             emit_start_cycle - run_start_cycle, last_beat_cycle - emit_start_cycle);
+  endtask
+
+  initial begin
+    failures      = 0;
+    passed        = 0;
+    failed        = 0;
+    cycle         = 0;
+    rst_n         = 1'b0;
+    cfg_rst_n     = 1'b0;
+    op_valid      = 1'b0;
+    op_data       = '0;
+    op_last       = 1'b0;
+    op_curve      = 1'b0;
+    res_ready     = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_awprot  = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_arprot  = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+
+    // Reset both domains
+    repeat (8) clk_step();
+    rst_n     = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (4) clk_step();
+    if (op_ready !== 1'b0 || res_valid !== 1'b0 || irq !== 1'b0) begin
+      $display("FAIL outputs after reset: op_ready %b res_valid %b irq %b", op_ready, res_valid, irq);
+      failures++;
+    end
+
+    // Load the image over AXI
+    build_image();
+    load_image();
+    $display("load image: done at cycle %0d", cycle);
+
+    // Run the jobs
+    run_job("bls", CURVE_BLS, 1, 1'b0);
+    run_job("bn", CURVE_BN, 2, 1'b1);
+    run_job("bls again", CURVE_BLS, 3, 1'b1);
+
+    if (failures != 0 && failed == 0) begin
+      failed = 1;
+    end
+    $display("smoke: %0d passed, %0d failed", passed, failed);
+    if (failures != 0) begin
+      $fatal(1, "FAIL core smoke test, %0d errors", failures);
+    end
+    $finish;
+  end
+
+endmodule
