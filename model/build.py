@@ -48,19 +48,29 @@ def reference_modules():
 
 def load_program():
     """Return the microcode program module, or None when it does not exist yet."""
-    try:
-        return importlib.import_module("model.ucode")
-    except ModuleNotFoundError as error:
-        if error.name not in ("model.ucode",):
-            raise
-        return None
+    for name in ("model.ucode.program", "model.ucode"):
+        try:
+            module = importlib.import_module(name)
+        except ModuleNotFoundError as error:
+            if error.name not in ("model.ucode", "model.ucode.program"):
+                raise
+            continue
+        if hasattr(module, "build") or hasattr(module, "define"):
+            return module
+    return None
 
 
 def assemble(program):
-    asm = Assembler()
-    program.define(asm)
-    tests = list(getattr(program, "TEST_ENTRIES", DEFAULT_TESTS))
-    return asm.link(job="job", tests=tests), tests
+    """Link the program's image. Return the image and the names of its test entries."""
+    tests = list(getattr(program, "TEST_ENTRIES", getattr(program, "TESTS", DEFAULT_TESTS)))
+    if hasattr(program, "define"):
+        asm = Assembler()
+        program.define(asm)
+        return asm.link(job="job", tests=tests), tests
+    image = program.build()
+    if image.entry_names[1:] != tests:
+        raise AsmError(f"the image's test entries {image.entry_names[1:]} differ from {tests}")
+    return image, tests
 
 
 def write_lines(path, lines):
