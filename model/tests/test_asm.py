@@ -361,3 +361,22 @@ def test_written_files(tmp_path):
     assert int(lines[2], 16) == 0
     assert lines[3] == "0" * 31 + "1" + "0" * 32 and int(lines[3], 16) == (1 << 128)
     assert int(lines[20], 16) == 1
+
+
+def test_build_writes_every_file(tmp_path):
+    print("building the program's image and vectors without the ISS check")
+    from model.build import HEADER, main
+
+    assert main(["--out", str(tmp_path), "--no-check"]) == 0
+    counts = {"ucode_image.hex": 1 + IMAGE_WORDS, "ucode_entries.hex": None, "jobs_bls.hex": 2 + 3 * 38,
+              "jobs_bn.hex": 2 + 3 * 38, "tests.hex": None}
+    for name, count in counts.items():
+        lines = (tmp_path / name).read_text().splitlines()
+        print(f"  {name}: {len(lines)} lines")
+        assert lines[0] == HEADER
+        if count is not None:
+            assert len(lines) == count
+    entries = (tmp_path / "ucode_entries.hex").read_text().splitlines()[1:]
+    assert entries[0] == "000" and len(entries) >= 3
+    tests = (tmp_path / "tests.hex").read_text().splitlines()
+    assert tests[-1] == "ff" and (len(tests) - 2) % 38 == 0
