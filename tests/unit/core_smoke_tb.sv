@@ -8,6 +8,7 @@ module core_smoke_tb;
   localparam int CONST_ADDR  = 10'h300;
   localparam int EMIT_FIRST  = 16;
   localparam int TIMEOUT     = 20000;
+  localparam int ADDER_TURNS = 30;
 
   logic         clk;
   logic         cfg_clk;
@@ -168,24 +169,40 @@ module core_smoke_tb;
     image[ENTRY_ADDR + 2]  = op_word(OP_MUL, 2, 0, 3, 0, 1, 1);
     image[ENTRY_ADDR + 3]  = op_word(OP_ADD, 4, 0, 5, 0, 2, 1);
     image[ENTRY_ADDR + 4]  = op_word(OP_SUB, 6, 0, 7, 0, 3, 1);
-    image[ENTRY_ADDR + 5]  = op_word(OP_RED, 2, 1, 2, 1, 4, 1);
-    image[ENTRY_ADDR + 6]  = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 5, 1, CTL_LDC, CONST_ADDR, 0);
-    image[ENTRY_ADDR + 7]  = op_word(OP_MUL, 0, 1, 2, 1, 6, 1);
-    image[ENTRY_ADDR + 8]  = ctl_word(CTL_SETLOOP, 0, 3);
-    image[ENTRY_ADDR + 9]  = op_word(OP_ADD, 9, 0, 10, 0, 7, 1);
-    image[ENTRY_ADDR + 10] = encode(OP_ADD, PRED_ALWAYS, 7, 1, 11, 0, 7, 1, CTL_LOOP, ENTRY_ADDR + 10, 0);
-    image[ENTRY_ADDR + 11] = ctl_word(CTL_SETLOOP, 0, 16);
-    image[ENTRY_ADDR + 12] = ctl_word(CTL_CALL, SUB_ADDR, 0);
-    image[ENTRY_ADDR + 13] = op_word(OP_ADD, 0, 1, 1, 1, 8, 1);
-    image[ENTRY_ADDR + 14] = ctl_word(CTL_BSET, ENTRY_ADDR + 16, 0);
-    image[ENTRY_ADDR + 15] = op_word(OP_ADD, 0, 0, 0, 0, 9, 1);
-    image[ENTRY_ADDR + 16] = encode(OP_SUB, PRED_BN, 1, 0, 0, 0, 9, 1, CTL_NEXT, 0, 0);
-    image[ENTRY_ADDR + 17] = op_word(OP_SUB, 0, 0, 1, 0, 9, 1);
-    image[ENTRY_ADDR + 18] = ctl_word(CTL_BCLR, ENTRY_ADDR + 20, 0);
-    image[ENTRY_ADDR + 19] = op_word(OP_ADD, 2, 0, 3, 0, 10, 1);
-    image[ENTRY_ADDR + 20] = encode(OP_MUL, PRED_BLS, 4, 0, 5, 0, 11, 1, CTL_NEXT, 0, 0);
-    image[ENTRY_ADDR + 21] = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 1, CTL_EMIT, 0, 0);
-    image[ENTRY_ADDR + 22] = ctl_word(CTL_END, 0, 0);
+    image[ENTRY_ADDR + 5]  = op_word(OP_MUL, 0, 0, 2, 0, 12, 1);
+    image[ENTRY_ADDR + 6]  = op_word(OP_MUL, 1, 0, 3, 0, 13, 1);
+    image[ENTRY_ADDR + 7]  = op_word(OP_MUL, 2, 0, 4, 0, 14, 1);
+    image[ENTRY_ADDR + 8]  = op_word(OP_MUL, 3, 0, 5, 0, 15, 1);
+    image[ENTRY_ADDR + 9]  = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 5, 1, CTL_LDC, CONST_ADDR, 0);
+    image[ENTRY_ADDR + 10] = op_word(OP_MUL, 0, 1, 2, 1, 6, 1);
+
+    // Keep the adder on the write port while the products finish
+    image[ENTRY_ADDR + 11] = ctl_word(CTL_SETLOOP, 0, ADDER_TURNS);
+    for (int word = 0; word < 5; word++) begin
+      image[ENTRY_ADDR + 12 + word] = op_word(OP_ADD, 6, 0, 7 + word, 0, 50 + word, 0);
+    end
+    image[ENTRY_ADDR + 17] = encode(OP_ADD, PRED_ALWAYS, 6, 0, 6, 0, 55, 0, CTL_LOOP, ENTRY_ADDR + 12, 0);
+    image[ENTRY_ADDR + 18] = op_word(OP_ADD, 14, 1, 15, 1, 4, 1);
+
+    // Loop on one register
+    image[ENTRY_ADDR + 19] = ctl_word(CTL_SETLOOP, 0, 3);
+    image[ENTRY_ADDR + 20] = op_word(OP_ADD, 9, 0, 10, 0, 7, 1);
+    image[ENTRY_ADDR + 21] = encode(OP_ADD, PRED_ALWAYS, 7, 1, 11, 0, 7, 1, CTL_LOOP, ENTRY_ADDR + 21, 0);
+    image[ENTRY_ADDR + 22] = op_word(OP_RED, 7, 1, 7, 1, 7, 1);
+
+    // Call, then test bits with the restored counter
+    image[ENTRY_ADDR + 23] = ctl_word(CTL_SETLOOP, 0, 16);
+    image[ENTRY_ADDR + 24] = ctl_word(CTL_CALL, SUB_ADDR, 0);
+    image[ENTRY_ADDR + 25] = op_word(OP_ADD, 12, 1, 13, 1, 8, 1);
+    image[ENTRY_ADDR + 26] = ctl_word(CTL_BSET, ENTRY_ADDR + 28, 0);
+    image[ENTRY_ADDR + 27] = op_word(OP_ADD, 0, 0, 0, 0, 9, 1);
+    image[ENTRY_ADDR + 28] = encode(OP_SUB, PRED_BN, 1, 0, 0, 0, 9, 1, CTL_NEXT, 0, 0);
+    image[ENTRY_ADDR + 29] = op_word(OP_SUB, 0, 0, 1, 0, 9, 1);
+    image[ENTRY_ADDR + 30] = ctl_word(CTL_BCLR, ENTRY_ADDR + 32, 0);
+    image[ENTRY_ADDR + 31] = op_word(OP_ADD, 2, 0, 3, 0, 10, 1);
+    image[ENTRY_ADDR + 32] = encode(OP_MUL, PRED_BLS, 4, 0, 5, 0, 11, 1, CTL_NEXT, 0, 0);
+    image[ENTRY_ADDR + 33] = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 1, CTL_EMIT, 0, 0);
+    image[ENTRY_ADDR + 34] = ctl_word(CTL_END, 0, 0);
 
     // Subroutine that moves the bases and the counter
     image[SUB_ADDR + 0] = ctl_word(CTL_SETBASE, 0, setbase(1, 0, 0, 40));
@@ -214,16 +231,25 @@ module core_smoke_tb;
     model[17] = mont_mul(model[2], model[3], curve);
     model[18] = mod_add(model[4], model[5], curve);
     model[19] = mod_sub(model[6], model[7], curve);
-    model[20] = mod_red(model[18], curve);
+    model[28] = mont_mul(model[0], model[2], curve);
+    model[29] = mont_mul(model[1], model[3], curve);
+    model[30] = mont_mul(model[2], model[4], curve);
+    model[31] = mont_mul(model[3], model[5], curve);
     model[21] = constant_value;
     model[22] = mont_mul(model[16], model[18], curve);
+    for (int word = 0; word < 5; word++) begin
+      model[50 + word] = mod_add(model[6], model[7 + word], curve);
+    end
+    model[55] = mod_add(model[6], model[6], curve);
+    model[20] = mod_add(model[30], model[31], curve);
     model[23] = mod_add(model[9], model[10], curve);
     for (int turn = 0; turn < 3; turn++) begin
       model[23] = mod_add(model[23], model[11], curve);
     end
+    model[23] = mod_red(model[23], curve);
     model[40] = mont_mul(model[0], model[0], curve);
     model[42] = mod_add(model[40], model[1], curve);
-    model[24] = mod_add(model[16], model[17], curve);
+    model[24] = mod_add(model[28], model[29], curve);
     if (!bit16) begin
       model[25] = mod_add(model[0], model[0], curve);
     end
@@ -323,6 +349,19 @@ module core_smoke_tb;
   longint unsigned emit_start_cycle;
   longint unsigned last_beat_cycle;
   longint unsigned end_cycle;
+
+  // Count write port contention
+  int lane_contention;
+  int adder_contention;
+
+  always @(posedge clk) begin
+    if ($countones(dut.lane_valid) >= 2) begin
+      lane_contention <= lane_contention + 1;
+    end
+    if (dut.adder_valid && (dut.lane_valid != '0)) begin
+      adder_contention <= adder_contention + 1;
+    end
+  end
 
   always @(posedge clk) begin
     if (dut.u_sequencer.run_start) begin
@@ -472,6 +511,8 @@ module core_smoke_tb;
     passed        = 0;
     failed        = 0;
     cycle         = 0;
+    lane_contention  = 0;
+    adder_contention = 0;
     rst_n         = 1'b0;
     cfg_rst_n     = 1'b0;
     op_valid      = 1'b0;
@@ -513,6 +554,12 @@ module core_smoke_tb;
     run_job("bn", CURVE_BN, 2, 1'b1);
     run_job("bls again", CURVE_BLS, 3, 1'b1);
 
+    $display("write port: %0d cycles with two or more lane results waiting, %0d with the adder over a lane",
+             lane_contention, adder_contention);
+    if (lane_contention == 0) begin
+      $display("FAIL the lane priority was never exercised");
+      failures++;
+    end
     if (failures != 0 && failed == 0) begin
       failed = 1;
     end
