@@ -38,12 +38,8 @@ class Record:
 
 
 def reference_modules():
-    """Import the pairing reference and its field tower."""
-    # The reference modules import each other by bare name, so their folder goes on the path
-    folder = os.path.dirname(os.path.abspath(__file__))
-    if folder not in sys.path:
-        sys.path.insert(0, folder)
-    return importlib.import_module("pairing"), importlib.import_module("curve")
+    """Import the pairing reference and its curve parameters."""
+    return importlib.import_module("model.pairing"), importlib.import_module("model.curve")
 
 
 def load_program():
