@@ -502,6 +502,9 @@ class Image:
                          f"{figures[0]:>17} {figures[1]:>13}")
         lines.append(f"{'constants':<24} {self.code_words:>7} {self.used - self.code_words:>6}")
         lines.append(f"{'image':<24} {'':>7} {self.used:>6} of {IMAGE_WORDS}")
+        if cycles:
+            lines.append("Cycles are ISS estimates for one run from the routine's address with every base and "
+                         "register zero, including the routines it calls.")
         return "\n".join(lines)
 
 

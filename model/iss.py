@@ -224,7 +224,7 @@ class Iss:
 
             # Grant the write port: adder, then constant, then lanes by number
             written = None
-            if adder and adder[0][0] == cycle:
+            if adder and adder[0][0] <= cycle:
                 written = adder.popleft()
             elif ldc is not None and ldc[0] <= cycle:
                 written = ldc
@@ -346,7 +346,7 @@ class Iss:
             if trace is not None:
                 trace.append((cycle, pc))
             fetch = cycle + 1
-            next_pc = pc + 1
+            next_pc = None
             if ctl == CTL_JUMP:
                 next_pc = target
             elif ctl == CTL_LOOP:
@@ -387,9 +387,11 @@ class Iss:
                 if timing:
                     cycle = drain(cycle)
                 break
-            if next_pc != pc + 1:
+            if next_pc is None:
+                pc += 1
+            else:
                 fetch += BRANCH_PENALTY
-            pc = next_pc
+                pc = next_pc
 
         return Result(beats=[], elements=[], is_one=False, error=False, cycles=cycle, issued=issued,
                       registers=registers, emits=emits)
