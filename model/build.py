@@ -17,7 +17,11 @@ END_MARK = "ff"
 
 
 class Record:
-    """One vector record: entry index, curve, 12 operand elements, 12 expected elements, is_one, error."""
+    """One vector record: entry index, curve, 12 operand elements, 12 expected elements, is_one, error.
+
+    The first line holds the entry index and the curve as one hex digit each, and the last line is_one and
+    error the same way. The 36 lines between are the operand beats and then the expected result beats.
+    """
 
     def __init__(self, name, entry, curve, operands, expected, is_one, error):
         self.name = name
@@ -30,10 +34,12 @@ class Record:
 
     def lines(self):
         expected = [0] * ELEMENTS if self.error else self.expected
-        lines = [f"{(self.entry << 1) | self.curve:02x}"]
+        if not 0 <= self.entry < 15:
+            raise AsmError(f"entry index {self.entry} does not fit one hex digit")
+        lines = [f"{self.entry:x}{self.curve:x}"]
         lines += [f"{beat:064x}" for beat in pack_beats(self.operands)]
         lines += [f"{beat:064x}" for beat in pack_beats(expected)]
-        lines.append(f"{(int(self.is_one) << 1) | int(self.error):02x}")
+        lines.append(f"{int(self.is_one):x}{int(self.error):x}")
         return lines
 
 

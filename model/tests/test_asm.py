@@ -354,7 +354,7 @@ def test_written_files(tmp_path):
     lines = (tmp_path / "tests.hex").read_text().splitlines()
     assert lines[0] == HEADER and lines[-1] == "ff"
     assert len(lines) == 2 + 2 * 38
-    assert lines[1] == "03" and lines[38] == "02" and lines[39] == "00" and lines[76] == "01"
+    assert lines[1] == "11" and lines[38] == "10" and lines[39] == "00" and lines[76] == "01"
     assert all(len(line) == 64 for line in lines[2:38])
 
     # Beat 0 carries limbs 0..3 of element 0, limb 3 leftmost
