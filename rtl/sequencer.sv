@@ -82,7 +82,7 @@ module sequencer
   logic [9:0]  const_addr;
 
   // Word queue, entry 0 is the issue register
-  ucode_word_t queue_word [3];
+  ucode_word_t [2:0] queue_word;
   logic [2:0]  queue_valid;
   logic [1:0]  queue_count;
 
@@ -340,7 +340,7 @@ module sequencer
 
   // Word queue
   ucode_word_t incoming;
-  ucode_word_t kept_word [3];
+  ucode_word_t [2:0] kept_word;
   logic [2:0]  kept_valid;
 
   assign incoming = ucode_word_t'(fetch_data[62:0]);
@@ -359,9 +359,7 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        queue_word[slot] <= '0;
-      end
+      queue_word  <= '0;
       queue_valid <= '0;
     end else if (redirect || job_end || run_start) begin
       queue_valid <= '0;

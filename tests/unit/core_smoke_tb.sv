@@ -221,7 +221,7 @@ module core_smoke_tb;
   // Expected registers, kept across jobs like the register file
   logic [383:0] model [0:127];
 
-  task automatic run_model(input logic curve, input logic [383:0] element [12]);
+  task automatic run_model(input logic curve, input logic [11:0][383:0] element);
     logic bit16;
     for (int index = 0; index < 12; index++) begin
       model[index] = element[index];
@@ -375,7 +375,7 @@ module core_smoke_tb;
     end
   end
 
-  task automatic make_elements(input logic curve, input int seed, output logic [383:0] element [12]);
+  task automatic make_elements(input logic curve, input int seed, output logic [11:0][383:0] element);
     logic [383:0] value;
     logic [63:0]  state;
     state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
@@ -389,7 +389,7 @@ module core_smoke_tb;
   endtask
 
   task automatic run_job(input string name, input logic curve, input int seed, input bit throttle);
-    logic [383:0] element [12];
+    logic [11:0][383:0] element;
     logic [4607:0] operands;
     logic [4607:0] expected;
     logic [4607:0] received;
@@ -506,6 +506,8 @@ module core_smoke_tb;
              emit_start_cycle - run_start_cycle, last_beat_cycle - emit_start_cycle);
   endtask
 
+  logic [41:0] control;
+
   initial begin
     failures      = 0;
     passed        = 0;
@@ -536,6 +538,20 @@ module core_smoke_tb;
 
     // Reset both domains
     repeat (8) clk_step();
+
+    // Look for unknown control at the end of reset, which only a four-state simulator can show
+    control = {op_ready, res_valid, res_last, res_is_one, res_error, irq, s_axi_awready, s_axi_wready,
+               s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out,
+               dut.fetch_en, dut.rf_read0_en, dut.rf_read1_en, dut.rf_write_en, dut.lane_issue,
+               dut.adder_issue, dut.emit_start, dut.const_valid, dut.accept, dut.engine_busy,
+               dut.ucode_write_en, dut.curve};
+    if ($isunknown(control)) begin
+      $display("FAIL unknown control after reset: %b", control);
+      failures++;
+    end else begin
+      $display("reset: every control output is known before release");
+    end
+
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
     repeat (4) clk_step();
