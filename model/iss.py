@@ -5,8 +5,8 @@ from dataclasses import dataclass, field
 
 from model.asm import (
     ADDER_OPS, BLS, BN, CTL_BCLR, CTL_BSET, CTL_CALL, CTL_EMIT, CTL_END, CTL_JUMP, CTL_LDC, CTL_LOOP, CTL_RET,
-    CTL_SETBASE, CTL_SETLOOP, FIELDS, IMAGE_WORDS, MODULUS, MONT_BITS, OP_ADD, OP_MUL, OP_RED, OP_SUB, PRED_ALWAYS,
-    PRED_BLS, PRED_BN, REGISTERS, STACK_DEPTH,
+    CTL_SETBASE, CTL_SETLOOP, FIELDS, IMAGE_WORDS, MODULUS, MONT_BITS, OP_ADD, OP_MUL, OP_RED, OP_SUB, PRED_BLS,
+    PRED_BN, REGISTERS, STACK_DEPTH,
 )
 
 # Timing in cycles, counted from the issue cycle as cycle 1. These are estimates of the RTL; the testbench

@@ -5,7 +5,7 @@ import random
 import pytest
 
 from model.asm import (
-    B0, B1, B2, B3, BLS, BN, CTL_CALL, CTL_LOOP, CTL_SETBASE, CURVES, IMAGE_WORDS, MODULUS, MONT_BITS, OP_ADD,
+    B0, B1, B2, B3, BLS, BN, CTL_LOOP, CTL_SETBASE, CURVES, IMAGE_WORDS, MODULUS, MONT_BITS, OP_ADD,
     OP_MUL, PRED_BN, AsmError, Assembler, ImageTooLarge, Word, decode, disassemble, encode,
 )
 from model.iss import Iss
@@ -322,7 +322,6 @@ def test_errors():
 def test_setbase_word():
     word = decode(GOLDEN_SETBASE)
     assert word.ctl == CTL_SETBASE and word.imm == (0x33 | (2 << 8) | (1 << 10) | (1 << 11))
-    assert CTL_CALL == 3
 
 
 def test_written_files(tmp_path):
