@@ -521,11 +521,11 @@ def _apply_setbase(state, imm):
     return state[:dest] + (new,) + state[dest + 1:]
 
 
-def _base_states(routine, items):
+def _base_states(routine, items, zero_bases):
     """Return the base state before every item: per base a (symbol, value) pair, symbol None when absolute."""
     count = len(items)
     labels = {item.label: index for index, item in enumerate(items) if item.label is not None}
-    if routine.entry:
+    if zero_bases:
         start = tuple((None, 0) for _ in range(BASES))
     else:
         start = tuple((("entry", base), 0) for base in range(BASES))
@@ -719,10 +719,10 @@ def _expand(assembler, routine):
     return items
 
 
-def _lower(assembler, routine, schedule):
+def _lower(assembler, routine, schedule, zero_bases):
     """Return the routine as a list of items (words with symbolic targets) and label names."""
     items = _expand(assembler, routine)
-    states = _base_states(routine, items)
+    states = _base_states(routine, items, zero_bases)
     lowered = []
     index = 0
     while index < len(items):
@@ -796,6 +796,19 @@ def _link(assembler, job, tests, schedule):
             raise AsmError(f"{name} nests {depth} calls, over the {STACK_DEPTH}-level stack")
     placed = [job] + [name for name in assembler.routines if name in names and name != job]
 
+    # Check how every routine ends
+    targeted = set()
+    for name in placed:
+        routine = assembler.routines[name]
+        words = [item for item in routine.items if item.label is None and not item.barrier]
+        last = routine.items[-1] if routine.items else None
+        if not words or last.label is not None or last.barrier or last.pred != PRED_ALWAYS \
+                or last.ctl not in (CTL_JUMP, CTL_RET, CTL_END):
+            raise AsmError(f"{name} can run past its end (it must end with ret, end or jump)")
+        for item in words:
+            if item.ctl in BRANCH_CTLS and item.target not in routine.labels:
+                targeted.add(item.target)
+
     # Place code
     lowered = {}
     address = 0
@@ -803,7 +816,8 @@ def _link(assembler, job, tests, schedule):
     symbols = {}
     for name in placed:
         routine = assembler.routines[name]
-        body = _lower(assembler, routine, schedule)
+        # Bases are known to be zero only where a job or test starts and nothing else branches
+        body = _lower(assembler, routine, schedule, routine.entry and name not in targeted)
         lowered[name] = body
         words = sum(1 for item in body if item.label is None)
         products, adds = routine.counts()

@@ -115,9 +115,12 @@ def test_image_limit():
         asm.constant("k", bls=7, bn=9)
         job = asm.routine("job", entry=True, schedule=False)
         job.ldc(B0[0], "k")
-        for index in range(IMAGE_WORDS - 9 + extra):
+        for index in range(IMAGE_WORDS - 10 + extra):
             job.add(B0[1 + index % 100], B0[0], B0[0])
-        job.end(pred=PRED_BN)
+
+        # Keep the end in a word of its own
+        job.add(B0[101], B0[0], B0[0], pred=PRED_BN)
+        job.end()
         if fails:
             with pytest.raises(ImageTooLarge):
                 asm.link()
@@ -379,3 +382,46 @@ def test_build_writes_every_file(tmp_path):
     assert entries[0] == "000" and len(entries) >= 3
     tests = (tmp_path / "tests.hex").read_text().splitlines()
     assert tests[-1] == "ff" and (len(tests) - 2) % 38 == 0
+
+
+def test_routine_ends():
+    print("rejecting routines that can run past their end")
+    for last in ("add", "label", "predicated"):
+        asm = Assembler()
+        job = asm.routine("job", entry=True)
+        job.add(B0[1], B0[0], B0[0])
+        if last == "label":
+            job.end()
+            job.label("after")
+        elif last == "predicated":
+            job.end(pred=PRED_BN)
+        with pytest.raises(AsmError):
+            asm.link()
+
+
+def test_known_bases_allow_reordering():
+    print("reordering through bases set to distinct values")
+    asm = Assembler()
+    job = asm.routine("job", entry=True)
+    job.setbase(1, 8)
+    job.add(B1[0], B0[0], B0[0])
+    job.add(B0[9], B1[0], B1[0])
+    job.mul(B1[2], B0[1], B0[1])
+    job.end()
+    words = [decode(value) for value in asm.link().words[:4]]
+    assert [word.op for word in words[1:]] == [OP_MUL, OP_ADD, OP_ADD]
+
+    # The same body called with unknown bases keeps its order, since B1[2] may be B0[0] or B0[9]
+    asm = Assembler()
+    job = asm.routine("job", entry=True)
+    job.setbase(1, 8)
+    job.call("body")
+    job.end()
+    body = asm.routine("body")
+    body.add(B1[0], B0[0], B0[0])
+    body.add(B0[9], B1[0], B1[0])
+    body.mul(B1[2], B0[1], B0[1])
+    body.ret()
+    image = asm.link()
+    words = [decode(value) for value in image.words[image.symbols["body"]:image.used]]
+    assert [word.op for word in words] == [OP_ADD, OP_ADD, OP_MUL]
