@@ -1,6 +1,6 @@
 # Curve parameters and point arithmetic
 
-from field import Tower
+from model.field import Tower
 
 BLS12_381 = 0
 BN254 = 1

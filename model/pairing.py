@@ -1,6 +1,6 @@
 # Optimal-ate pairing reference
 
-from curve import BLS, BN, BLS12_381, BN254, CURVES
+from model.curve import BLS, BN, BLS12_381, BN254, CURVES
 
 
 def doubling_step(curve, T, P):
@@ -42,8 +42,9 @@ def doubling_step(curve, T, P):
 def addition_step(curve, T, Q, P):
     """Add the affine twist point Q to T and return the line through them at P.
 
-    Mixed addition of Aranha, Karabina, Longa, Gebotys and Lopez. The line is
-    (l0, l1, l2) = (theta xQ - lambda yQ, -theta xP, lambda yP).
+    Mixed addition of Aranha, Karabina, Longa, Gebotys and Lopez. The line is negated against the
+    paper, (l0, l1, l2) = (lambda yQ - theta xQ, theta xP, -lambda yP), so that both steps read -yP
+    and no step needs -xP. Any factor in Fp is removed by the final exponentiation.
     """
     t = CURVES[curve].tower
     add, sub, mul, sqr = t.fp2_add, t.fp2_sub, t.fp2_mul, t.fp2_sqr
@@ -63,9 +64,9 @@ def addition_step(curve, T, Q, P):
     Y3 = sub(mul(theta, sub(G, H)), mul(Y, E))
     Z3 = mul(Z, E)
 
-    l0 = sub(mul(theta, x_q), mul(lam, y_q))
-    l1 = t.fp2_mul_fp(theta, (-x_p) % t.p)
-    l2 = t.fp2_mul_fp(lam, y_p)
+    l0 = sub(mul(lam, y_q), mul(theta, x_q))
+    l1 = t.fp2_mul_fp(theta, x_p)
+    l2 = t.fp2_mul_fp(lam, (-y_p) % t.p)
     return (X3, Y3, Z3), (l0, l1, l2)
 
 

@@ -6,10 +6,10 @@ import sys
 
 import pytest
 
-sys.path.insert(0, os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
-from curve import BLS, BN, BLS12_381, BN254  # noqa: E402
-import pairing as reference  # noqa: E402
+from model.curve import BLS, BN, BLS12_381, BN254  # noqa: E402
+from model import pairing as reference  # noqa: E402
 
 py_ecc = pytest.importorskip("py_ecc")
 from py_ecc import optimized_bls12_381, optimized_bn128  # noqa: E402

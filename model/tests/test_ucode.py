@@ -1,0 +1,189 @@
+# Microcode against the pairing reference
+
+import os
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
+
+from model import pairing as reference  # noqa: E402
+from model.curve import CURVES  # noqa: E402
+from model.iss import Iss  # noqa: E402
+from model.ucode import program  # noqa: E402
+
+CURVE_IDS = ["bls12_381", "bn254"]
+FP12_MUL_LIMIT = 2500
+
+
+def say(*words):
+    print(*words, flush=True)
+
+
+@pytest.fixture(scope="module")
+def image():
+    image = program.build()
+    say(image.report(cycles=False))
+    return image
+
+
+@pytest.fixture(scope="module")
+def iss(image):
+    return Iss(image.words)
+
+
+def montgomery(curve, value):
+    return value * curve.mont_r % curve.p
+
+
+def canonical(curve, value):
+    return value * pow(curve.mont_r, -1, curve.p) % curve.p
+
+
+def job_elements(pairs):
+    elements = []
+    for P, Q in pairs:
+        elements += [P[0], P[1], Q[0][0], Q[0][1], Q[1][0], Q[1][1]]
+    return elements
+
+
+def random_pairs(curve, generator):
+    return [
+        (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)), curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
+        for _ in range(2)
+    ]
+
+
+# Routines on their own
+
+
+class Registers:
+    """Register file preset for a routine run from its own address, with bases at zero."""
+
+    def __init__(self, curve):
+        self.curve = curve
+        self.values = [0] * 128
+        self.values[program.ONE] = montgomery(curve, 1)
+        self.values[program.RAW_ONE] = 1
+        self.values[program.EIGHT.offset] = montgomery(curve, 8)
+
+    def put(self, first, values):
+        for n, value in enumerate(values):
+            self.values[first + n] = montgomery(self.curve, value)
+
+    def put_fp12(self, first, value):
+        self.put(first, self.curve.tower.fp12_to_list(value))
+
+
+def fp12_at(curve, registers, first):
+    return curve.tower.fp12_from_list([canonical(curve, registers[first + n]) for n in range(12)])
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_tower_routines(image, iss, index):
+    curve = CURVES[index]
+    t = curve.tower
+    generator = random.Random(10 + index)
+    a = t.fp12_from_list([generator.randrange(curve.p) for _ in range(12)])
+    b = t.fp12_from_list([generator.randrange(curve.p) for _ in range(12)])
+    g = reference.easy_part(index, a)
+
+    def run(name, blocks):
+        registers = Registers(curve)
+        for first, value in blocks.items():
+            registers.put_fp12(first, value)
+        result = iss.run_routine(index, image.symbols[name], registers.values)
+        say(curve.name, name, result.cycles, "cycles")
+        return result.registers
+
+    assert fp12_at(curve, run("fp12_mul", {0: a}), 0) == t.fp12_mul(a, a)
+    assert fp12_at(curve, run("cyclotomic_sqr", {program.X3: g}), program.X3) == t.fp12_cyclotomic_sqr(g)
+    assert fp12_at(curve, run("frobenius", {0: b}), 0) == t.fp12_frobenius(b)
+    assert fp12_at(curve, run("conjugate", {program.X3: b}), program.X3) == t.fp12_conj(b)
+    expected = reference.cyclotomic_power(index, g, curve.hard_parameter)
+    assert fp12_at(curve, run("power", {0: g}), program.X3) == expected
+
+    # F holds the Miller value before the BLS12-381 closing conjugation
+    f = t.fp12_conj(a) if curve.twist == "M" else a
+    assert fp12_at(curve, run("easy_part", {program.F: a}), program.F) == reference.easy_part(index, f)
+    hard = reference.hard_part_bls(g) if curve.twist == "M" else reference.hard_part_bn(g)
+    assert fp12_at(curve, run("hard_part", {program.F: g}), program.X3) == hard
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_miller_steps(image, iss, index):
+    curve = CURVES[index]
+    t = curve.tower
+    generator = random.Random(20 + index)
+    P, Q = random_pairs(curve, generator)[0]
+    T = tuple((generator.randrange(curve.p), generator.randrange(curve.p)) for _ in range(3))
+    registers = Registers(curve)
+    registers.put(0, [P[0], -P[1] % curve.p, Q[0][0], Q[0][1], Q[1][0], Q[1][1]])
+    registers.put(program.T_OFFSET, [x for pair in T for x in pair])
+    registers.put(program.X3P_OFFSET, [3 * P[0]])
+    registers.put(program.B3_TWIST, list(curve.b3_twist))
+
+    for name, step in (("doubling", reference.doubling_step(index, T, P)),
+                       ("addition", reference.addition_step(index, T, Q, P))):
+        result = iss.run_routine(index, image.symbols[name], registers.values)
+        point, line = step
+        got = [canonical(curve, result.registers[program.T_OFFSET + n]) for n in range(6)]
+        assert got == [x for pair in point for x in pair]
+        assert fp12_at(curve, result.registers, program.LINE) == reference.line_to_fp12(index, line)
+        say(curve.name, name, "step matches,", result.cycles, "cycles")
+
+
+# Test entries
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_fp12_mul_entries(image, iss, index):
+    curve = CURVES[index]
+    t = curve.tower
+    generator = random.Random(30 + index)
+    a = [generator.randrange(curve.p) for _ in range(12)]
+    cycles = {}
+    for count, entry in ((1, image.entries[1]), (9, image.entries[2])):
+        result = iss.run_job(index, a, entry=entry)
+        expected = t.fp12_from_list(a)
+        for _ in range(count):
+            expected = t.fp12_mul(expected, expected)
+        assert result.elements == t.fp12_to_list(expected)
+        assert not result.error
+        cycles[count] = result.cycles
+    per_product = (cycles[9] - cycles[1]) / 8
+    say(curve.name, "Fp12 multiplications back to back:", per_product, "cycles each")
+    if curve.twist == "M":
+        assert per_product <= FP12_MUL_LIMIT
+
+
+# Jobs
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_jobs(image, iss, index):
+    curve = CURVES[index]
+    generator = random.Random(40 + index)
+    pairs = random_pairs(curve, generator)
+    P, Q = pairs[0]
+    cases = [
+        ("random pairs", job_elements(pairs)),
+        ("inverse pairs", job_elements([(P, Q), (curve.g1_neg(P), Q)])),
+        ("negative Q", job_elements([(P, Q), (P, curve.g2_neg(Q))])),
+        ("all zero", [0] * 12),
+    ]
+    out_of_range = job_elements(pairs)
+    out_of_range[7] = curve.p
+    cases.append(("element of p", out_of_range))
+    cycles = set()
+    for name, elements in cases:
+        result = iss.run_job(index, elements)
+        expected, is_one, error = reference.job(index, elements)
+        assert (result.elements if not error else [0] * 12) == expected
+        assert (result.is_one, result.error) == (is_one, error)
+        cycles.add(result.cycles)
+        say(curve.name, "job", name, "matches:", result.cycles, "cycles, is_one", is_one, "error", error)
+
+    # The schedule does not depend on data
+    assert len(cycles) == 1

@@ -1,0 +1,218 @@
+# Straight-line code on temporaries
+
+from collections import deque
+
+from model.asm import B0, PRED_BLS, PRED_BN
+
+EIGHT = B0[71]
+
+
+class Temp:
+    __slots__ = ("number",)
+
+    def __init__(self, number):
+        self.number = number
+
+    def __repr__(self):
+        return f"t{self.number}"
+
+
+class Block:
+    """Collects operations on registers and temporaries and writes them into a routine.
+
+    A temporary is a variable that may be written more than once. On flush every temporary gets
+    a register from the pool for the span from its first write to its last use. Registers that
+    fall free go to the back of the queue, so reuse is as late as the pool allows and the
+    scheduler keeps room to overlap.
+    """
+
+    def __init__(self, routine, pool):
+        self.routine = routine
+        self.pool = list(pool)
+        self.ops = []
+        self.count = 0
+        self.pred = None
+        self.deferred = []
+
+    def temp(self):
+        self.count += 1
+        return Temp(self.count)
+
+    def _op(self, kind, a, b, into, pred):
+        d = into if into is not None else self.temp()
+        self.ops.append((kind, d, a, b, self.pred if pred is None else pred))
+        return d
+
+    def mul(self, a, b, into=None, pred=None):
+        return self._op("mul", a, b, into, pred)
+
+    def add(self, a, b, into=None, pred=None):
+        return self._op("add", a, b, into, pred)
+
+    def sub(self, a, b, into=None, pred=None):
+        return self._op("sub", a, b, into, pred)
+
+    def red(self, a, into=None, pred=None):
+        return self._op("red", a, a, into, pred)
+
+    def barrier(self):
+        self.ops.append(("barrier", None, None, None, None))
+
+    def flush(self):
+        if self.deferred:
+            self.barrier()
+            for result, x in self.deferred:
+                eight = self.mul(x, EIGHT, pred=PRED_BN)
+                self.add(result, eight, into=result, pred=PRED_BN)
+            self.deferred = []
+        last = {}
+        for index, (kind, d, a, b, pred) in enumerate(self.ops):
+            for operand in (d, a, b):
+                if isinstance(operand, Temp):
+                    last[operand] = index
+        free = deque(self.pool)
+        where = {}
+        peak = 0
+        for index, (kind, d, a, b, pred) in enumerate(self.ops):
+            if kind == "barrier":
+                self.routine.barrier()
+                continue
+            sources = []
+            for operand in (a, b):
+                if isinstance(operand, Temp):
+                    if operand not in where:
+                        raise ValueError(f"{self.routine.name}: {operand} read before it is written")
+                    sources.append(where[operand])
+                else:
+                    sources.append(operand)
+
+            # Release sources that die here, so a destination can take their place
+            for operand in {a, b}:
+                if isinstance(operand, Temp) and last[operand] == index and operand is not d:
+                    free.append(where.pop(operand))
+            if isinstance(d, Temp):
+                if d not in where:
+                    if not free:
+                        raise ValueError(f"{self.routine.name}: register pool of {len(self.pool)} exhausted")
+                    where[d] = free.popleft()
+                target = where[d]
+                if last[d] == index:
+                    free.append(where.pop(d))
+            else:
+                target = d
+            peak = max(peak, len(where))
+
+            emit = getattr(self.routine, kind)
+            if kind == "red":
+                emit(target, sources[0], pred=pred)
+            else:
+                emit(target, sources[0], sources[1], pred=pred)
+        self.ops = []
+        return peak
+
+
+# Fp2 on pairs of operands
+
+
+def add2(k, x, y, into=None):
+    into = into or (None, None)
+    return (k.add(x[0], y[0], into[0]), k.add(x[1], y[1], into[1]))
+
+
+def sub2(k, x, y, into=None):
+    into = into or (None, None)
+    return (k.sub(x[0], y[0], into[0]), k.sub(x[1], y[1], into[1]))
+
+
+def mul2(k, x, y, into=None, conjugate=False):
+    """Karatsuba product, or conj(x) y when asked."""
+    into = into or (None, None)
+    if conjugate:
+        sx = k.sub(x[0], x[1])
+    else:
+        sx = k.add(x[0], x[1])
+    sy = k.add(y[0], y[1])
+    m0 = k.mul(x[0], y[0])
+    m1 = k.mul(x[1], y[1])
+    m2 = k.mul(sx, sy)
+    if conjugate:
+        r0 = k.add(m0, m1, into[0])
+        t = k.sub(m2, m0)
+        r1 = k.add(t, m1, into[1])
+    else:
+        r0 = k.sub(m0, m1, into[0])
+        t = k.sub(m2, m0)
+        r1 = k.sub(t, m1, into[1])
+    return (r0, r1)
+
+
+def mul2_schoolbook(k, x, y, into=None):
+    """Four products and two additions: two words shorter than Karatsuba, for code off the hot path."""
+    into = into or (None, None)
+    products = [k.mul(x[0], y[0]), k.mul(x[1], y[1]), k.mul(x[0], y[1]), k.mul(x[1], y[0])]
+    r0 = k.sub(products[0], products[1], into[0])
+    r1 = k.add(products[2], products[3], into[1])
+    return (r0, r1)
+
+
+def sqr2(k, x, into=None):
+    into = into or (None, None)
+    s = k.add(x[0], x[1])
+    d = k.sub(x[0], x[1])
+    m = k.mul(x[0], x[1])
+    r0 = k.mul(s, d, into[0])
+    r1 = k.add(m, m, into[1])
+    return (r0, r1)
+
+
+def mulfp2(k, x, scalar, into=None):
+    into = into or (None, None)
+    return (k.mul(x[0], scalar, into[0]), k.mul(x[1], scalar, into[1]))
+
+
+def xi2(k, x, into=None):
+    """x (u + 1) for BLS12-381, x (u + 9) = x (u + 1) + 8 x for BN254."""
+    into = into or (None, None)
+    r0 = k.sub(x[0], x[1], into[0])
+    r1 = k.add(x[0], x[1], into[1])
+    for part, result in ((0, r0), (1, r1)):
+        e = k.add(x[part], x[part], pred=PRED_BN)
+        k.add(e, e, into=e, pred=PRED_BN)
+        k.add(e, e, into=e, pred=PRED_BN)
+        k.add(result, e, into=result, pred=PRED_BN)
+    return (r0, r1)
+
+
+def add_xi2(k, y, x, into):
+    """into = y + x xi, where into is a final result: the BN254 term 8 x is added after a barrier at
+    the end of the block, by products with the constant 8 that the BLS12-381 schedule never sees."""
+    r0 = k.sub(x[0], x[1])
+    r1 = k.add(x[0], x[1])
+    k.add(y[0], r0, into[0])
+    k.add(y[1], r1, into[1])
+    k.deferred.append((into[0], x[0]))
+    k.deferred.append((into[1], x[1]))
+
+
+# Fp6 on triples of pairs
+
+
+def fp6(regs):
+    return [(regs[0], regs[1]), (regs[2], regs[3]), (regs[4], regs[5])]
+
+
+def fp6_parts(k, a, b):
+    """Karatsuba Fp6 product left open as (P, Q, C, A, B), the product being (P + xi A, Q + xi B, C).
+
+    Callers that add several products apply xi once to the sum of their A and B parts.
+    """
+    v0 = mul2(k, a[0], b[0])
+    v1 = mul2(k, a[1], b[1])
+    v2 = mul2(k, a[2], b[2])
+    s12 = mul2(k, add2(k, a[1], a[2]), add2(k, b[1], b[2]))
+    s01 = mul2(k, add2(k, a[0], a[1]), add2(k, b[0], b[1]))
+    s02 = mul2(k, add2(k, a[0], a[2]), add2(k, b[0], b[2]))
+    A = sub2(k, sub2(k, s12, v1), v2)
+    Q = sub2(k, sub2(k, s01, v0), v1)
+    C = sub2(k, add2(k, sub2(k, s02, v0), v1), v2)
+    return v0, Q, C, A, v2

@@ -1,0 +1,562 @@
+# Pairing microcode
+
+from model.asm import B0, B1, B2, B3, BLS, BN, PRED_BLS, PRED_BN, Assembler
+from model.curve import CURVES
+from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2, sub2, xi2
+
+# Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
+#
+# | registers | Miller loop                                  | final exponentiation   |
+# |-----------|----------------------------------------------|------------------------|
+# | 0..5      | pair 1: P.x, -P.y, Q.x (2), Q.y (2)          | block X0               |
+# | 6..11     | pair 2, same order                           | block X0               |
+# | 12..23    | f                                            | f, block F             |
+# | 24..35    | line as a sparse Fp12                        | block X1               |
+# | 36..47    | free                                         | block X2               |
+# | 52..57    | pair 1: T = (X, Y, Z)                        | block X3 (52..63)      |
+# | 58..63    | pair 2: T                                    | block X3               |
+# | 64, 70    | 3 P.x of pair 1 and pair 2                   |                        |
+# | 65        | one (R mod p)                                | one                    |
+# | 66        | zero                                         | zero                   |
+# | 67, 68    | 3 b' of the twist                            | Frobenius scratch      |
+# | 69        | raw 1, for the conversion out                | raw 1                  |
+# | 71..127   | scratch of every routine                     | scratch                |
+#
+# Pair k has its base at 6k: P at +0, Q at +2, T at +52, 3 P.x at +64.
+
+PAIR_BASE = (0, 6)
+F = 12
+LINE = 24
+X0, X1, X2, X3 = 0, 24, 36, 52
+T_OFFSET = 52
+X3P_OFFSET = 64
+ONE = 65
+ZERO = 66
+B3_TWIST = 67
+RAW_ONE = 69
+SCRATCH = list(range(72, 128))
+WIDE_SCRATCH = SCRATCH + list(range(36, 52))
+GAMMA = 67
+
+
+def montgomery(curve, value):
+    c = CURVES[curve]
+    return value * c.mont_r % c.p
+
+
+def fp2_montgomery(curve, value):
+    return montgomery(curve, value[0]), montgomery(curve, value[1])
+
+
+def define_constants(asm):
+    bls, bn = CURVES[BLS], CURVES[BN]
+    asm.constant("r_squared", bls=montgomery(BLS, bls.mont_r), bn=montgomery(BN, bn.mont_r))
+    asm.constant("raw_one", bls=1, bn=1)
+    b3 = [fp2_montgomery(c, CURVES[c].b3_twist) for c in (BLS, BN)]
+    asm.constant("b3_0", bls=b3[0][0], bn=b3[1][0])
+    asm.constant("b3_1", bls=b3[0][1], bn=b3[1][1])
+    gamma = [fp2_montgomery(c, CURVES[c].tower.frob1[1]) for c in (BLS, BN)]
+    asm.constant("gamma_0", bls=gamma[0][0], bn=gamma[1][0])
+    asm.constant("gamma_1", bls=gamma[0][1], bn=gamma[1][1])
+
+    # pi on the BN254 twist
+    tower = CURVES[BN].tower
+    for power in (2, 3):
+        value = fp2_montgomery(BN, tower.frob1[power])
+        asm.constant(f"bn_gamma{power}_0", bls=value[0], bn=value[0])
+        asm.constant(f"bn_gamma{power}_1", bls=value[1], bn=value[1])
+
+
+def regs(base, first, count):
+    return [base[first + k] for k in range(count)]
+
+
+# Fp12 multiplication
+
+
+def fp12_mul(asm):
+    """a = a b for a at B1 and b at B2 (b may be a). Every write to a follows the last read."""
+    r = asm.routine("fp12_mul", disjoint=[(0, 1), (0, 2)])
+    k = Block(r, [B0[n] for n in WIDE_SCRATCH])
+    a = regs(B1, 0, 12)
+    b = regs(B2, 0, 12)
+    a0, a1, b0, b1 = fp6(a[:6]), fp6(a[6:]), fp6(b[:6]), fp6(b[6:])
+
+    # Three Fp6 products, left open
+    P0, Q0, C0, A0, B0_ = fp6_parts(k, a0, b0)
+    P1, Q1, C1, A1, B1_ = fp6_parts(k, a1, b1)
+    sa = [add2(k, x, y) for x, y in zip(a0, a1)]
+    sb = [add2(k, x, y) for x, y in zip(b0, b1)]
+    P2, Q2, C2, A2, B2_ = fp6_parts(k, sa, sb)
+
+    # c1 = t2 - t0 - t1
+    p = sub2(k, sub2(k, P2, P0), P1)
+    q = sub2(k, sub2(k, Q2, Q0), Q1)
+    x = sub2(k, sub2(k, A2, A0), A1)
+    y = sub2(k, sub2(k, B2_, B0_), B1_)
+
+    # c0 = t0 + v t1, with xi applied once per coefficient
+    e0 = add2(k, A0, C1)
+    e1 = add2(k, B0_, A1)
+    d1 = add2(k, Q0, P1)
+    d2 = add2(k, C0, Q1)
+    add_xi2(k, P0, e0, into=(a[0], a[1]))
+    add_xi2(k, d1, e1, into=(a[2], a[3]))
+    add_xi2(k, d2, B1_, into=(a[4], a[5]))
+    add_xi2(k, p, x, into=(a[6], a[7]))
+    add_xi2(k, q, y, into=(a[8], a[9]))
+    sub2(k, C2, add2(k, C0, C1), into=(a[10], a[11]))
+    k.flush()
+    r.ret()
+
+
+# Miller loop steps
+
+
+def place_line(k, parts):
+    """Write l0, l1, l2 into the line block: M-type at c0.c0, c0.c1, c1.c1, D-type at c1.c1, c1.c0, c0.c0."""
+    for pred, offsets in ((PRED_BLS, (0, 2, 8)), (PRED_BN, (8, 6, 0))):
+        k.pred = pred
+        for make, offset in zip(parts, offsets):
+            make((B0[LINE + offset], B0[LINE + offset + 1]))
+    k.pred = None
+
+
+def doubling(asm):
+    """T = 4 (2T) for the pair at B2, and its tangent line at P into the line block."""
+    r = asm.routine("doubling", disjoint=True)
+    k = Block(r, [B0[n] for n in SCRATCH])
+    T = regs(B2, T_OFFSET, 6)
+    X, Y, Z = (T[0], T[1]), (T[2], T[3]), (T[4], T[5])
+
+    # Squares and the twist term
+    B = sqr2(k, Y)
+    C = sqr2(k, Z)
+    E = mul2(k, C, (B0[B3_TWIST], B0[B3_TWIST + 1]))
+    F3 = add2(k, add2(k, E, E), E)
+    XX = sqr2(k, X)
+    H = sub2(k, sub2(k, sqr2(k, add2(k, Y, Z)), B), C)
+    XY = mul2(k, X, Y)
+
+    # Line (E - B, 3 X^2 xP, -2 Y Z yP)
+    place_line(k, [
+        lambda into: sub2(k, E, B, into),
+        lambda into: mulfp2(k, XX, B2[X3P_OFFSET], into),
+        lambda into: mulfp2(k, H, B2[1], into),
+    ])
+
+    # New point
+    mul2(k, add2(k, XY, XY), sub2(k, B, F3), into=X)
+    EE = sqr2(k, E)
+    EE2 = add2(k, EE, EE)
+    EE4 = add2(k, EE2, EE2)
+    EE12 = add2(k, add2(k, EE4, EE4), EE4)
+    sub2(k, sqr2(k, add2(k, B, F3)), EE12, into=Y)
+    BH = mul2(k, B, H)
+    BH2 = add2(k, BH, BH)
+    add2(k, BH2, BH2, into=Z)
+    k.flush()
+    r.ret()
+
+
+def addition(asm):
+    """T = T + Q for the pair at B2, and the line through them at P into the line block."""
+    r = asm.routine("addition", disjoint=True)
+    k = Block(r, [B0[n] for n in SCRATCH])
+    T = regs(B2, T_OFFSET, 6)
+    X, Y, Z = (T[0], T[1]), (T[2], T[3]), (T[4], T[5])
+    xq, yq = (B2[2], B2[3]), (B2[4], B2[5])
+
+    theta = sub2(k, Y, mul2_schoolbook(k, yq, Z))
+    lam = sub2(k, X, mul2_schoolbook(k, xq, Z))
+    C = sqr2(k, theta)
+    D = sqr2(k, lam)
+    E = mul2_schoolbook(k, lam, D)
+    F3 = mul2_schoolbook(k, Z, C)
+    G = mul2_schoolbook(k, X, D)
+    H = sub2(k, add2(k, E, F3), add2(k, G, G))
+
+    # Line (lambda yQ - theta xQ, theta xP, -lambda yP)
+    ly = mul2_schoolbook(k, lam, yq)
+    tx = mul2_schoolbook(k, theta, xq)
+    place_line(k, [
+        lambda into: sub2(k, ly, tx, into),
+        lambda into: mulfp2(k, theta, B2[0], into),
+        lambda into: mulfp2(k, lam, B2[1], into),
+    ])
+
+    # New point
+    YE = mul2_schoolbook(k, Y, E)
+    mul2_schoolbook(k, lam, H, into=X)
+    sub2(k, mul2_schoolbook(k, theta, sub2(k, G, H)), YE, into=Y)
+    mul2_schoolbook(k, Z, E, into=Z)
+    k.flush()
+    r.ret()
+
+
+def miller_step(asm):
+    """One loop digit: f = f^2 l, T = 2T on both pairs, then an addition step when the digit is not zero."""
+    r = asm.routine("miller_step")
+    r.setbase(1, F)
+    r.setbase(2, F)
+    r.call("fp12_mul")
+    for pair in PAIR_BASE:
+        r.setbase(2, pair)
+        r.call("doubling")
+        r.setbase(2, LINE)
+        r.call("fp12_mul")
+    r.bclr(0, "done")
+
+    # A negative digit adds -Q
+    r.bclr(1, "add")
+    for n in (4, 5, 10, 11):
+        r.sub(B0[n], B0[ZERO], B0[n])
+    r.label("add")
+    for pair in PAIR_BASE:
+        r.setbase(2, pair)
+        r.call("addition")
+        r.setbase(2, LINE)
+        r.call("fp12_mul")
+    r.bclr(1, "done")
+    for n in (4, 5, 10, 11):
+        r.sub(B0[n], B0[ZERO], B0[n])
+    r.label("done")
+    r.ret()
+
+
+def twist_frobenius(asm):
+    """Q = pi(Q) on the D-type twist for the pair at B2."""
+    r = asm.routine("twist_frobenius", disjoint=True)
+    gamma_x, gamma_y = (B0[72], B0[73]), (B0[74], B0[75])
+    for name, reg in zip(("bn_gamma2_0", "bn_gamma2_1", "bn_gamma3_0", "bn_gamma3_1"), gamma_x + gamma_y):
+        r.ldc(reg, name)
+    k = Block(r, [B0[n] for n in SCRATCH[4:]])
+    mul2(k, (B2[2], B2[3]), gamma_x, into=(B2[2], B2[3]), conjugate=True)
+    mul2(k, (B2[4], B2[5]), gamma_y, into=(B2[4], B2[5]), conjugate=True)
+    k.flush()
+    r.ret()
+
+
+def miller_loop(r):
+    """Job part from the converted operands to the Miller loop value in f."""
+
+    # f = 1, line block zero
+    r.setbase(1, F)
+    r.setloop(24)
+    r.label("clear")
+    r.add(B1[0], B0[ZERO], B0[ZERO])
+    r.setbase(1, 1, source=1)
+    r.loop("clear")
+    r.add(B0[F], B0[ONE], B0[ZERO])
+
+    # T = (Q.x, Q.y, 1), -P.y, 3 P.x and the twist term
+    r.ldc(B0[B3_TWIST], "b3_0")
+    r.ldc(B0[B3_TWIST + 1], "b3_1")
+    r.setloop(2)
+    r.label("pairs")
+    for n in range(4):
+        r.add(B2[T_OFFSET + n], B2[2 + n], B0[ZERO])
+    r.add(B2[T_OFFSET + 4], B0[ONE], B0[ZERO])
+    r.add(B2[T_OFFSET + 5], B0[ZERO], B0[ZERO])
+    r.sub(B2[1], B0[ZERO], B2[1])
+    r.add(B0[72], B2[0], B2[0])
+    r.add(B2[X3P_OFFSET], B0[72], B2[0])
+    r.setbase(2, 6, source=2)
+    r.loop("pairs")
+
+    # Digits below the leading one
+    r.setloop(CURVES[BLS].loop_positive.bit_length() - 2, pred=PRED_BLS)
+    r.setloop((CURVES[BN].loop_positive | CURVES[BN].loop_negative).bit_length() - 2, pred=PRED_BN)
+    r.label("digits")
+    r.call("miller_step")
+    r.loop("digits")
+    r.call("miller_step")
+
+    # BN254 closing lines through pi(Q) and -pi^2(Q)
+    with r.only(BN):
+        r.setbase(1, F)
+        for negate in (False, True):
+            for pair in PAIR_BASE:
+                r.setbase(2, pair)
+                r.call("twist_frobenius")
+                if negate:
+                    r.sub(B0[pair + 4], B0[ZERO], B0[pair + 4])
+                    r.sub(B0[pair + 5], B0[ZERO], B0[pair + 5])
+                r.call("addition")
+                r.setbase(2, LINE)
+                r.call("fp12_mul")
+
+
+# Final exponentiation pieces, working on block X3
+
+
+def fp4_sqr(asm):
+    """(x + y s)^2 over Fp4 = Fp2[s]/(s^2 - xi) for x at B2, y at B3; the result goes 20 words above each."""
+    r = asm.routine("fp4_sqr", disjoint=True)
+    k = Block(r, [B0[n] for n in SCRATCH[12:]])
+    x, y = (B2[0], B2[1]), (B3[0], B3[1])
+    xx = sqr2(k, x)
+    yy = sqr2(k, y)
+    s = sqr2(k, add2(k, x, y))
+    sub2(k, sub2(k, s, xx), yy, into=(B3[20], B3[21]))
+    add_xi2(k, xx, yy, into=(B2[20], B2[21]))
+    k.flush()
+    r.ret()
+
+
+def cyclotomic_sqr(asm):
+    """Granger-Scott squaring of X3, as three Fp4 squarings and the 3 t -/+ 2 g terms."""
+    r = asm.routine("cyclotomic_sqr")
+    for x, y in ((0, 8), (6, 4), (2, 10)):
+        r.setbase(2, X3 + x)
+        r.setbase(3, X3 + y)
+        r.call("fp4_sqr")
+    k = Block(r, [B0[n] for n in SCRATCH[12:]])
+    g = [(B0[X3 + n], B0[X3 + n + 1]) for n in (0, 6, 2, 8, 4, 10)]
+    t = {n: (B0[X3 + 20 + n], B0[X3 + 21 + n]) for n in (0, 2, 4, 6, 8, 10)}
+    a0, a1, b0, b1, c0, c1 = t[0], t[8], t[6], t[4], t[2], t[10]
+
+    def combine(value, old, sign):
+        d = (sub2 if sign < 0 else add2)(k, value, old)
+        add2(k, add2(k, d, d), value, into=old)
+
+    combine(a0, g[0], -1)
+    combine(a1, g[3], +1)
+    combine(xi2(k, c1), g[1], +1)
+    combine(c0, g[4], -1)
+    combine(b0, g[2], -1)
+    combine(b1, g[5], +1)
+    k.flush()
+    r.ret()
+
+
+def frobenius(asm):
+    """a = a^p for a at B1: conj(c_k) xi^(k(p-1)/6) on the coefficient of w^k, powers of gamma kept running."""
+    r = asm.routine("frobenius", disjoint=[(0, 1)])
+    gamma = (B0[GAMMA], B0[GAMMA + 1])
+    square = (B0[72], B0[73])
+    even = (B0[74], B0[75])
+    r.ldc(gamma[0], "gamma_0")
+    r.ldc(gamma[1], "gamma_1")
+    r.sub(B1[1], B0[ZERO], B1[1])
+    k = Block(r, [B0[n] for n in SCRATCH[4:]])
+    sqr2(k, gamma, into=square)
+    add2(k, square, (B0[ZERO], B0[ZERO]), into=even)
+    k.flush()
+
+    # Odd power at w^(2j+1), then even power at w^(2j+2)
+    r.setloop(3)
+    r.label("odd")
+    k.pred = None
+    mul2(k, (B1[6], B1[7]), gamma, into=(B1[6], B1[7]), conjugate=True)
+    k.flush()
+    r.loop("even")
+    r.ret()
+    r.label("even")
+    mul2(k, (B1[2], B1[3]), even, into=(B1[2], B1[3]), conjugate=True)
+    mul2(k, gamma, square, into=gamma)
+    mul2(k, even, square, into=even)
+    k.flush()
+    r.setbase(1, 2, source=1)
+    r.jump("odd")
+
+
+def copy_routines(asm):
+    """load: X3 = block at B2; store: block at B2 = X3; conjugate: X3 = conj(X3)."""
+    for name, source, target in (("load", 2, 3), ("store", 3, 2)):
+        r = asm.routine(name)
+        r.setbase(3, X3)
+        r.setloop(12)
+        r.label("next")
+        r.add([B0, B1, B2, B3][target][0], [B0, B1, B2, B3][source][0], B0[ZERO])
+        r.setbase(2, 1, source=2)
+        r.setbase(3, 1, source=3)
+        r.loop("next")
+        r.ret()
+    r = asm.routine("conjugate")
+    for n in range(6, 12):
+        r.sub(B0[X3 + n], B0[ZERO], B0[X3 + n])
+    r.ret()
+
+
+def power(asm):
+    """X3 = a^e for a at B2 and e = |x| (BLS12-381) or u (BN254), bit string 2."""
+    r = asm.routine("power")
+    r.call("load")
+    r.setbase(1, X3)
+    r.setloop(CURVES[BLS].hard_parameter.bit_length() - 2, pred=PRED_BLS)
+    r.setloop(CURVES[BN].hard_parameter.bit_length() - 2, pred=PRED_BN)
+    r.label("next")
+    r.call("cyclotomic_sqr")
+    r.bclr(2, "skip")
+    r.call("fp12_mul")
+    r.label("skip")
+    r.loop("next")
+    r.call("cyclotomic_sqr")
+    r.bclr(2, "done")
+    r.call("fp12_mul")
+    r.label("done")
+    r.ret()
+
+
+def invert_fp2(asm):
+    """X3[0..1] = 1 / X3[0..1] by Fermat on its norm; zero stays zero."""
+    r = asm.routine("invert_fp2")
+    x = (B0[X3], B0[X3 + 1])
+    z, w = B0[72], B0[73]
+    r.mul(B0[74], x[0], x[0])
+    r.mul(B0[75], x[1], x[1])
+    r.add(z, B0[74], B0[75])
+    r.add(w, z, B0[ZERO])
+    r.setloop(CURVES[BLS].p.bit_length() - 2, pred=PRED_BLS)
+    r.setloop(CURVES[BN].p.bit_length() - 2, pred=PRED_BN)
+    r.label("next")
+    r.mul(w, w, w)
+    r.bclr(3, "skip")
+    r.mul(w, w, z)
+    r.label("skip")
+    r.loop("next")
+    r.mul(w, w, w)
+    r.mul(w, w, z)
+    r.sub(x[1], B0[ZERO], x[1])
+    r.mul(x[0], x[0], w)
+    r.mul(x[1], x[1], w)
+    r.ret()
+
+
+class Script:
+    """Calls on X3 with the other operand at B2, setting B2 only when it changes."""
+
+    def __init__(self, routine):
+        self.routine = routine
+        self.b2 = None
+
+    def __call__(self, *steps):
+        for step in steps:
+            step, _, curve = step.partition("/")
+            pred = {"": None, "bls": PRED_BLS, "bn": PRED_BN}[curve]
+            name, _, block = step.partition(" ")
+            if block:
+                value = {"F": F, "X0": X0, "X1": X1}[block]
+                if value != self.b2:
+                    self.routine.setbase(2, value)
+                    self.b2 = value
+            self.routine.call({"mul": "fp12_mul", "sqr": "cyclotomic_sqr", "frob": "frobenius",
+                               "conj": "conjugate", "pow": "power"}.get(name, name), pred=pred)
+
+
+def final_exponentiation(asm):
+    """f in F to the result in X3."""
+    r = asm.routine("easy_part")
+    r.setbase(1, X3)
+    run = Script(r)
+
+    # Easy part: g = conj(f)^2 / N, N = f conj(f) in Fp6, 1/N = N^(p^2) N^(p^4) / (N N^(p^2) N^(p^4)).
+    # F holds conj(f) for BLS12-381, whose loop ends with a conjugation.
+    run("load F", "conj/bn", "store X0", "conj/bls", "mul F", "store X1", "frob", "frob", "store F", "frob", "frob", "mul F",
+        "store F", "mul X1", "invert_fp2", "mul F", "mul X0", "mul X0", "store X0", "frob", "frob", "mul X0",
+        "store F")
+    r.ret()
+
+    r = asm.routine("hard_part")
+    r.setbase(1, X3)
+    run = Script(r)
+
+    # BLS12-381: g^(3 (p^4 - p^2 + 1) / r)
+    with r.only(BLS):
+        run.b2 = None
+        run("pow F", "mul F", "conj", "store X0", "pow X0", "mul X0", "conj", "store X0", "frob", "store X1",
+            "pow X0", "conj", "mul X1", "store X0", "pow X0", "store X1", "pow X1", "store X1", "load X0", "frob",
+            "frob", "mul X1", "store X1", "load X0", "conj", "mul X1", "store X0", "load F", "sqr", "mul F",
+            "mul X0")
+
+    # BN254: g^((p^4 - p^2 + 1) / r)
+    with r.only(BN):
+        run.b2 = None
+        run("pow F", "store X0", "load F", "frob", "store X1", "frob", "mul X1", "frob", "mul X1", "store X1",
+            "load F", "sqr", "conj", "mul X1", "store X1",
+            "pow X0", "store F",
+            "load X0", "mul F", "store X0", "frob", "mul X0", "mul F", "sqr", "mul X0", "store X0",
+            "load F", "frob", "conj", "mul F", "frob", "mul X0", "store X0",
+            "pow F", "store F", "frob", "mul F", "store F", "sqr", "mul F", "sqr", "mul X0", "conj",
+            "store F", "sqr", "mul F", "sqr", "mul X1")
+    r.ret()
+
+
+# Conversions
+
+
+def to_montgomery(asm):
+    """Registers 0..11 into Montgomery form, and the constants one, zero and raw 1."""
+    r = asm.routine("to_montgomery")
+    r.ldc(B0[72], "r_squared")
+    r.ldc(B0[RAW_ONE], "raw_one")
+    r.setloop(12)
+    r.label("next")
+    r.mul(B1[0], B1[0], B0[72])
+    r.setbase(1, 1, source=1)
+    r.loop("next")
+    r.mul(B0[ONE], B0[72], B0[RAW_ONE])
+    r.sub(B0[ZERO], B0[RAW_ONE], B0[RAW_ONE])
+    r.add(EIGHT, B0[ONE], B0[ONE])
+    r.add(EIGHT, EIGHT, EIGHT)
+    r.add(EIGHT, EIGHT, EIGHT)
+    r.ret()
+
+
+def from_montgomery(asm):
+    """Canonical form of the 12 registers at B1."""
+    r = asm.routine("from_montgomery")
+    r.setloop(12)
+    r.label("multiply")
+    r.mul(B1[0], B1[0], B0[RAW_ONE])
+    r.setbase(1, 1, source=1)
+    r.loop("multiply")
+    r.setbase(1, -12, source=1)
+    r.setloop(12)
+    r.label("reduce")
+    r.red(B1[0], B1[0])
+    r.setbase(1, 1, source=1)
+    r.loop("reduce")
+    r.ret()
+
+
+# Test entries
+
+
+def test_entry(asm, name, count):
+    r = asm.routine(name, entry=True)
+    r.call("to_montgomery")
+    r.setloop(count)
+    r.label("again")
+    r.call("fp12_mul")
+    r.loop("again")
+    r.call("from_montgomery")
+    r.emit(B0[X0])
+    r.end()
+
+
+TESTS = ["test_fp12_mul_1", "test_fp12_mul_9"]
+
+
+def build(job_routine=None):
+    asm = Assembler()
+    define_constants(asm)
+    fp12_mul(asm)
+    to_montgomery(asm)
+    from_montgomery(asm)
+    test_entry(asm, "test_fp12_mul_1", 1)
+    test_entry(asm, "test_fp12_mul_9", 9)
+    for define in (doubling, addition, miller_step, twist_frobenius, fp4_sqr, cyclotomic_sqr, frobenius,
+                   copy_routines, power, invert_fp2, final_exponentiation):
+        define(asm)
+    job = asm.routine("job", entry=True)
+    job.call("to_montgomery")
+    miller_loop(job)
+    job.call("easy_part")
+    job.call("hard_part")
+    job.setbase(1, X3)
+    job.call("from_montgomery")
+    job.emit(B0[X3])
+    job.end()
+    return asm.link(job="job", tests=TESTS)
