@@ -1,0 +1,159 @@
+# Nephrite-PE floorplan
+
+source flow/load.tcl
+set out_dir $flow_dir/floorplan
+file mkdir $out_dir
+
+# Read the synthesized netlist
+read_verilog $netlist
+link_design $design
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value origin step} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-9) * $step}]
+}
+
+# Sum cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core from the utilization
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set site_master $found
+  }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $height_to_width) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $height_to_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
+# Find the macros
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc bank_of {inst} {
+  regexp {g_bank\\?\[(\d+)} [$inst getName] -> bank
+  return $bank
+}
+
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Place the microcode store in the north corners
+# Each corner holds one facing pair, the left macro mirrored so that both pin
+# edges face the channel between them.
+set ucode_macros [lsort -command {apply {{a b} {expr {[bank_of $a] - [bank_of $b]}}}} [macros_of fakeram_256x128]]
+set ucode_master [[lindex $ucode_macros 0] getMaster]
+set ucode_width [microns [$ucode_master getWidth]]
+set ucode_height [microns [$ucode_master getHeight]]
+set ucode_pair_width [expr {2 * $ucode_width + $pin_channel}]
+set ucode_bottom [snap_down [expr {$core_top - $ucode_height}] $core_bottom $row_height]
+set west_outer [snap_up $core_left $core_left $site_width]
+set west_inner [snap_up [expr {$west_outer + $ucode_width + $pin_channel}] $core_left $site_width]
+set east_outer [snap_down [expr {$core_right - $ucode_width}] $core_left $site_width]
+set east_inner [snap_down [expr {$east_outer - $pin_channel - $ucode_width}] $core_left $site_width]
+foreach inst $ucode_macros x [list $west_outer $west_inner $east_inner $east_outer] orientation {MY R0 MY R0} {
+  place_at $inst $x $ucode_bottom $orientation
+}
+
+# Place the register file at the centre
+# Copy A's row stands over copy B's row, bank k of A above bank k of B. The
+# block moves down where the microcode corners would reach it.
+set regfile_macros [macros_of fakeregfile_128x64]
+set regfile_master [[lindex $regfile_macros 0] getMaster]
+set regfile_width [microns [$regfile_master getWidth]]
+set regfile_height [microns [$regfile_master getHeight]]
+set regfile_pair_width [expr {2 * $regfile_width + $pin_channel}]
+set regfile_block_width [expr {3 * $regfile_pair_width + 2 * $regfile_pair_gap}]
+set regfile_block_height [expr {2 * $regfile_height + $regfile_row_gap}]
+set regfile_left [snap_down [expr {($core_left + $core_right - $regfile_block_width) / 2}] $core_left $site_width]
+set regfile_top [expr {($core_bottom + $core_top + $regfile_block_height) / 2}]
+set regfile_top [expr {min($regfile_top, $ucode_bottom - $regfile_clearance)}]
+set regfile_bottom [snap_down [expr {$regfile_top - $regfile_block_height}] $core_bottom $row_height]
+set row_a [snap_up [expr {$regfile_bottom + $regfile_height + $regfile_row_gap}] $core_bottom $row_height]
+foreach inst $regfile_macros {
+  set bank [bank_of $inst]
+  set pair_left [snap_up [expr {$regfile_left + ($bank / 2) * ($regfile_pair_width + $regfile_pair_gap)}] $core_left $site_width]
+  if {$bank % 2 == 0} {
+    set x $pair_left
+    set orientation MY
+  } else {
+    set x [snap_up [expr {$pair_left + $regfile_width + $pin_channel}] $core_left $site_width]
+    set orientation R0
+  }
+  set y [expr {[string match *u_copy_a* [$inst getName]] ? $row_a : $regfile_bottom}]
+  place_at $inst $x $y $orientation
+}
+puts [format "floorplan: register file %.2f x %.2f um at (%.2f, %.2f)" \
+  $regfile_block_width $regfile_block_height $regfile_left $regfile_bottom]
+
+# Cut rows under macro halos and add taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Assign pins to their edges
+# West and east pins stop short of the microcode corners, and north pins stay
+# between the two corner pairs.
+set side_top [expr {$ucode_bottom - $pin_corner_clearance}]
+set north_left [expr {$core_left + $ucode_pair_width + $pin_corner_clearance}]
+set north_right [expr {$core_right - $ucode_pair_width - $pin_corner_clearance}]
+set_io_pin_constraint -pin_names [get_ports op_*] -region left:[format %.3f $core_bottom]-[format %.3f $side_top]
+set_io_pin_constraint -pin_names [get_ports res_*] -region right:[format %.3f $core_bottom]-[format %.3f $side_top]
+set_io_pin_constraint -pin_names [get_ports {s_axi_* irq clk cfg_clk rst_n cfg_rst_n}] \
+  -region top:[format %.3f $north_left]-[format %.3f $north_right]
+set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
+place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -corner_avoidance $pin_corner_clearance
+
+# Build the power grid
+source flow/power_grid.tcl
+
+# Save the floorplan
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+puts "floorplan: saved $out_dir/$design.odb"

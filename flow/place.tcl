@@ -1,0 +1,43 @@
+# Nephrite-PE placement
+
+source flow/load.tcl
+set in_dir $flow_dir/floorplan
+set out_dir $flow_dir/place
+file mkdir $out_dir
+
+# Read the floorplan
+read_db $in_dir/$design.odb
+read_sdc $func_sdc
+set_routing_layers -signal $signal_bottom-$signal_top
+
+# Swap in scan flops
+source flow/scan_swap.tcl
+
+# Place globally
+global_placement -density $place_density
+write_db $out_dir/global.odb
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out_dir/timing.rpt
+report_tns -digits 1 >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 5 -format summary -digits 1 >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.rpt
+report_design_area
+
+# Save the placement
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+puts "place: saved $out_dir/$design.odb"

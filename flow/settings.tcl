@@ -1,0 +1,64 @@
+# Nephrite-PE layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Inputs and outputs
+set design nephrite_pe
+set flow_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist $flow_dir/synth/nephrite_pe.v
+set func_sdc constraints/nephrite_pe.func.sdc
+
+# Floorplan
+set utilization 0.63
+set height_to_width 1.4
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel 10.0
+set regfile_pair_gap 6.0
+set regfile_row_gap 12.0
+set regfile_clearance 10.0
+
+# Pins
+set pin_layer_across M4
+set pin_layer_along M5
+set pin_corner_clearance 5.0
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 21.6
+set mesh_resistance_m8 8.4e-3
+set mesh_resistance_m9 8.9e-3
+
+# Routing layers
+set signal_bottom M2
+set signal_top M7
+
+# Placement
+set place_density 0.62
+set scan_chain_count 16
+set scan_flop_pairs {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+  DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R
+  DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+  DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R
+}
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+set region_density_limit 0.65
