@@ -27,6 +27,7 @@ PIN_SIDES = [
     ("scan_", "south"),
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SITES = {}
 CHECKS = ["utilization", "macros", "halos", "pins", "layers", "scan", "densities"]
 
 
@@ -57,6 +58,7 @@ def read_lef(paths):
     masters = {}
     for path in paths:
         name = None
+        site = None
         pin = None
         pin_use = None
         with open(path) as handle:
@@ -64,7 +66,12 @@ def read_lef(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and name is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and name is None and site:
+                    masters.setdefault("_sites", {})[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif words[0] == "MACRO":
                     name = words[1]
                     masters[name] = {"size": None, "block": False, "pin_x": []}
                 elif name and words[0] == "SIZE":
@@ -82,13 +89,14 @@ def read_lef(paths):
                     pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
+    sites = masters.pop("_sites", {})
     for master in masters.values():
         if master["block"] and master["pin_x"]:
             width = master["size"][0]
             low = min(x for x, _ in master["pin_x"])
             high = max(x for _, x in master["pin_x"])
             master["pin_edge"] = "left" if high < width / 2 else "right" if low > width / 2 else "both"
-    return masters
+    return masters, sites
 
 
 def statements(text):
@@ -105,16 +113,17 @@ def section(text, name):
 
 def read_def(path):
     with open(path) as handle:
-        text = handle.read()
+        text = "".join(line for line in handle if not line.lstrip().startswith("#"))
     design = {"path": path}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
 
     rows = []
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
         rows.append((x, y, count_x, count_y, step_x, step_y))
+        design["site"] = match.group(1)
     design["rows"] = rows
 
     components = {}
@@ -206,8 +215,7 @@ def core_box(design):
 
 
 def row_height(design, masters):
-    rows = sorted({row[1] for row in design["rows"]})
-    return rows[1] - rows[0] if len(rows) > 1 else 0
+    return round(SITES[design["site"]][1] * design["dbu"])
 
 
 def overlap(a, b):
@@ -569,7 +577,8 @@ def main():
 
     lef_dir = args.lef_dir or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     settings = read_settings(args.settings)
-    masters = read_lef([os.path.join(lef_dir, name) for name in KIT_LEFS])
+    masters, sites = read_lef([os.path.join(lef_dir, name) for name in KIT_LEFS])
+    SITES.update(sites)
     print(f"reading {args.def_path}")
     design = read_def(args.def_path)
     print(f"  {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
