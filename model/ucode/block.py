@@ -165,6 +165,14 @@ def sqr2(k, x, into=None):
     return (r0, r1)
 
 
+def sqr2_open(k, x, into):
+    """The two products of a square, (x0 + x1)(x0 - x1) and x0 x1, left for the caller to double the second."""
+    s = k.add(x[0], x[1])
+    d = k.sub(x[0], x[1])
+    k.mul(s, d, into[0])
+    k.mul(x[0], x[1], into[1])
+
+
 def mulfp2(k, x, scalar, into=None):
     into = into or (None, None)
     return (k.mul(x[0], scalar, into[0]), k.mul(x[1], scalar, into[1]))

@@ -2,7 +2,7 @@
 
 from model.asm import B0, B1, B2, B3, BLS, BN, PRED_BLS, PRED_BN, Assembler
 from model.curve import CURVES
-from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2, sub2, xi2
+from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2_open, sqr2, sub2, xi2
 
 # Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
 #
@@ -37,6 +37,7 @@ RAW_ONE = 69
 SCRATCH = list(range(72, 128))
 WIDE_SCRATCH = SCRATCH + list(range(36, 52))
 GAMMA = 67
+FP4_SCRATCH = list(range(92, 128))
 
 
 def montgomery(curve, value):
@@ -291,15 +292,26 @@ def miller_loop(r):
 
 
 def fp4_sqr(asm):
-    """(x + y s)^2 over Fp4 = Fp2[s]/(s^2 - xi) for x at B2, y at B3; the result goes 20 words above each."""
-    r = asm.routine("fp4_sqr", disjoint=True)
-    k = Block(r, [B0[n] for n in SCRATCH[12:]])
+    """(x + y s)^2 over Fp4 = Fp2[s]/(s^2 - xi) for x at B2 and y at B3, in two calls so that the
+    three squarings of a cyclotomic squaring overlap: products first, into words 20 and 32 above x and
+    20 above y, then the sums, which leave x^2 + xi y^2 20 above x and 2 x y 20 above y."""
+    r = asm.routine("fp4_products", disjoint=True)
+    k = Block(r, [B0[n] for n in FP4_SCRATCH])
     x, y = (B2[0], B2[1]), (B3[0], B3[1])
-    xx = sqr2(k, x)
-    yy = sqr2(k, y)
-    s = sqr2(k, add2(k, x, y))
-    sub2(k, sub2(k, s, xx), yy, into=(B3[20], B3[21]))
+    sqr2_open(k, x, (B2[20], B2[21]))
+    sqr2_open(k, y, (B3[20], B3[21]))
+    sqr2_open(k, add2(k, x, y), (B2[32], B2[33]))
+    k.flush()
+    r.ret()
+
+    r = asm.routine("fp4_sums", disjoint=True)
+    k = Block(r, [B0[n] for n in FP4_SCRATCH])
+    xx = (B2[20], k.add(B2[21], B2[21]))
+    yy = (k.add(B3[20], B0[ZERO]), k.add(B3[21], B3[21]))
+    ss = (B2[32], k.add(B2[33], B2[33]))
+    t1 = sub2(k, ss, xx)
     add_xi2(k, xx, yy, into=(B2[20], B2[21]))
+    sub2(k, t1, yy, into=(B3[20], B3[21]))
     k.flush()
     r.ret()
 
@@ -307,11 +319,12 @@ def fp4_sqr(asm):
 def cyclotomic_sqr(asm):
     """Granger-Scott squaring of X3, as three Fp4 squarings and the 3 t -/+ 2 g terms."""
     r = asm.routine("cyclotomic_sqr")
-    for x, y in ((0, 8), (6, 4), (2, 10)):
-        r.setbase(2, X3 + x)
-        r.setbase(3, X3 + y)
-        r.call("fp4_sqr")
-    k = Block(r, [B0[n] for n in SCRATCH[12:]])
+    for name in ("fp4_products", "fp4_sums"):
+        for x, y in ((0, 8), (6, 4), (2, 10)):
+            r.setbase(2, X3 + x)
+            r.setbase(3, X3 + y)
+            r.call(name)
+    k = Block(r, [B0[n] for n in FP4_SCRATCH])
     g = [(B0[X3 + n], B0[X3 + n + 1]) for n in (0, 6, 2, 8, 4, 10)]
     t = {n: (B0[X3 + 20 + n], B0[X3 + 21 + n]) for n in (0, 2, 4, 6, 8, 10)}
     a0, a1, b0, b1, c0, c1 = t[0], t[8], t[6], t[4], t[2], t[10]
