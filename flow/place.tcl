@@ -14,8 +14,9 @@ set_routing_layers -signal $signal_bottom-$signal_top
 source flow/scan_swap.tcl
 
 # Place globally
-global_placement -density $place_density
+global_placement -timing_driven -density $place_density
 write_db $out_dir/global.odb
+write_def $out_dir/global.def
 
 # Stitch the chains by location
 source flow/scan_stitch.tcl
