@@ -29,7 +29,9 @@ $(PLACE_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/nephrite_pe.odb flow/place.tcl fl
 	  || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -h '^scan:\|^place:' $(PLACE_DIR)/place.log
 	@head -2 $(PLACE_DIR)/timing.rpt
-	@$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def --densities-only | tee $(PLACE_DIR)/region_density.rpt
+	@{ echo "first global placement"; $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/global.def --densities-only; \
+	   echo "detailed placement"; $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def --densities-only; } \
+	  | tee $(PLACE_DIR)/region_density.rpt
 
 floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DIR)/nephrite_pe.def
