@@ -146,12 +146,16 @@ def mul2(k, x, y, into=None, conjugate=False):
     return (r0, r1)
 
 
-def mul2_schoolbook(k, x, y, into=None):
+def mul2_schoolbook(k, x, y, into=None, conjugate=False):
     """Four products and two additions: two words shorter than Karatsuba, for code off the hot path."""
     into = into or (None, None)
     products = [k.mul(x[0], y[0]), k.mul(x[1], y[1]), k.mul(x[0], y[1]), k.mul(x[1], y[0])]
-    r0 = k.sub(products[0], products[1], into[0])
-    r1 = k.add(products[2], products[3], into[1])
+    if conjugate:
+        r0 = k.add(products[0], products[1], into[0])
+        r1 = k.sub(products[2], products[3], into[1])
+    else:
+        r0 = k.sub(products[0], products[1], into[0])
+        r1 = k.add(products[2], products[3], into[1])
     return (r0, r1)
 
 

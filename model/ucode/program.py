@@ -361,14 +361,16 @@ def frobenius(asm):
     r.setloop(3)
     r.label("odd")
     k.pred = None
-    mul2(k, (B1[6], B1[7]), gamma, into=(B1[6], B1[7]), conjugate=True)
+    mul2_schoolbook(k, (B1[6], B1[7]), gamma, into=(B1[6], B1[7]), conjugate=True)
     k.flush()
     r.loop("even")
     r.ret()
+
+    # Even power, then both powers times gamma^2
     r.label("even")
-    mul2(k, (B1[2], B1[3]), even, into=(B1[2], B1[3]), conjugate=True)
-    mul2(k, gamma, square, into=gamma)
-    mul2(k, even, square, into=even)
+    mul2_schoolbook(k, (B1[2], B1[3]), even, into=(B1[2], B1[3]), conjugate=True)
+    mul2_schoolbook(k, gamma, square, into=gamma)
+    mul2_schoolbook(k, even, square, into=even)
     k.flush()
     r.setbase(1, 2, source=1)
     r.jump("odd")
@@ -437,25 +439,33 @@ def invert_fp2(asm):
     r.ret()
 
 
+OPERATIONS = {"mul": "fp12_mul", "sqr": "cyclotomic_sqr", "frob": "frobenius", "conj": "conjugate", "pow": "power",
+              "load": "load", "store": "store"}
+BLOCKS = {"F": F, "X0": X0, "X1": X1}
+
+
 class Script:
-    """Calls on X3 with the other operand at B2, setting B2 only when it changes."""
+    """Calls on X3. An operation on another block goes through a two-word stub that sets B2 and jumps,
+    which is shorter than a set-base word at every call."""
 
     def __init__(self, routine):
         self.routine = routine
-        self.b2 = None
 
     def __call__(self, *steps):
         for step in steps:
             step, _, curve = step.partition("/")
             pred = {"": None, "bls": PRED_BLS, "bn": PRED_BN}[curve]
             name, _, block = step.partition(" ")
-            if block:
-                value = {"F": F, "X0": X0, "X1": X1}[block]
-                if value != self.b2:
-                    self.routine.setbase(2, value)
-                    self.b2 = value
-            self.routine.call({"mul": "fp12_mul", "sqr": "cyclotomic_sqr", "frob": "frobenius",
-                               "conj": "conjugate", "pow": "power"}.get(name, name), pred=pred)
+            target = f"{name}_{block}" if block else OPERATIONS.get(name, name)
+            self.routine.call(target, pred=pred)
+
+
+def block_stubs(asm):
+    for name, routine in OPERATIONS.items():
+        for block, value in BLOCKS.items():
+            r = asm.routine(f"{name}_{block}")
+            r.setbase(2, value)
+            r.jump(routine)
 
 
 def final_exponentiation(asm):
@@ -477,7 +487,6 @@ def final_exponentiation(asm):
 
     # BLS12-381: g^(3 (p^4 - p^2 + 1) / r)
     with r.only(BLS):
-        run.b2 = None
         run("pow F", "mul F", "conj", "store X0", "pow X0", "mul X0", "conj", "store X0", "frob", "store X1",
             "pow X0", "conj", "mul X1", "store X0", "pow X0", "store X1", "pow X1", "store X1", "load X0", "frob",
             "frob", "mul X1", "store X1", "load X0", "conj", "mul X1", "store X0", "load F", "sqr", "mul F",
@@ -485,7 +494,6 @@ def final_exponentiation(asm):
 
     # BN254: g^((p^4 - p^2 + 1) / r)
     with r.only(BN):
-        run.b2 = None
         run("pow F", "store X0", "load F", "frob", "store X1", "frob", "mul X1", "frob", "mul X1", "store X1",
             "load F", "sqr", "conj", "mul X1", "store X1",
             "pow X0", "store F",
@@ -537,10 +545,14 @@ def from_montgomery(asm):
 # Test entries
 
 
-def test_entry(asm, name, count):
-    r = asm.routine(name, entry=True)
-    r.call("to_montgomery")
-    r.setloop(count)
+def test_entries(asm):
+    """a = a^(2^N) by N calls of the job's own Fp12 multiplication, a in registers 0..11."""
+    for name, count in (("test_fp12_mul_1", 1), ("test_fp12_mul_9", 9)):
+        r = asm.routine(name, entry=True)
+        r.call("to_montgomery")
+        r.setloop(count)
+        r.jump("square_repeatedly")
+    r = asm.routine("square_repeatedly")
     r.label("again")
     r.call("fp12_mul")
     r.loop("again")
@@ -558,10 +570,9 @@ def build(job_routine=None):
     fp12_mul(asm)
     to_montgomery(asm)
     from_montgomery(asm)
-    test_entry(asm, "test_fp12_mul_1", 1)
-    test_entry(asm, "test_fp12_mul_9", 9)
+    test_entries(asm)
     for define in (doubling, addition, miller_step, twist_frobenius, fp4_sqr, cyclotomic_sqr, frobenius,
-                   copy_routines, power, invert_fp2, final_exponentiation):
+                   copy_routines, power, invert_fp2, final_exponentiation, block_stubs):
         define(asm)
     job = asm.routine("job", entry=True)
     job.call("to_montgomery")
