@@ -489,23 +489,39 @@ class Image:
         return "\n".join(lines)
 
     def report(self, cycles=True):
-        """Return one line per routine: words, products, adder operations and ISS cycles for both curves."""
-        from model.iss import Iss
-        iss = Iss(self.words)
+        """Return one line per routine: words, products, adder operations and ISS cycles for both curves.
+
+        Cycles come from running the job and every test entry on zero operands. An entry shows its whole run,
+        and any other routine the mean time from its call to its return, with the routines it calls.
+        """
+        figures = {info.name: ["", ""] for info in self.routines}
+        if cycles:
+            figures = self._cycles()
         lines = [f"{'routine':<24} {'address':>7} {'words':>6} {'products':>8} {'adds':>5} "
                  f"{'cycles BLS12-381':>17} {'cycles BN254':>13}"]
         for info in self.routines:
-            figures = ["", ""]
-            if cycles:
-                figures = [str(iss.run_routine(curve, info.address).cycles) for curve in CURVES]
+            bls, bn = figures[info.name]
             lines.append(f"{info.name:<24} {info.address:>7} {info.words:>6} {info.products:>8} {info.adds:>5} "
-                         f"{figures[0]:>17} {figures[1]:>13}")
+                         f"{bls:>17} {bn:>13}")
         lines.append(f"{'constants':<24} {self.code_words:>7} {self.used - self.code_words:>6}")
         lines.append(f"{'image':<24} {'':>7} {self.used:>6} of {IMAGE_WORDS}")
-        if cycles:
-            lines.append("Cycles are ISS estimates for one run from the routine's address with every base and "
-                         "register zero, including the routines it calls.")
         return "\n".join(lines)
+
+    def _cycles(self):
+        from model.iss import Iss
+        iss = Iss(self.words)
+        names = {info.address: info.name for info in self.routines}
+        figures = {info.name: ["-", "-"] for info in self.routines}
+        for curve in CURVES:
+            profile = {}
+            for name, address in zip(self.entry_names, self.entries):
+                result = iss.run_job(curve, [0] * 12, entry=address, profile=profile)
+                figures[name][curve] = str(result.cycles)
+            for address, durations in profile.items():
+                name = names.get(address)
+                if name is not None and name not in self.entry_names:
+                    figures[name][curve] = str(round(sum(durations) / len(durations)))
+        return figures
 
 
 # Base tracking

@@ -131,16 +131,17 @@ class Iss:
         self.decoded = [tuple((value >> low) & ((1 << width) - 1) for low, width in FIELDS.values())
                         for value in words]
 
-    def run_job(self, curve, elements, entry=0, timing=True, trace=None):
+    def run_job(self, curve, elements, entry=0, timing=True, trace=None, profile=None):
         """Run a job on 12 input elements and return its Result with the error override applied.
 
         ``timing=False`` skips the cycle model (registers are then written at issue). A list given as ``trace``
-        receives (cycle, address) for every word that issues.
+        receives (cycle, address) for every word that issues. A dict given as ``profile`` collects, per called
+        address, the cycles from each call to its return.
         """
         written, error = check_elements(curve, elements)
         registers = [0] * REGISTERS
         registers[:ELEMENTS] = written
-        result = self._execute(curve, entry, registers, timing, False, trace)
+        result = self._execute(curve, entry, registers, timing, False, trace, profile)
         if not result.emits:
             raise IssError("the job ended without EMIT")
         result.elements = list(result.emits[-1])
@@ -153,16 +154,16 @@ class Iss:
             result.beats = pack_beats(result.elements)
         return result
 
-    def run_routine(self, curve, address, registers=None, timing=True, trace=None):
+    def run_routine(self, curve, address, registers=None, timing=True, trace=None, profile=None):
         """Run from an address with the given registers (zero by default) and return the Result."""
         registers = list(registers) if registers is not None else [0] * REGISTERS
-        result = self._execute(curve, address, registers, timing, True, trace)
+        result = self._execute(curve, address, registers, timing, True, trace, profile)
         if result.emits:
             result.elements = list(result.emits[-1])
             result.beats = pack_beats(result.elements)
         return result
 
-    def _execute(self, curve, pc, registers, timing, stop_on_return, trace):
+    def _execute(self, curve, pc, registers, timing, stop_on_return, trace, profile):
         modulus = MODULUS[curve]
         twice = 2 * modulus
         bits = MONT_BITS[curve]
@@ -177,6 +178,7 @@ class Iss:
         counter = 0
         bases = [0, 0, 0, 0]
         stack = []
+        calls = []
         emits = []
         issued = 0
 
@@ -356,7 +358,9 @@ class Iss:
             elif ctl == CTL_CALL:
                 if len(stack) == STACK_DEPTH:
                     stack.pop(0)
+                    calls.pop(0)
                 stack.append((pc + 1, counter, tuple(bases)))
+                calls.append((target, cycle))
                 next_pc = target
             elif ctl == CTL_RET:
                 if not stack:
@@ -365,6 +369,9 @@ class Iss:
                         break
                     fail("return with an empty stack")
                 next_pc, counter, saved = stack.pop()
+                called, begin = calls.pop()
+                if profile is not None:
+                    profile.setdefault(called, []).append(cycle + 1 + BRANCH_PENALTY - begin)
                 bases = list(saved)
             elif ctl == CTL_BSET or ctl == CTL_BCLR:
                 bit = (strings[imm & 3] >> counter) & 1
