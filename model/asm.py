@@ -505,6 +505,9 @@ class Image:
                          f"{bls:>17} {bn:>13}")
         lines.append(f"{'constants':<24} {self.code_words:>7} {self.used - self.code_words:>6}")
         lines.append(f"{'image':<24} {'':>7} {self.used:>6} of {IMAGE_WORDS}")
+        if cycles:
+            lines.append("A dash marks a routine that no run entered by a call (it is reached by jumps only, or not "
+                         "on that curve).")
         return "\n".join(lines)
 
     def _cycles(self):

@@ -110,8 +110,13 @@ def test_nested_calls_restore_bases_and_counter():
     leaf.ret()
 
     registers = [1, 5] + [0] * 126
+    image = asm.link()
     for curve in CURVES:
-        result = Iss(asm.link().words).run_routine(curve, 0, registers)
+        profile = {}
+        result = Iss(image.words).run_routine(curve, 0, registers, profile=profile)
+        outer_time, inner_time, leaf_time = (profile[image.symbols[name]] for name in ("outer", "inner", "leaf"))
+        assert len(outer_time) == len(inner_time) == len(leaf_time) == 1
+        assert outer_time[0] > inner_time[0] > leaf_time[0] > 0
         assert result.registers[10] == 5
         assert result.registers[30] == 2
         assert result.registers[70] == 5
