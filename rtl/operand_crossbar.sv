@@ -55,29 +55,35 @@ module operand_crossbar #(
   assign rf_read1_en   = seq_read_en;
   assign rf_read1_addr = seq_read1_addr;
 
-  // Register read data per consumer
-  // Each lane, the adder and the packer get their own copy so that one register drives one region.
-  (* keep *) logic [LANES-1:0][383:0] lane_copy_a;
-  (* keep *) logic [LANES-1:0][383:0] lane_copy_b;
-  (* keep *) logic [383:0]            adder_copy_a;
-  (* keep *) logic [383:0]            adder_copy_b;
-  (* keep *) logic [383:0]            packer_copy;
+  // Register read data per consumer group
+  // Two neighbouring lanes share a copy, and the adder shares one with the packer, so that every
+  // register drives one side of the die.
+  localparam int LANE_GROUPS = (LANES + 1) / 2;
+
+  (* keep *) logic [LANE_GROUPS-1:0][383:0] lane_copy_a;
+  (* keep *) logic [LANE_GROUPS-1:0][383:0] lane_copy_b;
+  (* keep *) logic [383:0]                  adder_copy_a;
+  (* keep *) logic [383:0]                  adder_copy_b;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_copy_a[lane] <= rf_read0_data;
-      lane_copy_b[lane] <= rf_read1_data;
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      lane_copy_a[group] <= rf_read0_data;
+      lane_copy_b[group] <= rf_read1_data;
     end
     adder_copy_a <= rf_read0_data;
     adder_copy_b <= rf_read1_data;
-    packer_copy  <= rf_read0_data;
   end
 
-  assign lane_operand_a  = lane_copy_a;
-  assign lane_operand_b  = lane_copy_b;
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_operand_a[lane] = lane_copy_a[lane / 2];
+      lane_operand_b[lane] = lane_copy_b[lane / 2];
+    end
+  end
+
   assign adder_operand_a = adder_copy_a;
   assign adder_operand_b = adder_copy_b;
-  assign packer_data     = packer_copy;
+  assign packer_data     = adder_copy_a;
 
   // Arbitrate the write port
   logic lanes_blocked;
@@ -94,26 +100,22 @@ module operand_crossbar #(
     end
   end
 
-  // Select the write data
+  // Select the write data from one-hot grants
+  logic unpacker_grant;
+
+  assign unpacker_grant = unpacker_valid && !adder_valid && !const_valid && !(|lane_valid);
+
   always_comb begin
-    rf_write_en   = 1'b1;
-    rf_write_addr = unpacker_addr;
-    rf_write_data = unpacker_data;
-    if (adder_valid) begin
-      rf_write_addr = adder_dest;
-      rf_write_data = adder_data;
-    end else if (const_valid) begin
-      rf_write_addr = const_dest;
-      rf_write_data = const_data;
-    end else if (|lane_valid) begin
-      for (int lane = LANES - 1; lane >= 0; lane--) begin
-        if (lane_valid[lane]) begin
-          rf_write_addr = lane_dest[lane];
-          rf_write_data = lane_data[lane];
-        end
-      end
-    end else begin
-      rf_write_en = unpacker_valid;
+    rf_write_en   = adder_valid || const_valid || (|lane_valid) || unpacker_valid;
+    rf_write_addr = ({7{adder_valid}} & adder_dest)
+                  | ({7{const_grant}} & const_dest)
+                  | ({7{unpacker_grant}} & unpacker_addr);
+    rf_write_data = ({384{adder_valid}} & adder_data)
+                  | ({384{const_grant}} & const_data)
+                  | ({384{unpacker_grant}} & unpacker_data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rf_write_addr = rf_write_addr | ({7{lane_grant[lane]}} & lane_dest[lane]);
+      rf_write_data = rf_write_data | ({384{lane_grant[lane]}} & lane_data[lane]);
     end
   end
 

@@ -135,10 +135,47 @@ module sequencer
   assign is_emit     = (word.ctl == CTL_EMIT);
   assign is_end      = (word.ctl == CTL_END);
 
-  // Resolve register addresses
-  assign addr_a = bases[word.a_base] + word.a_off;
-  assign addr_b = bases[word.b_base] + word.b_off;
-  assign addr_d = bases[word.d_base] + word.d_off;
+  // Resolve register addresses when a word is loaded
+  // The next head's addresses and SETBASE result are computed with the bases as they are and as the
+  // current SETBASE leaves them, and one set is picked late. This keeps the base adders out of the
+  // cycle that looks up the scoreboard. A RET needs no set of its own because it flushes the queue.
+  typedef struct packed {
+    logic [6:0] a;
+    logic [6:0] b;
+    logic [6:0] d;
+    logic [6:0] base_value;
+  } resolved_t;
+
+  function automatic resolved_t resolve(input ucode_word_t next_word, input logic [3:0][6:0] base_regs);
+    resolved_t result;
+    logic [6:0] source;
+    source = next_word.imm[IMM_BASE_REL] ? base_regs[next_word.imm[IMM_BASE_SRC_LO +: 2]] : 7'd0;
+    result.a          = base_regs[next_word.a_base] + next_word.a_off;
+    result.b          = base_regs[next_word.b_base] + next_word.b_off;
+    result.d          = base_regs[next_word.d_base] + next_word.d_off;
+    result.base_value = source + next_word.imm[6:0];
+    return result;
+  endfunction
+
+  ucode_word_t     next_head;
+  frame_t          stack_top;
+  logic [3:0][6:0] bases_after_set;
+  resolved_t       resolved;
+  resolved_t       resolved_keep;
+  resolved_t       resolved_set;
+
+  always_comb begin
+    bases_after_set = bases;
+    bases_after_set[word.imm[IMM_BASE_DST_LO +: 2]] = resolved.base_value;
+  end
+
+  assign stack_top     = stack[stack_ptr - 2'd1];
+  assign resolved_keep = resolve(next_head, bases);
+  assign resolved_set  = resolve(next_head, bases_after_set);
+
+  assign addr_a = resolved.a;
+  assign addr_b = resolved.b;
+  assign addr_d = resolved.d;
 
   // Interlock
   logic            checks_registers;
@@ -218,10 +255,8 @@ module sequencer
   logic [9:0]  taken_pc;
   logic        redirect;
   logic        job_end;
-  frame_t      stack_top;
 
   assign counter_decremented = counter - 16'd1;
-  assign stack_top           = stack[stack_ptr - 2'd1];
 
   always_comb begin
     taken    = 1'b0;
@@ -343,7 +378,8 @@ module sequencer
   ucode_word_t [2:0] kept_word;
   logic [2:0]  kept_valid;
 
-  assign incoming = ucode_word_t'(fetch_data[62:0]);
+  assign incoming  = ucode_word_t'(fetch_data[62:0]);
+  assign next_head = queue_valid[1] ? queue_word[1] : incoming;
 
   always_comb begin
     if (fire) begin
@@ -381,6 +417,21 @@ module sequencer
     end
   end
 
+  // Addresses follow the head
+  // The choice between the two sets rests on the decode alone, and only the load enable waits for
+  // the issue decision.
+  logic head_sets_base;
+
+  assign head_sets_base = word_valid && pred_ok && (word.ctl == CTL_SETBASE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolved <= '0;
+    end else if (fire || !word_valid) begin
+      resolved <= head_sets_base ? resolved_set : resolved_keep;
+    end
+  end
+
   // Issue position and word progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,12 +463,10 @@ module sequencer
 
   // Bases, counter and call stack
   frame_t frame_now;
-  logic [6:0] base_source;
 
   assign frame_now.pc      = issue_pc + 10'd1;
   assign frame_now.counter = counter;
   assign frame_now.bases   = bases;
-  assign base_source       = word.imm[IMM_BASE_REL] ? bases[word.imm[IMM_BASE_SRC_LO +: 2]] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -449,7 +498,7 @@ module sequencer
           counter <= word.imm;
         end
         CTL_SETBASE: begin
-          bases[word.imm[IMM_BASE_DST_LO +: 2]] <= base_source + word.imm[6:0];
+          bases <= bases_after_set;
         end
         default: begin
         end
