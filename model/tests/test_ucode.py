@@ -114,7 +114,6 @@ def test_tower_routines(image, iss, index):
 @pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
 def test_miller_steps(image, iss, index):
     curve = CURVES[index]
-    t = curve.tower
     generator = random.Random(20 + index)
     P, Q = random_pairs(curve, generator)[0]
     T = tuple((generator.randrange(curve.p), generator.randrange(curve.p)) for _ in range(3))
@@ -187,3 +186,23 @@ def test_jobs(image, iss, index):
 
     # The schedule does not depend on data
     assert len(cycles) == 1
+
+
+def test_lane_counts(image):
+    curve = CURVES[0]
+    generator = random.Random(50)
+    elements = job_elements(random_pairs(curve, generator))
+    expected = reference.job(0, elements)[0]
+    a = [generator.randrange(curve.p) for _ in range(12)]
+    figures = []
+    for lanes in (2, 3, 4, 5):
+        iss = Iss(image.words, lanes=lanes)
+        one = iss.run_job(0, a, entry=image.entries[1]).cycles
+        nine = iss.run_job(0, a, entry=image.entries[2]).cycles
+        figures.append((nine - one) / 8)
+        say(curve.name, lanes, "lanes:", figures[-1], "cycles an Fp12 multiplication")
+        if lanes in (2, 5):
+            result = iss.run_job(0, elements)
+            assert result.elements == expected
+            say(curve.name, lanes, "lanes: job matches in", result.cycles, "cycles")
+    assert figures == sorted(figures, reverse=True)

@@ -2,7 +2,7 @@
 
 from collections import deque
 
-from model.asm import B0, PRED_BLS, PRED_BN
+from model.asm import B0, PRED_BN
 
 EIGHT = B0[71]
 

@@ -6,28 +6,30 @@ from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2,
 
 # Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
 #
-# | registers | Miller loop                                  | final exponentiation   |
-# |-----------|----------------------------------------------|------------------------|
-# | 0..5      | pair 1: P.x, -P.y, Q.x (2), Q.y (2)          | block X0               |
-# | 6..11     | pair 2, same order                           | block X0               |
-# | 12..23    | f                                            | f, block F             |
-# | 24..35    | line as a sparse Fp12                        | block X1               |
-# | 36..47    | free                                         | block X2               |
-# | 52..57    | pair 1: T = (X, Y, Z)                        | block X3 (52..63)      |
-# | 58..63    | pair 2: T                                    | block X3               |
-# | 64, 70    | 3 P.x of pair 1 and pair 2                   |                        |
-# | 65        | one (R mod p)                                | one                    |
-# | 66        | zero                                         | zero                   |
-# | 67, 68    | 3 b' of the twist                            | Frobenius scratch      |
-# | 69        | raw 1, for the conversion out                | raw 1                  |
-# | 71..127   | scratch of every routine                     | scratch                |
+# | registers | job start and Miller loop                  | final exponentiation                     |
+# |-----------|--------------------------------------------|------------------------------------------|
+# | 0..5      | pair 1: P.x, -P.y, Q.x (2), Q.y (2)        | block X0                                 |
+# | 6..11     | pair 2, same order                         | block X0                                 |
+# | 12..23    | f                                          | block F                                  |
+# | 24..35    | line, as an Fp12 with zeros                | block X1                                 |
+# | 36..51    | Fp12 multiplication scratch                | Fp12 multiplication scratch              |
+# | 52..57    | pair 1: T = (X, Y, Z)                      | block X3, where every step works         |
+# | 58..63    | pair 2: T                                  | block X3                                 |
+# | 64, 70    | 3 P.x of pair 1 and pair 2                 |                                          |
+# | 65        | one (R mod p)                              | one                                      |
+# | 66        | zero                                       | zero                                     |
+# | 67, 68    | 3 b' of the twist                          | running power of xi^((p-1)/6)            |
+# | 69        | raw 1, for the conversion out              | raw 1                                    |
+# | 71        | 8 R mod p, for xi = u + 9 on BN254         | 8 R mod p                                |
+# | 72..127   | scratch of every routine                   | 72..95 Fp4 squares of X3, then scratch   |
 #
 # Pair k has its base at 6k: P at +0, Q at +2, T at +52, 3 P.x at +64.
+# Values stay in Montgomery form below 2p from the conversion in to the conversion out.
 
 PAIR_BASE = (0, 6)
 F = 12
 LINE = 24
-X0, X1, X2, X3 = 0, 24, 36, 52
+X0, X1, X3 = 0, 24, 52
 T_OFFSET = 52
 X3P_OFFSET = 64
 ONE = 65
