@@ -7,6 +7,10 @@ module core_smoke_tb;
   localparam int SUB_ADDR    = 10'h100;
   localparam int CONST_ADDR  = 10'h300;
   localparam int EMIT_FIRST  = 16;
+  localparam int NEST_ADDR   = 10'h200;
+  localparam int LEVEL1_ADDR = 10'h240;
+  localparam int LEVEL2_ADDR = 10'h250;
+  localparam int NEST_FIRST  = 64;
   localparam int TIMEOUT     = 20000;
   localparam int ADDER_TURNS = 30;
 
@@ -156,6 +160,8 @@ module core_smoke_tb;
 
   logic [127:0] image [0:1023];
   logic [383:0] constant_value;
+  logic [383:0] small_constant;
+  logic [383:0] middle_constant;
 
   task automatic build_image();
     for (int address = 0; address < 1024; address++) begin
@@ -212,10 +218,51 @@ module core_smoke_tb;
     image[SUB_ADDR + 4] = op_word(OP_ADD, 0, 1, 1, 0, 0, 2);
     image[SUB_ADDR + 5] = ctl_word(CTL_RET, 0, 0);
 
-    // Constant in three words
+    // Second routine with nested calls, constants and reserved codes
+    small_constant  = 384'h1234567890abcdef_fedcba0987654321_0f1e2d3c4b5a6978;
+    middle_constant = 384'h0fedcba987654321_0123456789abcdef_1111222233334444_5555666677778888;
+    image[NEST_ADDR + 0]  = ctl_word(CTL_SETBASE, 0, setbase(3, 0, 0, NEST_FIRST));
+    image[NEST_ADDR + 1]  = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 3, CTL_LDC, CONST_ADDR + 3, 0);
+    image[NEST_ADDR + 2]  = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 1, 3, CTL_LDC, CONST_ADDR + 6, 0);
+    image[NEST_ADDR + 3]  = op_word(OP_ADD, 0, 3, 1, 3, 2, 3);
+    image[NEST_ADDR + 4]  = ctl_word(CTL_CALL, LEVEL1_ADDR, 0);
+    image[NEST_ADDR + 5]  = op_word(OP_RED, 2, 3, 2, 3, 3, 3);
+    image[NEST_ADDR + 6]  = encode(4'd7, PRED_ALWAYS, 0, 0, 1, 0, 2, 0, 4'd13, NEST_ADDR + 9, 16'hffff);
+    image[NEST_ADDR + 7]  = encode(OP_NOP, PRED_NEVER, 0, 0, 0, 0, 0, 0, CTL_JUMP, NEST_ADDR + 9, 0);
+    image[NEST_ADDR + 8]  = op_word(OP_ADD, 0, 0, 1, 0, 4, 3);
+    image[NEST_ADDR + 9]  = ctl_word(CTL_JUMP, NEST_ADDR + 11, 0);
+    image[NEST_ADDR + 10] = op_word(OP_ADD, 0, 0, 0, 0, 4, 3);
+    image[NEST_ADDR + 11] = ctl_word(CTL_SETLOOP, 0, 0);
+    image[NEST_ADDR + 12] = ctl_word(CTL_LOOP, NEST_ADDR + 14, 0);
+    image[NEST_ADDR + 13] = op_word(OP_ADD, 0, 0, 0, 0, 5, 3);
+    image[NEST_ADDR + 14] = op_word(OP_ADD, 2, 0, 3, 0, 5, 3);
+    image[NEST_ADDR + 15] = op_word(OP_SUB, 4, 0, 5, 0, 6, 3);
+    image[NEST_ADDR + 16] = op_word(OP_SUB, 5, 0, 4, 0, 7, 3);
+    image[NEST_ADDR + 17] = op_word(OP_ADD, 6, 0, 6, 0, 8, 3);
+    image[NEST_ADDR + 18] = op_word(OP_MUL, 7, 0, 8, 0, 9, 3);
+    image[NEST_ADDR + 19] = encode(OP_NOP, PRED_ALWAYS, 0, 0, 0, 0, 0, 3, CTL_EMIT, 0, 0);
+    image[NEST_ADDR + 20] = ctl_word(CTL_END, 0, 0);
+
+    image[LEVEL1_ADDR + 0] = ctl_word(CTL_SETBASE, 0, setbase(3, 1, 3, 10));
+    image[LEVEL1_ADDR + 1] = ctl_word(CTL_CALL, LEVEL2_ADDR, 0);
+    image[LEVEL1_ADDR + 2] = op_word(OP_ADD, 0, 0, 2, 0, 0, 3);
+    image[LEVEL1_ADDR + 3] = ctl_word(CTL_RET, 0, 0);
+
+    image[LEVEL2_ADDR + 0] = ctl_word(CTL_SETBASE, 0, setbase(3, 0, 0, 80));
+    image[LEVEL2_ADDR + 1] = op_word(OP_ADD, 1, 0, 2, 0, 0, 3);
+    image[LEVEL2_ADDR + 2] = op_word(OP_ADD, 3, 0, 4, 0, 123, 3);
+    image[LEVEL2_ADDR + 3] = ctl_word(CTL_RET, 0, 0);
+
+    // Constants in three words each
     image[CONST_ADDR + 0] = constant_value[127:0];
     image[CONST_ADDR + 1] = constant_value[255:128];
     image[CONST_ADDR + 2] = constant_value[383:256];
+    image[CONST_ADDR + 3] = middle_constant[127:0];
+    image[CONST_ADDR + 4] = middle_constant[255:128];
+    image[CONST_ADDR + 5] = middle_constant[383:256];
+    image[CONST_ADDR + 6] = small_constant[127:0];
+    image[CONST_ADDR + 7] = small_constant[255:128];
+    image[CONST_ADDR + 8] = small_constant[383:256];
   endtask
 
   // Expected registers, kept across jobs like the register file
@@ -277,6 +324,25 @@ module core_smoke_tb;
     while (cfg_clk != 1'b0) begin
       @(negedge clk);
     end
+  endtask
+
+  task automatic run_nested_model(input logic curve, input logic [11:0][383:0] element);
+    for (int index = 0; index < 12; index++) begin
+      model[index] = element[index];
+    end
+    model[64] = middle_constant;
+    model[65] = small_constant;
+    model[66] = mod_add(model[64], model[65], curve);
+    model[80] = mod_add(model[1], model[2], curve);
+    model[75] = mod_add(model[3], model[4], curve);
+    model[74] = mod_add(model[0], model[2], curve);
+    model[67] = mod_red(model[66], curve);
+    model[68] = mod_add(model[0], model[1], curve);
+    model[69] = mod_add(model[2], model[3], curve);
+    model[70] = mod_sub(model[4], model[5], curve);
+    model[71] = mod_sub(model[5], model[4], curve);
+    model[72] = mod_add(model[6], model[6], curve);
+    model[73] = mont_mul(model[7], model[8], curve);
   endtask
 
   // AXI4-Lite write
@@ -388,7 +454,7 @@ module core_smoke_tb;
     end
   endtask
 
-  task automatic run_job(input string name, input logic curve, input int seed, input bit throttle);
+  task automatic run_job(input string name, input bit nested, input logic curve, input int seed, input bit throttle);
     logic [11:0][383:0] element;
     logic [4607:0] operands;
     logic [4607:0] expected;
@@ -402,10 +468,14 @@ module core_smoke_tb;
 
     $display("run %s: curve %s", name, curve ? "BN254" : "BLS12-381");
     make_elements(curve, seed, element);
-    run_model(curve, element);
+    if (nested) begin
+      run_nested_model(curve, element);
+    end else begin
+      run_model(curve, element);
+    end
     for (int index = 0; index < 12; index++) begin
       operands[384*index +: 384] = element[index];
-      expected[384*index +: 384] = model[EMIT_FIRST + index];
+      expected[384*index +: 384] = model[(nested ? NEST_FIRST : EMIT_FIRST) + index];
     end
 
     // Send the operand beats
@@ -475,7 +545,7 @@ module core_smoke_tb;
     // Compare element by element
     for (int index = 0; index < 12; index++) begin
       if (received[384*index +: 384] != expected[384*index +: 384]) begin
-        $display("FAIL %s: register %0d is %h, expected %h", name, EMIT_FIRST + index,
+        $display("FAIL %s: register %0d is %h, expected %h", name, (nested ? NEST_FIRST : EMIT_FIRST) + index,
                  received[384*index +: 384], expected[384*index +: 384]);
         failures++;
         flag_error = 1'b1;
@@ -507,6 +577,43 @@ module core_smoke_tb;
   endtask
 
   logic [41:0] control;
+
+  task automatic abandon_job(input logic curve, input int seed);
+    logic [11:0][383:0] element;
+    logic [4607:0]      operands;
+    int                 beat;
+    bit                 taken;
+    make_elements(curve, seed, element);
+    for (int index = 0; index < 12; index++) begin
+      operands[384*index +: 384] = element[index];
+    end
+    beat = 0;
+    clk_step();
+    while (beat < 18) begin
+      op_valid = 1'b1;
+      op_data  = operands[256*beat +: 256];
+      op_last  = (beat == 17);
+      op_curve = curve;
+      #0.1;
+      taken = op_ready;
+      clk_step();
+      if (taken) begin
+        beat++;
+      end
+    end
+    op_valid = 1'b0;
+    op_last  = 1'b0;
+    repeat (60) clk_step();
+    $display("reset in mid-job: busy %0d before", dut.engine_busy);
+    rst_n = 1'b0;
+    repeat (6) clk_step();
+    rst_n = 1'b1;
+    repeat (4) clk_step();
+    if (dut.engine_busy !== 1'b0 || res_valid !== 1'b0) begin
+      $display("FAIL reset in mid-job left busy %b res_valid %b", dut.engine_busy, res_valid);
+      failures++;
+    end
+  endtask
 
   initial begin
     failures      = 0;
@@ -566,9 +673,18 @@ module core_smoke_tb;
     $display("load image: done at cycle %0d", cycle);
 
     // Run the jobs
-    run_job("bls", CURVE_BLS, 1, 1'b0);
-    run_job("bn", CURVE_BN, 2, 1'b1);
-    run_job("bls again", CURVE_BLS, 3, 1'b1);
+    run_job("bls", 1'b0, CURVE_BLS, 1, 1'b0);
+    run_job("bn", 1'b0, CURVE_BN, 2, 1'b1);
+    run_job("bls again", 1'b0, CURVE_BLS, 3, 1'b1);
+
+    // Move ENTRY to the nested routine
+    axi_write(16'h000c, 32'(NEST_ADDR));
+    run_job("nested bls", 1'b1, CURVE_BLS, 4, 1'b0);
+    run_job("nested bn", 1'b1, CURVE_BN, 5, 1'b1);
+
+    // Reset the core in the middle of a job, then run one more
+    abandon_job(CURVE_BLS, 6);
+    run_job("nested after reset", 1'b1, CURVE_BLS, 7, 1'b0);
 
     $display("write port: %0d cycles with two or more lane results waiting, %0d with the adder over a lane",
              lane_contention, adder_contention);
