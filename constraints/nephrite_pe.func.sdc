@@ -76,7 +76,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_input_delay {*}$config_clock -max 680 [get_ports cfg_rst_n]
 set_input_delay {*}$config_clock -min 0 [get_ports cfg_rst_n]
 
-# Scan outputs
-# scan_out carries the chain data only while scan_en is high, which this mode
-# holds low, so the path from the last flop of each chain is not a functional path.
-set_false_path -to [get_ports scan_out*]
+# Scan ports
+# The chains carry no functional data in this mode. Their ports still get
+# half the period outside, so that every port stays timed and hold is checked.
+set_input_delay {*}$core_clock -max 425 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 425 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
