@@ -157,6 +157,18 @@ def test_fp12_mul_entries(image, iss, index):
         assert per_product <= FP12_MUL_LIMIT
 
 
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_routine_entries(image, iss, index):
+    curve = CURVES[index]
+    generator = random.Random(35 + index)
+    for name, reference_of in program.TEST_REFERENCE.items():
+        entry = image.entries[image.entry_names.index(name)]
+        for a in ([generator.randrange(curve.p) for _ in range(12)], [curve.p - 1] * 12):
+            result = iss.run_job(index, a, entry=entry)
+            assert result.elements == list(reference_of(index, a))
+        say(curve.name, name, "matches:", result.cycles, "cycles")
+
+
 # Jobs
 
 

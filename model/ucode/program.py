@@ -2,6 +2,7 @@
 
 from model.asm import B0, B1, B2, B3, BLS, BN, PRED_BLS, PRED_BN, Assembler
 from model.curve import CURVES
+from model.pairing import cyclotomic_power
 from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2_open, sqr2, sub2, xi2
 
 # Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
@@ -548,7 +549,8 @@ def from_montgomery(asm):
 
 
 def test_entries(asm):
-    """a = a^(2^N) by N calls of the job's own Fp12 multiplication, a in registers 0..11."""
+    """a = a^(2^N) by N calls of the job's own Fp12 multiplication, then short tests of single routines.
+    Every entry takes an Fp12 value a in registers 0..11."""
     for name, count in (("test_fp12_mul_1", 1), ("test_fp12_mul_9", 9)):
         r = asm.routine(name, entry=True)
         r.call("to_montgomery")
@@ -562,8 +564,42 @@ def test_entries(asm):
     r.emit(B0[X0])
     r.end()
 
+    for name, steps, tail in (("test_frobenius", ["frobenius"], "emit_x0"),
+                              ("test_cyclotomic_sqr", ["load_X0", "cyclotomic_sqr"], "emit_x3"),
+                              ("test_power", ["pow_X0"], "emit_x3"),
+                              ("test_invert_fp2", ["load_X0", "invert_fp2"], "emit_x3")):
+        r = asm.routine(name, entry=True)
+        r.call("to_montgomery")
+        for step in steps:
+            r.call(step)
+        r.jump(tail)
+    r = asm.routine("emit_x3")
+    r.setbase(1, X3)
+    r.call("from_montgomery")
+    r.emit(B0[X3])
+    r.end()
 
-TESTS = ["test_fp12_mul_1", "test_fp12_mul_9"]
+
+def invert_fp2_reference(curve, operands):
+    tower = CURVES[curve].tower
+    return list(tower.fp2_inv((operands[0], operands[1]))) + list(operands[2:])
+
+
+def fp12_reference(operation):
+    def reference(curve, operands):
+        tower = CURVES[curve].tower
+        return tower.fp12_to_list(operation(curve, tower.fp12_from_list(operands)))
+    return reference
+
+
+TESTS = ["test_fp12_mul_1", "test_fp12_mul_9", "test_frobenius", "test_cyclotomic_sqr", "test_power",
+         "test_invert_fp2"]
+TEST_REFERENCE = {
+    "test_frobenius": fp12_reference(lambda curve, a: CURVES[curve].tower.fp12_frobenius(a)),
+    "test_cyclotomic_sqr": fp12_reference(lambda curve, a: CURVES[curve].tower.fp12_cyclotomic_sqr(a)),
+    "test_power": fp12_reference(lambda curve, a: cyclotomic_power(curve, a, CURVES[curve].hard_parameter)),
+    "test_invert_fp2": invert_fp2_reference,
+}
 
 
 def build(job_routine=None):
