@@ -429,6 +429,17 @@ module core_smoke_tb;
     end
   end
 
+  // Check that the next job can start in the cycle after END
+  logic ended;
+  int   late_ready;
+
+  always @(posedge clk) begin
+    ended <= dut.u_sequencer.job_end && rst_n;
+    if (ended && !op_ready) begin
+      late_ready <= late_ready + 1;
+    end
+  end
+
   always @(posedge clk) begin
     if (dut.u_sequencer.run_start) begin
       run_start_cycle <= cycle;
@@ -622,6 +633,7 @@ module core_smoke_tb;
     cycle         = 0;
     lane_contention  = 0;
     adder_contention = 0;
+    late_ready       = 0;
     rst_n         = 1'b0;
     cfg_rst_n     = 1'b0;
     op_valid      = 1'b0;
@@ -688,6 +700,10 @@ module core_smoke_tb;
 
     $display("write port: %0d cycles with two or more lane results waiting, %0d with the adder over a lane",
              lane_contention, adder_contention);
+    if (late_ready != 0) begin
+      $display("FAIL op_ready was low in the cycle after END %0d times", late_ready);
+      failures++;
+    end
     if (lane_contention == 0) begin
       $display("FAIL the lane priority was never exercised");
       failures++;
