@@ -183,6 +183,8 @@ def test_jobs(image, iss, index):
         ("inverse pairs", job_elements([(P, Q), (curve.g1_neg(P), Q)])),
         ("negative Q", job_elements([(P, Q), (P, curve.g2_neg(Q))])),
         ("all zero", [0] * 12),
+        ("all p - 1", [curve.p - 1] * 12),
+        ("off the curve", [generator.randrange(curve.p) for _ in range(12)]),
     ]
     out_of_range = job_elements(pairs)
     out_of_range[7] = curve.p

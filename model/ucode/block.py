@@ -18,12 +18,11 @@ class Temp:
 
 
 class Block:
-    """Collects operations on registers and temporaries and writes them into a routine.
+    """Operations on registers and temporaries, written into a routine on flush.
 
-    A temporary is a variable that may be written more than once. On flush every temporary gets
-    a register from the pool for the span from its first write to its last use. Registers that
-    fall free go to the back of the queue, so reuse is as late as the pool allows and the
-    scheduler keeps room to overlap.
+    A temporary holds a register from its first write to its last use. Freed registers go to the
+    back of the queue, so a register is reused as late as the pool allows, which leaves the
+    scheduler room to overlap the products.
     """
 
     def __init__(self, routine, pool):
@@ -52,9 +51,6 @@ class Block:
     def sub(self, a, b, into=None, pred=None):
         return self._op("sub", a, b, into, pred)
 
-    def red(self, a, into=None, pred=None):
-        return self._op("red", a, a, into, pred)
-
     def barrier(self):
         self.ops.append(("barrier", None, None, None, None))
 
@@ -72,7 +68,6 @@ class Block:
                     last[operand] = index
         free = deque(self.pool)
         where = {}
-        peak = 0
         for index, (kind, d, a, b, pred) in enumerate(self.ops):
             if kind == "barrier":
                 self.routine.barrier()
@@ -100,15 +95,8 @@ class Block:
                     free.append(where.pop(d))
             else:
                 target = d
-            peak = max(peak, len(where))
-
-            emit = getattr(self.routine, kind)
-            if kind == "red":
-                emit(target, sources[0], pred=pred)
-            else:
-                emit(target, sources[0], sources[1], pred=pred)
+            getattr(self.routine, kind)(target, sources[0], sources[1], pred=pred)
         self.ops = []
-        return peak
 
 
 # Fp2 on pairs of operands
@@ -125,7 +113,7 @@ def sub2(k, x, y, into=None):
 
 
 def mul2(k, x, y, into=None, conjugate=False):
-    """Karatsuba product, or conj(x) y when asked."""
+    """Karatsuba product x y, or conj(x) y."""
     into = into or (None, None)
     if conjugate:
         sx = k.sub(x[0], x[1])
@@ -147,7 +135,7 @@ def mul2(k, x, y, into=None, conjugate=False):
 
 
 def mul2_schoolbook(k, x, y, into=None, conjugate=False):
-    """Four products and two additions: two words shorter than Karatsuba, for code off the hot path."""
+    """Four products, two words shorter than Karatsuba, for code off the hot path."""
     into = into or (None, None)
     products = [k.mul(x[0], y[0]), k.mul(x[1], y[1]), k.mul(x[0], y[1]), k.mul(x[1], y[0])]
     if conjugate:
@@ -170,7 +158,7 @@ def sqr2(k, x, into=None):
 
 
 def sqr2_open(k, x, into):
-    """The two products of a square, (x0 + x1)(x0 - x1) and x0 x1, left for the caller to double the second."""
+    """Products of a square, (x0 + x1)(x0 - x1) and x0 x1, the second still to be doubled."""
     s = k.add(x[0], x[1])
     d = k.sub(x[0], x[1])
     k.mul(s, d, into[0])
@@ -196,8 +184,11 @@ def xi2(k, x, into=None):
 
 
 def add_xi2(k, y, x, into):
-    """into = y + x xi, where into is a final result: the BN254 term 8 x is added after a barrier at
-    the end of the block, by products with the constant 8 that the BLS12-381 schedule never sees."""
+    """into = y + x xi for a final result of the block.
+
+    The BN254 term 8 x is added after a barrier at the end of the block, as a product with the
+    constant 8, so the BLS12-381 schedule never sees it.
+    """
     r0 = k.sub(x[0], x[1])
     r1 = k.add(x[0], x[1])
     k.add(y[0], r0, into[0])
@@ -214,10 +205,8 @@ def fp6(regs):
 
 
 def fp6_parts(k, a, b):
-    """Karatsuba Fp6 product left open as (P, Q, C, A, B), the product being (P + xi A, Q + xi B, C).
-
-    Callers that add several products apply xi once to the sum of their A and B parts.
-    """
+    """Karatsuba product left open as (P, Q, C, A, B) = (P + xi A, Q + xi B, C), so that a caller
+    adding several products applies xi once to the sum."""
     v0 = mul2(k, a[0], b[0])
     v1 = mul2(k, a[1], b[1])
     v2 = mul2(k, a[2], b[2])
