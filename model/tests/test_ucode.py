@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model import pairing as reference  # noqa: E402
 from model.curve import CURVES  # noqa: E402
+from model.asm import CTL_CALL, CTL_JUMP, Word  # noqa: E402
 from model.iss import Iss  # noqa: E402
 from model.ucode import program  # noqa: E402
 
@@ -53,6 +54,31 @@ def random_pairs(curve, generator):
         (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)), curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
         for _ in range(2)
     ]
+
+
+def test_call_depth(image):
+    """A fifth nested call would overwrite the oldest return address without any error."""
+    spans = [(info.address, info.address + info.words, info.name) for info in image.routines]
+
+    def owner(address):
+        return next(name for first, end, name in spans if first <= address < end)
+
+    calls = {name: set() for _, _, name in spans}
+    jumps = {name: set() for _, _, name in spans}
+    for first, end, name in spans:
+        for address in range(first, end):
+            word = Word.decode(image.words[address])
+            if word.ctl == CTL_CALL:
+                calls[name].add(owner(word.target))
+            elif word.ctl == CTL_JUMP and owner(word.target) != name:
+                jumps[name].add(owner(word.target))
+
+    def depth(name):
+        return max([1 + depth(callee) for callee in calls[name]] + [depth(target) for target in jumps[name]] + [0])
+
+    for name in image.entry_names:
+        say(name, "nests", depth(name), "calls")
+        assert depth(name) <= 4
 
 
 # Routines on their own
