@@ -313,7 +313,7 @@ def fp4_sqr(asm):
     yy = (k.add(B3[20], B0[ZERO]), k.add(B3[21], B3[21]))
     ss = (B2[32], k.add(B2[33], B2[33]))
     t1 = sub2(k, ss, xx)
-    add_xi2(k, xx, yy, into=(B2[20], B2[21]))
+    add2(k, xx, xi2(k, yy), into=(B2[20], B2[21]))
     sub2(k, t1, yy, into=(B3[20], B3[21]))
     k.flush()
     r.ret()
