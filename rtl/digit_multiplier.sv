@@ -6,16 +6,18 @@ module digit_multiplier (
   input  logic [15:0] single,
   input  logic [15:0] double,
   input  logic        top,
-  output logic [95:0] sum,
-  output logic [95:0] carry
+  output logic [95:0] row0,
+  output logic [95:0] row1,
+  output logic [95:0] row2
 );
 
   localparam int GROUPS = 16;
-  localparam int ROWS   = GROUPS + 2;
-  localparam int LEVELS = 4;
+  localparam int ROWS   = GROUPS + 1;
+  localparam int LEVELS = 3;
 
-  // Sign-extension constant of the sixteen signed rows, -sum(2^(65+2k)) mod 2^96
-  localparam logic [95:0] SIGN_CONSTANT = 96'h5555_5556_0000_0000_0000_0000;
+  // Sign-extension constant of the sixteen signed rows, -sum(2^(65+2k)) mod 2^96, less its
+  // bits 65 and 66, which are folded into the sign bits of the first row
+  localparam logic [95:0] HIGH_CONSTANT = 96'h5555_5550_0000_0000_0000_0000;
 
   function automatic int rows_after(input int rows);
     return 2 * (rows / 4) + ((rows % 4 == 3) ? 2 : rows % 4);
@@ -31,19 +33,21 @@ module digit_multiplier (
   endfunction
 
   logic [64:0] magnitude [GROUPS];
+  logic [64:0] signed_magnitude [GROUPS];
   logic [95:0] partial [ROWS];
 
-  // Build the partial-product rows
+  // Build the partial-product rows; the +1 of a negative row goes into a free bit of the next row
   always_comb begin
-    logic [95:0] correction;
-    correction = SIGN_CONSTANT;
     for (int g = 0; g < GROUPS; g++) begin
       magnitude[g] = ({65{single[g]}} & {1'b0, limb}) | ({65{double[g]}} & {limb, 1'b0});
-      partial[g] = {30'd0, ~negative[g], magnitude[g] ^ {65{negative[g]}}} << (2 * g);
-      correction[2*g] = negative[g];
+      signed_magnitude[g] = magnitude[g] ^ {65{negative[g]}};
     end
-    partial[GROUPS] = {32'd0, limb & {64{top}}} << 32;
-    partial[GROUPS+1] = correction;
+    partial[0] = HIGH_CONSTANT | {28'd0, ~negative[0], negative[0], negative[0], signed_magnitude[0]};
+    for (int g = 1; g < GROUPS; g++) begin
+      partial[g] = ({30'd0, ~negative[g], signed_magnitude[g]} << (2 * g))
+                 | ({95'd0, negative[g-1]} << (2 * g - 2));
+    end
+    partial[GROUPS] = ({32'd0, limb & {64{top}}} << 32) | ({95'd0, negative[GROUPS-1]} << 30);
   end
 
   // Reduce four rows to two per compressor, passing leftovers down
@@ -89,7 +93,9 @@ module digit_multiplier (
     end
   end
 
-  assign sum = g_level[LEVELS-1].out_rows[0];
-  assign carry = g_level[LEVELS-1].out_rows[1];
+  // Three rows are left, and the add stage sums them
+  assign row0 = g_level[LEVELS-1].out_rows[0];
+  assign row1 = g_level[LEVELS-1].out_rows[1];
+  assign row2 = g_level[LEVELS-1].out_rows[2];
 
 endmodule

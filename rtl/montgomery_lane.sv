@@ -155,19 +155,30 @@ module montgomery_lane
     end
   end
 
+  // Radix-4 Booth groups of a 32-bit digit: {top bit, double, single, negative}
+  function automatic logic [48:0] recode(input logic [31:0] value);
+    logic [34:0] bits;
+    logic [15:0] negative;
+    logic [15:0] single;
+    logic [15:0] double;
+    bits = {2'b00, value, 1'b0};
+    for (int g = 0; g < 16; g++) begin
+      negative[g] = bits[2*g+2] & ~(bits[2*g+1] & bits[2*g]);
+      single[g] = bits[2*g+1] ^ bits[2*g];
+      double[g] = (bits[2*g+2] & ~bits[2*g+1] & ~bits[2*g]) | (~bits[2*g+2] & bits[2*g+1] & bits[2*g]);
+    end
+    return {value[31], double, single, negative};
+  endfunction
+
   // Operand fetch
   logic [63:0] limb_operand;
   logic [63:0] a_limb;
   logic [63:0] p_limb;
   logic [31:0] b_digit;
-  logic [31:0] q_digit;
   logic [31:0] low_word;
-  logic [31:0] inverse;
+  logic [31:0] low_next;
+  logic [31:0] q_value;
   logic [31:0] next_digit;
-  logic [34:0] digit_bits;
-  logic [15:0] recoded_negative;
-  logic [15:0] recoded_single;
-  logic [15:0] recoded_double;
   logic [15:0] digit_negative;
   logic [15:0] digit_single;
   logic [15:0] digit_double;
@@ -176,38 +187,53 @@ module montgomery_lane
   assign a_limb = working_a[64*limb_index +: 64];
   assign p_limb = modulus[64*limb_index +: 64];
   assign b_digit = working_b[32*digit_index +: 32];
+  assign next_digit = phase ? q_value : b_digit;
 
-  // A BN254 digit has four a*b fetches, so q_i must be ready in the cycle after the low word is written
-  assign q_digit = low_word * inverse;
-  assign next_digit = phase ? q_digit : b_digit;
-  assign digit_bits = {2'b00, next_digit, 1'b0};
-
-  // Recode the digit into radix-4 Booth groups before it is registered
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      recoded_negative[g] = digit_bits[2*g+2] & ~(digit_bits[2*g+1] & digit_bits[2*g]);
-      recoded_single[g] = digit_bits[2*g+1] ^ digit_bits[2*g];
-      recoded_double[g] = (digit_bits[2*g+2] & ~digit_bits[2*g+1] & ~digit_bits[2*g])
-                        | (~digit_bits[2*g+2] & digit_bits[2*g+1] & digit_bits[2*g]);
-    end
-  end
-
-  // Register the static inverse so that the q path starts at a flop of the lane
-  always_ff @(posedge lane_clk) begin
-    inverse <= mont_inv;
-  end
-
+  // Recode the digit before it is registered, to keep the recoding off the multiplier path
   always_ff @(posedge lane_clk) begin
     if (front_active) begin
       limb_operand <= phase ? p_limb : a_limb;
     end
     if (front_active & (limb_index == 3'd0)) begin
-      digit_negative <= recoded_negative;
-      digit_single <= recoded_single;
-      digit_double <= recoded_double;
-      digit_top <= next_digit[31];
+      {digit_top, digit_double, digit_single, digit_negative} <= recode(next_digit);
     end
   end
+
+  // q_i = t_0 * (-1/p) mod 2^32 comes from a second digit multiplier with a zero upper limb, of which
+  // synthesis keeps the low 32 columns. Its rows are summed in the fetch of the first p*q row.
+  logic [15:0] inverse_negative;
+  logic [15:0] inverse_single;
+  logic [15:0] inverse_double;
+  logic        inverse_top;
+  logic [95:0] q_partial_row0;
+  logic [95:0] q_partial_row1;
+  logic [95:0] q_partial_row2;
+  logic [31:0] q_row0;
+  logic [31:0] q_row1;
+  logic [31:0] q_row2;
+
+  always_ff @(posedge lane_clk) begin
+    {inverse_top, inverse_double, inverse_single, inverse_negative} <= recode(mont_inv);
+  end
+
+  digit_multiplier u_q_multiplier (
+    .limb     ({32'd0, low_word}),
+    .negative (inverse_negative),
+    .single   (inverse_single),
+    .double   (inverse_double),
+    .top      (inverse_top),
+    .row0     (q_partial_row0),
+    .row1     (q_partial_row1),
+    .row2     (q_partial_row2)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    q_row0 <= q_partial_row0[31:0];
+    q_row1 <= q_partial_row1[31:0];
+    q_row2 <= q_partial_row2[31:0];
+  end
+
+  assign q_value = q_row0 + q_row1 + q_row2;
 
   // Stage flags: multiply, add, accumulate
   logic       multiply_valid;
@@ -216,18 +242,19 @@ module montgomery_lane
   logic       multiply_digit_end;
   logic       multiply_product_start;
   logic       multiply_product_end;
+  logic       multiply_second_pq;
   logic       add_valid;
   logic [2:0] add_limb;
   logic       add_digit_start;
   logic       add_digit_end;
   logic       add_product_start;
   logic       add_product_end;
+  logic       add_second_pq;
   logic       acc_valid;
   logic [LIMBS-1:0] acc_select;
-  logic       acc_digit_start;
   logic       acc_digit_end;
-  logic       acc_product_start;
   logic       acc_product_end;
+  logic       acc_second_pq;
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -237,18 +264,19 @@ module montgomery_lane
       multiply_digit_end <= 1'b0;
       multiply_product_start <= 1'b0;
       multiply_product_end <= 1'b0;
+      multiply_second_pq <= 1'b0;
       add_valid <= 1'b0;
       add_limb <= '0;
       add_digit_start <= 1'b0;
       add_digit_end <= 1'b0;
       add_product_start <= 1'b0;
       add_product_end <= 1'b0;
+      add_second_pq <= 1'b0;
       acc_valid <= 1'b0;
       acc_select <= '0;
-      acc_digit_start <= 1'b0;
       acc_digit_end <= 1'b0;
-      acc_product_start <= 1'b0;
       acc_product_end <= 1'b0;
+      acc_second_pq <= 1'b0;
     end else begin
       multiply_valid <= front_active;
       multiply_limb <= limb_index;
@@ -256,28 +284,31 @@ module montgomery_lane
       multiply_digit_end <= front_active & digit_end;
       multiply_product_start <= front_active & digit_start & (digit_index == 4'd0);
       multiply_product_end <= front_active & product_end;
+      multiply_second_pq <= front_active & phase & (limb_index == 3'd1);
       add_valid <= multiply_valid;
       add_limb <= multiply_limb;
       add_digit_start <= multiply_digit_start;
       add_digit_end <= multiply_digit_end;
       add_product_start <= multiply_product_start;
       add_product_end <= multiply_product_end;
+      add_second_pq <= multiply_second_pq;
       acc_valid <= add_valid;
       for (int l = 0; l < LIMBS; l++) begin
         acc_select[l] <= add_valid & (add_limb == 3'(l));
       end
-      acc_digit_start <= add_digit_start;
       acc_digit_end <= add_digit_end;
-      acc_product_start <= add_product_start;
       acc_product_end <= add_product_end;
+      acc_second_pq <= add_second_pq;
     end
   end
 
-  // Multiply: limb by digit into carry-save form
-  logic [95:0] partial_sum;
-  logic [95:0] partial_carry;
-  logic [95:0] product_sum;
-  logic [95:0] product_carry;
+  // Multiply: limb by digit into three carry-save rows
+  logic [95:0] partial_row0;
+  logic [95:0] partial_row1;
+  logic [95:0] partial_row2;
+  logic [95:0] product_row0;
+  logic [95:0] product_row1;
+  logic [95:0] product_row2;
   logic [95:0] product;
 
   digit_multiplier u_digit_multiplier (
@@ -286,38 +317,41 @@ module montgomery_lane
     .single   (digit_single),
     .double   (digit_double),
     .top      (digit_top),
-    .sum      (partial_sum),
-    .carry    (partial_carry)
+    .row0     (partial_row0),
+    .row1     (partial_row1),
+    .row2     (partial_row2)
   );
 
   // Load the product registers every cycle to keep enables off the multiplier path
   always_ff @(posedge lane_clk) begin
-    product_sum <= partial_sum;
-    product_carry <= partial_carry;
+    product_row0 <= partial_row0;
+    product_row1 <= partial_row1;
+    product_row2 <= partial_row2;
   end
 
   // Add: resolve the 96-bit product
   always_ff @(posedge lane_clk) begin
-    product <= product_sum + product_carry;
+    product <= product_row0 + product_row1 + product_row2;
+  end
+
+  // Low word t_0 of a digit: the low 32 bits of a_0*b_i plus those of t, which are known since
+  // the p_0*q row of the previous digit, so that q_i has a cycle of its own
+  always_ff @(posedge lane_clk) begin
+    if (add_digit_start) begin
+      low_word <= product_row0[31:0] + product_row1[31:0] + product_row2[31:0]
+                + (add_product_start ? 32'd0 : low_next);
+    end
   end
 
   // Accumulate
   logic [ACC_W-1:0] acc_sum;
   logic [ACC_W-1:0] acc_carry;
   logic             carry_pending;
-  logic [ACC_W-1:0] held_sum;
-  logic [ACC_W-1:0] held_carry;
-  logic             held_pending;
   logic [ACC_W-1:0] placed;
   logic [ACC_W-1:0] next_sum;
   logic [ACC_W-1:0] next_carry;
   logic [64:0]      resolve_sum;
   logic             resolving;
-
-  // Start every product from zero, so the accumulator needs no reset
-  assign held_sum = acc_product_start ? '0 : acc_sum;
-  assign held_carry = acc_product_start ? '0 : acc_carry;
-  assign held_pending = acc_product_start ? 1'b0 : carry_pending;
 
   // Place the product at limb j: its low 64 bits in limb j, its top 32 bits in limb j+1
   always_comb begin
@@ -334,24 +368,29 @@ module montgomery_lane
 
   // Add one row in carry-save form, with the pending carry in the free slot at bit 0
   always_comb begin
-    next_sum = held_sum ^ held_carry ^ placed;
-    next_carry = {(held_sum[ACC_W-2:0] & held_carry[ACC_W-2:0])
-                  | (held_sum[ACC_W-2:0] & placed[ACC_W-2:0])
-                  | (held_carry[ACC_W-2:0] & placed[ACC_W-2:0]),
-                  held_pending};
+    next_sum = acc_sum ^ acc_carry ^ placed;
+    next_carry = {(acc_sum[ACC_W-2:0] & acc_carry[ACC_W-2:0])
+                  | (acc_sum[ACC_W-2:0] & placed[ACC_W-2:0])
+                  | (acc_carry[ACC_W-2:0] & placed[ACC_W-2:0]),
+                  carry_pending};
   end
 
-  assign resolve_sum = {1'b0, next_sum[63:0]} + {1'b0, next_carry[63:0]};
+  assign resolve_sum = {1'b0, acc_sum[63:0]} + {1'b0, acc_carry[63:0]} + {64'd0, carry_pending};
 
-  // The low 32 bits are zero as a value at a digit end, so they carry out exactly when any sum bit is set
+  // Clear the accumulator while the first row of a product is in the add stage, so it needs no reset.
+  // The low 32 bits are zero as a value at a digit end, so they carry out exactly when any sum bit is set.
   always_ff @(posedge lane_clk) begin
-    if (acc_digit_end) begin
+    if (add_product_start) begin
+      acc_sum <= '0;
+      acc_carry <= '0;
+      carry_pending <= 1'b0;
+    end else if (acc_digit_end) begin
       acc_sum <= next_sum >> 32;
       acc_carry <= next_carry >> 32;
       carry_pending <= |next_sum[31:0];
     end else if (resolving) begin
-      acc_sum <= next_sum >> 64;
-      acc_carry <= next_carry >> 64;
+      acc_sum <= acc_sum >> 64;
+      acc_carry <= acc_carry >> 64;
       carry_pending <= resolve_sum[64];
     end else begin
       acc_sum <= next_sum;
@@ -360,10 +399,11 @@ module montgomery_lane
     end
   end
 
-  // Low word for q_i after a_0*b_i is in
+  // Bits 63:32 of t + a*b_i + q_i*p are final once the p_0*q_i row is in, and they are the low word
+  // of t for the next digit
   always_ff @(posedge lane_clk) begin
-    if (acc_digit_start) begin
-      low_word <= next_sum[31:0] + next_carry[31:0];
+    if (acc_second_pq) begin
+      low_next <= resolve_sum[63:32];
     end
   end
 
