@@ -49,13 +49,18 @@ module modular_adder
       valid_sum <= valid_select;
       valid_correct <= valid_sum;
       result_valid <= valid_correct;
-      op_read <= issue_op;
-      op_select <= op_read;
+      if (issue) begin
+        op_read <= issue_op;
+      end
+      if (valid_read) begin
+        op_select <= op_read;
+      end
       op_sum <= op_select;
       op_correct <= op_sum;
     end
   end
 
+  // Only the first stage holds on an enable. The later stages reload from held values and keep still.
   always_ff @(posedge clk) begin
     if (issue) begin
       dest_read <= issue_dest;
@@ -63,15 +68,9 @@ module modular_adder
     if (valid_read) begin
       dest_select <= dest_read;
     end
-    if (valid_select) begin
-      dest_sum <= dest_select;
-    end
-    if (valid_sum) begin
-      dest_correct <= dest_sum;
-    end
-    if (valid_correct) begin
-      result_dest <= dest_correct;
-    end
+    dest_sum <= dest_select;
+    dest_correct <= dest_sum;
+    result_dest <= dest_correct;
   end
 
   // Cycle 3: select the second operand
@@ -99,10 +98,8 @@ module modular_adder
   assign first_sum = {1'b0, addend_a} + {1'b0, addend_b} + {{WORD_W{1'b0}}, subtract};
 
   always_ff @(posedge clk) begin
-    if (valid_sum) begin
-      sum <= first_sum[WORD_W-1:0];
-      sum_carry <= first_sum[WORD_W];
-    end
+    sum <= first_sum[WORD_W-1:0];
+    sum_carry <= first_sum[WORD_W];
   end
 
   // Cycle 5: correct by 2p, or by p for RED
@@ -135,9 +132,7 @@ module modular_adder
   end
 
   always_ff @(posedge clk) begin
-    if (valid_correct) begin
-      result_data <= use_corrected ? corrected[WORD_W-1:0] : sum;
-    end
+    result_data <= use_corrected ? corrected[WORD_W-1:0] : sum;
   end
 
   assign idle = ~(valid_read | valid_select | valid_sum | valid_correct | result_valid);
