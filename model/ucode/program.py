@@ -363,7 +363,6 @@ def frobenius(asm):
     # Odd power at w^(2j+1), then even power at w^(2j+2)
     r.setloop(3)
     r.label("odd")
-    k.pred = None
     mul2_schoolbook(k, (B1[6], B1[7]), gamma, into=(B1[6], B1[7]), conjugate=True)
     k.flush()
     r.loop("even")
@@ -381,12 +380,12 @@ def frobenius(asm):
 
 def copy_routines(asm):
     """load: X3 = block at B2; store: block at B2 = X3; conjugate: X3 = conj(X3)."""
-    for name, source, target in (("load", 2, 3), ("store", 3, 2)):
+    for name, source, target in (("load", B2, B3), ("store", B3, B2)):
         r = asm.routine(name)
         r.setbase(3, X3)
         r.setloop(12)
         r.label("next")
-        r.add([B0, B1, B2, B3][target][0], [B0, B1, B2, B3][source][0], B0[ZERO])
+        r.add(target[0], source[0], B0[ZERO])
         r.setbase(2, 1, source=2)
         r.setbase(3, 1, source=3)
         r.loop("next")
@@ -443,7 +442,7 @@ def invert_fp2(asm):
 
 
 OPERATIONS = {"mul": "fp12_mul", "sqr": "cyclotomic_sqr", "frob": "frobenius", "conj": "conjugate", "pow": "power",
-              "load": "load", "store": "store"}
+              "load": "load", "store": "store", "invert_fp2": "invert_fp2"}
 BLOCKS = {"F": F, "X0": X0, "X1": X1}
 
 
@@ -451,7 +450,8 @@ class Script:
     """Calls on X3. An operation on another block goes through a two-word stub that sets B2 and jumps,
     which is shorter than a set-base word at every call."""
 
-    def __init__(self, routine):
+    def __init__(self, asm, routine):
+        self.asm = asm
         self.routine = routine
 
     def __call__(self, *steps):
@@ -459,23 +459,21 @@ class Script:
             step, _, curve = step.partition("/")
             pred = {"": None, "bls": PRED_BLS, "bn": PRED_BN}[curve]
             name, _, block = step.partition(" ")
-            target = f"{name}_{block}" if block else OPERATIONS.get(name, name)
+            target = OPERATIONS[name]
+            if block:
+                target = f"{name}_{block}"
+                if target not in self.asm.routines:
+                    stub = self.asm.routine(target)
+                    stub.setbase(2, BLOCKS[block])
+                    stub.jump(OPERATIONS[name])
             self.routine.call(target, pred=pred)
-
-
-def block_stubs(asm):
-    for name, routine in OPERATIONS.items():
-        for block, value in BLOCKS.items():
-            r = asm.routine(f"{name}_{block}")
-            r.setbase(2, value)
-            r.jump(routine)
 
 
 def final_exponentiation(asm):
     """f in F to the result in X3."""
     r = asm.routine("easy_part")
     r.setbase(1, X3)
-    run = Script(r)
+    run = Script(asm, r)
 
     # Easy part: g = conj(f)^2 / N, N = f conj(f) in Fp6, 1/N = N^(p^2) N^(p^4) / (N N^(p^2) N^(p^4)).
     # F holds conj(f) for BLS12-381, whose loop ends with a conjugation.
@@ -486,7 +484,7 @@ def final_exponentiation(asm):
 
     r = asm.routine("hard_part")
     r.setbase(1, X3)
-    run = Script(r)
+    run = Script(asm, r)
 
     # BLS12-381: g^(3 (p^4 - p^2 + 1) / r)
     with r.only(BLS):
@@ -610,7 +608,7 @@ def build(job_routine=None):
     from_montgomery(asm)
     test_entries(asm)
     for define in (doubling, addition, miller_step, twist_frobenius, fp4_sqr, cyclotomic_sqr, frobenius,
-                   copy_routines, power, invert_fp2, final_exponentiation, block_stubs):
+                   copy_routines, power, invert_fp2, final_exponentiation):
         define(asm)
     job = asm.routine("job", entry=True)
     job.call("to_montgomery")
