@@ -51,12 +51,8 @@ class Block:
     def sub(self, a, b, into=None, pred=None):
         return self._op("sub", a, b, into, pred)
 
-    def barrier(self):
-        self.ops.append(("barrier", None, None, None, None))
-
     def flush(self):
         if self.deferred:
-            self.barrier()
             for result, x in self.deferred:
                 eight = self.mul(x, EIGHT, pred=PRED_BN)
                 self.add(result, eight, into=result, pred=PRED_BN)
@@ -69,9 +65,6 @@ class Block:
         free = deque(self.pool)
         where = {}
         for index, (kind, d, a, b, pred) in enumerate(self.ops):
-            if kind == "barrier":
-                self.routine.barrier()
-                continue
             sources = []
             for operand in (a, b):
                 if isinstance(operand, Temp):
@@ -186,8 +179,8 @@ def xi2(k, x, into=None):
 def add_xi2(k, y, x, into):
     """into = y + x xi for a final result of the block.
 
-    The BN254 term 8 x is added after a barrier at the end of the block, as a product with the
-    constant 8, so the BLS12-381 schedule never sees it.
+    The BN254 term 8 x is added at the end of the block as a product with the constant 8, which
+    costs two BN254 words instead of eight additions, and which the scheduler places late.
     """
     r0 = k.sub(x[0], x[1])
     r1 = k.add(x[0], x[1])
