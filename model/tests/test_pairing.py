@@ -148,7 +148,8 @@ def test_miller_loop_of_two_is_product(curve):
     t = curve.tower
     generator = random.Random(6)
     pairs = [
-        (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)), curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
+        (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)),
+         curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
         for _ in range(2)
     ]
     joint = reference.miller_loop(curve.index, pairs)

@@ -51,7 +51,8 @@ def job_elements(pairs):
 
 def random_pairs(curve, generator):
     return [
-        (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)), curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
+        (curve.g1_mul(curve.g1, generator.randrange(1, curve.r)),
+         curve.g2_mul(curve.g2, generator.randrange(1, curve.r)))
         for _ in range(2)
     ]
 

@@ -3,7 +3,8 @@
 from model.asm import B0, B1, B2, B3, BLS, BN, PRED_BLS, PRED_BN, Assembler
 from model.curve import CURVES
 from model.pairing import cyclotomic_power
-from model.ucode.block import EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2_open, sqr2, sub2, xi2
+from model.ucode.block import (EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2,
+                               sqr2_open, sub2, xi2)
 
 # Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
 #
@@ -475,11 +476,12 @@ def final_exponentiation(asm):
     r.setbase(1, X3)
     run = Script(asm, r)
 
-    # Easy part: g = conj(f)^2 / N, N = f conj(f) in Fp6, 1/N = N^(p^2) N^(p^4) / (N N^(p^2) N^(p^4)).
-    # F holds conj(f) for BLS12-381, whose loop ends with a conjugation.
-    run("load F", "conj/bn", "store X0", "conj/bls", "mul F", "store X1", "frob", "frob", "store F", "frob", "frob", "mul F",
-        "store F", "mul X1", "invert_fp2", "mul F", "mul X0", "mul X0", "store X0", "frob", "frob", "mul X0",
-        "store F")
+    # Easy part: g = conj(f)^2 / N with N = f conj(f) in Fp6, and 1/N = N^(p^2) N^(p^4) / (N N^(p^2) N^(p^4)).
+    # F holds conj(f) for BLS12-381, whose loop ends with a conjugation, so the first conjugation moves.
+    run("load F", "conj/bn", "store X0", "conj/bls", "mul F", "store X1")
+    run("frob", "frob", "store F", "frob", "frob", "mul F", "store F")
+    run("mul X1", "invert_fp2", "mul F")
+    run("mul X0", "mul X0", "store X0", "frob", "frob", "mul X0", "store F")
     r.ret()
 
     r = asm.routine("hard_part")
@@ -488,20 +490,38 @@ def final_exponentiation(asm):
 
     # BLS12-381: g^(3 (p^4 - p^2 + 1) / r)
     with r.only(BLS):
-        run("pow F", "mul F", "conj", "store X0", "pow X0", "mul X0", "conj", "store X0", "frob", "store X1",
-            "pow X0", "conj", "mul X1", "store X0", "pow X0", "store X1", "pow X1", "store X1", "load X0", "frob",
-            "frob", "mul X1", "store X1", "load X0", "conj", "mul X1", "store X0", "load F", "sqr", "mul F",
-            "mul X0")
+        # a = g^(x-1), then a^(x-1)
+        run("pow F", "mul F", "conj", "store X0")
+        run("pow X0", "mul X0", "conj", "store X0")
 
-    # BN254: g^((p^4 - p^2 + 1) / r)
+        # b = a^(x+p)
+        run("frob", "store X1", "pow X0", "conj", "mul X1", "store X0")
+
+        # b^(x^2+p^2-1), times g^3
+        run("pow X0", "store X1", "pow X1", "store X1")
+        run("load X0", "frob", "frob", "mul X1", "store X1")
+        run("load X0", "conj", "mul X1", "store X0")
+        run("load F", "sqr", "mul F", "mul X0")
+
+    # BN254: g^((p^4 - p^2 + 1) / r) as W Z^6, W = y0 y1^2, Z = y2 y3^2 y4^3 y5^5 y6^6
     with r.only(BN):
-        run("pow F", "store X0", "load F", "frob", "store X1", "frob", "mul X1", "frob", "mul X1", "store X1",
-            "load F", "sqr", "conj", "mul X1", "store X1",
-            "pow X0", "store F",
-            "load X0", "mul F", "store X0", "frob", "mul X0", "mul F", "sqr", "mul X0", "store X0",
-            "load F", "frob", "conj", "mul F", "frob", "mul X0", "store X0",
-            "pow F", "store F", "frob", "mul F", "store F", "sqr", "mul F", "sqr", "mul X0", "conj",
-            "store F", "sqr", "mul F", "sqr", "mul X1")
+        # fu = g^u, W = h h^p h^(p^2) conj(g)^2 with h = g^p
+        run("pow F", "store X0")
+        run("load F", "frob", "store X1", "frob", "mul X1", "frob", "mul X1", "store X1")
+        run("load F", "sqr", "conj", "mul X1", "store X1")
+
+        # fu2, K = fu fu2, conj(C)^2 K with conj(C) = K K^p fu2
+        run("pow X0", "store F")
+        run("load X0", "mul F", "store X0", "frob", "mul X0", "mul F", "sqr", "mul X0", "store X0")
+
+        # conj(A) = conj(C)^2 K (fu2 conj(fu2^p))^p
+        run("load F", "frob", "conj", "mul F", "frob", "mul X0", "store X0")
+
+        # fu3, conj(y6) = fu3 fu3^p, Z = conj(conj(A) conj(y6)^6)
+        run("pow F", "store F", "frob", "mul F", "store F", "sqr", "mul F", "sqr", "mul X0", "conj")
+
+        # W Z^6
+        run("store F", "sqr", "mul F", "sqr", "mul X1")
     r.ret()
 
 
