@@ -159,6 +159,14 @@ def test_miller_steps(image, iss, index):
         assert fp12_at(curve, result.registers, program.LINE) == reference.line_to_fp12(index, line)
         say(curve.name, name, "step matches,", result.cycles, "cycles")
 
+    # pi(Q) for the closing lines of BN254
+    if curve.twist == "D":
+        result = iss.run_routine(index, image.symbols["twist_frobenius"], registers.values)
+        got = [canonical(curve, result.registers[2 + n]) for n in range(4)]
+        expected = reference.twist_frobenius(index, Q)
+        assert got == [x for pair in expected for x in pair]
+        say(curve.name, "twist Frobenius matches")
+
 
 # Test entries
 
