@@ -1,6 +1,8 @@
 // Core smoke test
 
-module core_smoke_tb;
+module core_smoke_tb #(
+  parameter int LANES = 4
+);
   import nephrite_pkg::*;
 
   localparam int ENTRY_ADDR  = 10'h010;
@@ -54,7 +56,7 @@ module core_smoke_tb;
   logic [15:0]  scan_out;
 
   nephrite_pe #(
-    .LANES (4)
+    .LANES (LANES)
   ) dut (
     .*
   );
@@ -587,7 +589,7 @@ module core_smoke_tb;
              emit_start_cycle - run_start_cycle, last_beat_cycle - emit_start_cycle);
   endtask
 
-  logic [41:0] control;
+  logic [37+LANES:0] control;
 
   task automatic abandon_job(input logic curve, input int seed);
     logic [11:0][383:0] element;
@@ -655,6 +657,8 @@ module core_smoke_tb;
     scan_en       = 1'b0;
     scan_in       = '0;
 
+    $display("smoke test with %0d lanes", LANES);
+
     // Reset both domains
     repeat (8) clk_step();
 
@@ -704,7 +708,8 @@ module core_smoke_tb;
       $display("FAIL op_ready was low in the cycle after END %0d times", late_ready);
       failures++;
     end
-    if (lane_contention == 0) begin
+    // Only four or more lanes finish close enough together in this program to meet at the port
+    if (LANES >= 4 && lane_contention == 0) begin
       $display("FAIL the lane priority was never exercised");
       failures++;
     end

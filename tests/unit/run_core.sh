@@ -39,25 +39,28 @@ for file in "${root}"/rtl/*.sv; do
   fi
 done
 
-# Build
-echo "build: Verilator, ${#sources[@]} files, ${threads} threads"
-verilator --binary --timing --assert --timescale 1ns/1ps -j "${threads}" \
-  -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-  --top-module core_smoke_tb -Mdir "${build}/obj" \
-  "${sources[@]}" "${root}/tests/unit/core_smoke_tb.sv" > "${build}/build.log" 2>&1 || {
-  tail -40 "${build}/build.log"
-  echo "FAIL: build"
-  exit 1
-}
+# Build and run once per lane count
+lane_counts="${LANE_COUNTS:-4 2 5}"
+for lanes in ${lane_counts}; do
+  obj="${build}/lanes${lanes}"
+  echo "build: Verilator, ${#sources[@]} files, LANES=${lanes}, ${threads} threads"
+  verilator --binary --timing --assert --timescale 1ns/1ps -j "${threads}" \
+    -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+    --top-module core_smoke_tb -GLANES="${lanes}" -Mdir "${obj}" \
+    "${sources[@]}" "${root}/tests/unit/core_smoke_tb.sv" > "${obj}.build.log" 2>&1 || {
+    tail -40 "${obj}.build.log"
+    echo "FAIL: build with LANES=${lanes}"
+    exit 1
+  }
 
-# Run
-echo "run: ${build}/obj/Vcore_smoke_tb"
-set +e
-timeout 600 "${build}/obj/Vcore_smoke_tb" | tee "${build}/run.log"
-status=${PIPESTATUS[0]}
-set -e
-if [[ ${status} -ne 0 ]] || ! grep -q "^smoke: [0-9]* passed, 0 failed" "${build}/run.log"; then
-  echo "FAIL: core smoke test (exit ${status})"
-  exit 1
-fi
-echo "PASS: core smoke test"
+  echo "run: LANES=${lanes}"
+  set +e
+  timeout 600 "${obj}/Vcore_smoke_tb" | tee "${obj}.run.log"
+  status=${PIPESTATUS[0]}
+  set -e
+  if [[ ${status} -ne 0 ]] || ! grep -q "^smoke: [0-9]* passed, 0 failed" "${obj}.run.log"; then
+    echo "FAIL: core smoke test with LANES=${lanes} (exit ${status})"
+    exit 1
+  fi
+done
+echo "PASS: core smoke test, LANES ${lane_counts}"
