@@ -8,8 +8,8 @@ class Tower:
     """Fp, Fp2 = Fp[u]/(u^2+1), Fp6 = Fp2[v]/(v^3-xi), Fp12 = Fp6[w]/(w^2-v).
 
     Elements are plain tuples of canonical integers: Fp2 (c0, c1), Fp6 three Fp2,
-    Fp12 two Fp6. Every routine here follows the formula that the microcode uses,
-    so intermediate values can be compared one to one.
+    Fp12 two Fp6. Where a formula's value depends on the formula, as for the
+    cyclotomic squaring, the microcode uses the same one.
     """
 
     def __init__(self, p, xi):
