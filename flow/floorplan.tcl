@@ -152,6 +152,8 @@ place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -corner_av
 
 # Build the power grid
 source flow/power_grid.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Save the floorplan
 write_db $out_dir/$design.odb
