@@ -53,7 +53,7 @@ module nephrite_pe
   output logic [15:0]  scan_out
 );
 
-  // Chains are stitched after placement
+  // Tie off scan until the chains are stitched
   assign scan_out = '0;
 
   // Job control

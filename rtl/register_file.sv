@@ -14,7 +14,7 @@ module register_file (
   input  logic [383:0] write_data
 );
 
-  // Copy A feeds port 0 and copy B feeds port 1, and every write goes to both
+  // Build copy A for port 0 and copy B for port 1
   for (genvar bank = 0; bank < 6; bank++) begin : g_bank
     regfile_bank u_copy_a (
       .clk        (clk),
@@ -40,7 +40,7 @@ module register_file (
   end
 
   // Check read against write
-  // The macro gives no defined data when one address is read and written in a cycle.
+  // Nothing defines the data read from an address in the cycle it is written, so issue must wait.
   always_ff @(posedge clk) begin
     if (read0_en === 1'b1 && write_en === 1'b1) begin
       assert (read0_addr != write_addr);

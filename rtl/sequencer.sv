@@ -177,7 +177,7 @@ module sequencer
   assign addr_b = resolved.b;
   assign addr_d = resolved.d;
 
-  // Interlock
+  // Check the interlock
   logic            checks_registers;
   logic            hazard;
   logic            lane_blocked;
@@ -245,11 +245,11 @@ module sequencer
   assign emit_start = word_valid && pred_ok && is_emit && !emitting && op_settled && drained;
   assign emit_base  = addr_d;
 
-  // Bit test source
+  // Select the tested bit
   assign string_sel = word.imm[1:0];
   assign bit_index  = counter;
 
-  // Control decode
+  // Decode the control action
   logic [15:0] counter_decremented;
   logic        taken;
   logic [9:0]  taken_pc;
@@ -278,7 +278,7 @@ module sequencer
   assign redirect = act && taken;
   assign job_end  = act && is_end;
 
-  // Fetch requests
+  // Request fetches
   logic fetch_word;
   logic fetch_const;
   logic fetching;
@@ -299,7 +299,7 @@ module sequencer
     endcase
   end
 
-  // Job phase and curve
+  // Track the job phase and curve
   logic run_start;
 
   assign run_start   = (phase == PHASE_OPERANDS) && operands_done;
@@ -333,7 +333,7 @@ module sequencer
     end
   end
 
-  // Fetch address and constant reads
+  // Step the fetch address and constant reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_pc         <= '0;
@@ -373,7 +373,7 @@ module sequencer
     end
   end
 
-  // Word queue
+  // Queue fetched words
   ucode_word_t incoming;
   ucode_word_t [2:0] kept_word;
   logic [2:0]  kept_valid;
@@ -417,7 +417,7 @@ module sequencer
     end
   end
 
-  // Addresses follow the head
+  // Load the head's addresses
   // The choice between the two sets rests on the decode alone, and only the load enable waits for
   // the issue decision.
   logic head_sets_base;
@@ -432,7 +432,7 @@ module sequencer
     end
   end
 
-  // Issue position and word progress
+  // Track the issue position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_pc <= '0;
@@ -461,7 +461,7 @@ module sequencer
     end
   end
 
-  // Bases, counter and call stack
+  // Update bases, counter and call stack
   frame_t frame_now;
 
   assign frame_now.pc      = issue_pc + 10'd1;
@@ -506,7 +506,7 @@ module sequencer
     end
   end
 
-  // Scoreboard
+  // Set and clear busy bits
   logic [127:0] busy_set;
   logic [127:0] busy_clear;
 
@@ -529,7 +529,7 @@ module sequencer
     end
   end
 
-  // Constant holding register
+  // Hold the constant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       const_busy  <= 1'b0;
