@@ -1,8 +1,5 @@
-# Equivalence of the synthesized netlist and the RTL
+# Equivalence of netlists and the RTL
 
-# The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real build folder with its inputs one level down.
-EQUIVALENCE_DIR = $(realpath $(FLOW_BUILD))/equivalence
 EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -18,17 +15,19 @@ EQUIVALENCE_EMPTY :=
 EQUIVALENCE_SPACE := $(EQUIVALENCE_EMPTY) $(EQUIVALENCE_EMPTY)
 EQUIVALENCE_LIB_LIST := $(subst $(EQUIVALENCE_SPACE),$(EQUIVALENCE_COMMA)$(EQUIVALENCE_SPACE),$(strip $(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)')))
 
-.PHONY: equivalence
-
-equivalence: $(SYNTH_DIR)/nephrite_pe.v
-	@mkdir -p $(FLOW_BUILD)/equivalence
-	@rm -rf $(EQUIVALENCE_DIR)/inputs && mkdir -p $(EQUIVALENCE_DIR)/inputs
-	@echo "equivalence: writing the RTL reference"
-	@gatesyn ref --top nephrite_pe $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
-	  --findings $(EQUIVALENCE_DIR)/inputs/findings.txt -o $(EQUIVALENCE_DIR)/inputs/reference.v $(SYNTH_SOURCES) \
-	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	@cp $(SYNTH_DIR)/nephrite_pe.v $(EQUIVALENCE_DIR)/inputs/netlist.v
-	@cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+# Run one check: $(1) netlist, $(2) folder under the build folder, $(3) more
+# options for the reference, $(4) more lines for the job file.
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one level down.
+define run_equivalence
+	@mkdir -p $(FLOW_BUILD)/$(2)
+	@rm -rf $(realpath $(FLOW_BUILD))/$(2)/inputs && mkdir -p $(realpath $(FLOW_BUILD))/$(2)/inputs
+	@echo "$(2): writing the RTL reference"
+	@cd $(realpath $(FLOW_BUILD))/$(2) && gatesyn ref --top nephrite_pe $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(3) \
+	  --findings inputs/findings.txt -o inputs/reference.v $(abspath $(SYNTH_SOURCES)) \
+	  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }
+	@cp $(1) $(realpath $(FLOW_BUILD))/$(2)/inputs/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(realpath $(FLOW_BUILD))/$(2)/inputs/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
@@ -44,7 +43,21 @@ equivalence: $(SYNTH_DIR)/nephrite_pe.v
 	   echo "threads: $(SYNTH_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIVALENCE_WALL)"; \
 	   echo "report_json: 'report.json'"; \
-	   echo "log_file: 'eqcheck.log'"; } > $(EQUIVALENCE_DIR)/job.yaml
-	@echo "equivalence: checking, log in $(EQUIVALENCE_DIR)/eqcheck.log"
-	@cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	   echo "log_file: 'eqcheck.log'"; \
+	   $(4) } > $(realpath $(FLOW_BUILD))/$(2)/job.yaml
+	@echo "$(2): checking, log in $(realpath $(FLOW_BUILD))/$(2)/eqcheck.log"
+	@cd $(realpath $(FLOW_BUILD))/$(2) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log; exit $$status
+endef
+
+.PHONY: equivalence equivalence-place
+
+equivalence: $(SYNTH_DIR)/nephrite_pe.v
+	$(call run_equivalence,$(SYNTH_DIR)/nephrite_pe.v,equivalence,,)
+
+# The placed netlist holds the scan chains. scan_en is held low, and the scan
+# outputs, which the RTL ties low, are taken off both sides.
+equivalence-place: $(FLOW_BUILD)/place/nephrite_pe.odb
+	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput (\[15:0\]) scan_out;/wire $$1 scan_out;/' \
+	  $(FLOW_BUILD)/place/nephrite_pe.v > $(FLOW_BUILD)/place/nephrite_pe.scan_off.v
+	$(call run_equivalence,$(FLOW_BUILD)/place/nephrite_pe.scan_off.v,equivalence_place,--remove-port scan_out,echo "constants: {scan_en: 0}";)
