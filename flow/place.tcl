@@ -41,4 +41,5 @@ report_design_area
 # Save the placement
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
+write_verilog -remove_cells [list $tap_cell] $out_dir/$design.v
 puts "place: saved $out_dir/$design.odb"
