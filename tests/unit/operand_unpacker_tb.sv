@@ -83,6 +83,12 @@ module operand_unpacker_tb;
   bit                    open_after_start = 1'b0;
   int                    reset_handshakes = 0;
 
+  // Step to just past a clock edge, so that what is driven next is seen on the following edge
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("  error at cycle %0d: %s", cycle, message);
@@ -355,18 +361,18 @@ module operand_unpacker_tb;
   task automatic wait_quiet(input int limit);
     int waited = 0;
     while ((send_queue.size() > 0 || monitor_state != MON_IDLE || op_valid) && waited < limit) begin
-      @(posedge clk);
+      tick();
       waited++;
     end
     if (waited >= limit) begin
       fail("bench timed out waiting for the jobs to finish");
     end
-    repeat (3) @(posedge clk);
+    repeat (3) tick();
   endtask
 
   task automatic apply_reset(input int length);
     rst_n <= 1'b0;
-    repeat (length) @(posedge clk);
+    repeat (length) tick();
     rst_n <= 1'b1;
   endtask
 
@@ -388,7 +394,7 @@ module operand_unpacker_tb;
 
     $display("operand unpacker bench");
     apply_reset(4);
-    @(posedge clk);
+    tick();
 
     // Valid jobs, one beat a cycle
     mark = errors;
@@ -471,9 +477,9 @@ module operand_unpacker_tb;
     // Accept held low
     mark = errors;
     accept_enable = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     push_random_job(CURVE_BLS, JOB_BEATS);
-    repeat (40) @(posedge clk);
+    repeat (40) tick();
     if (send_queue.size() != JOB_BEATS) begin
       fail("beats accepted while accept was low");
     end
@@ -489,7 +495,7 @@ module operand_unpacker_tb;
       push_random_job(CURVE_BLS, JOB_BEATS);
       push_random_job(CURVE_BN, JOB_BEATS);
       while (!(monitor_state == MON_OPEN && job_beats.size() >= b)) begin
-        @(posedge clk);
+        tick();
       end
       apply_reset(4 + b % 3);
       wait_quiet(5000);
@@ -504,9 +510,9 @@ module operand_unpacker_tb;
     for (int d = 0; d < 16; d += 2) begin
       push_random_job(CURVE_BLS, 2);
       while (monitor_state != MON_WAIT) begin
-        @(posedge clk);
+        tick();
       end
-      repeat (d) @(posedge clk);
+      repeat (d) tick();
       apply_reset(4);
       push_random_job(CURVE_BN, JOB_BEATS);
       wait_quiet(5000);
@@ -518,10 +524,10 @@ module operand_unpacker_tb;
     for (int d = 0; d < 4; d++) begin
       valid_percent = 100;
       while (!(op_ready && monitor_state == MON_IDLE && send_queue.size() == 0)) begin
-        @(posedge clk);
+        tick();
       end
       push_random_job(CURVE_BN, JOB_BEATS);
-      repeat (d / 2) @(posedge clk);
+      repeat (d / 2) tick();
       if (d % 2 == 1) begin
         #0.1;
       end

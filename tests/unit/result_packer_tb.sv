@@ -62,6 +62,12 @@ module result_packer_tb;
   logic              expect_error;
   int                beat_count = 0;
 
+  // Step to just past a clock edge, so that what is driven next is seen on the following edge
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("  error at cycle %0d: %s", cycle, message);
@@ -204,14 +210,14 @@ module result_packer_tb;
   end
 
   task automatic start_emit(input logic [REG_ADDR_W-1:0] base, input logic error);
-    @(posedge clk);
+    tick();
     compute_expected(base, error);
     emit_start <= 1'b1;
     emit_base  <= base;
     job_error  <= error;
     emitting   = 1'b1;
     beat_count = 0;
-    @(posedge clk);
+    tick();
     emit_start <= 1'b0;
     emit_base  <= REG_ADDR_W'($urandom());
   endtask
@@ -219,7 +225,7 @@ module result_packer_tb;
   task automatic wait_emit(input int limit);
     int waited = 0;
     while (emitting && waited < limit) begin
-      @(posedge clk);
+      tick();
       waited++;
     end
     if (waited >= limit) begin
@@ -268,9 +274,9 @@ module result_packer_tb;
 
     $display("result packer bench");
     fill_registers();
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) tick();
 
     // Random results, sink always ready
     mark = errors;
@@ -335,11 +341,11 @@ module result_packer_tb;
       fill_registers();
       ready_percent = 60;
       start_emit(REG_ADDR_W'($urandom_range(REG_COUNT - RESULT_REGS)), 1'b0);
-      repeat (d) @(posedge clk);
+      repeat (d) tick();
       rst_n <= 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (4) tick();
       rst_n <= 1'b1;
-      @(posedge clk);
+      tick();
       if (emitting) begin
         fail("emit still open after reset");
       end
