@@ -23,7 +23,7 @@ define run_equivalence
 	@mkdir -p $(FLOW_BUILD)/$(2)
 	@rm -rf $(realpath $(FLOW_BUILD))/$(2)/inputs && mkdir -p $(realpath $(FLOW_BUILD))/$(2)/inputs
 	@echo "$(2): writing the RTL reference"
-	@cd $(realpath $(FLOW_BUILD))/$(2) && gatesyn ref --top nephrite_pe $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(3) \
+	@cd $(realpath $(FLOW_BUILD))/$(2) && gatesyn ref --top nephrite_pe --threads $(SYNTH_THREADS) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) $(3) \
 	  --findings inputs/findings.txt -o inputs/reference.v $(abspath $(SYNTH_SOURCES)) \
 	  > reference.log 2>&1 || { tail -20 reference.log; exit 1; }
 	@cp $(1) $(realpath $(FLOW_BUILD))/$(2)/inputs/netlist.v

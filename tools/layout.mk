@@ -36,3 +36,10 @@ $(PLACE_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/nephrite_pe.odb flow/place.tcl fl
 floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DIR)/nephrite_pe.def
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def
+
+# Pictures are drawn by OpenROAD from the DEF.
+.PHONY: place-picture
+place-picture: $(PLACE_DIR)/nephrite_pe.odb
+	@PICTURE_DEF=$(PLACE_DIR)/nephrite_pe.def PICTURE_PNG=$(realpath $(PLACE_DIR))/nephrite_pe.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	@echo "place-picture: wrote $(PLACE_DIR)/nephrite_pe.png"
