@@ -112,7 +112,7 @@ def twist_frobenius2_negated(curve, Q):
 
 
 def miller_loop(curve, pairs):
-    """Product of the Miller functions of every (P, Q) in pairs, sharing the squarings."""
+    """Product of the Miller functions of every (P, Q) in pairs, with one squaring of f per digit."""
     c = CURVES[curve]
     t = c.tower
     one2 = (1, 0)

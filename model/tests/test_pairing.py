@@ -155,7 +155,7 @@ def test_miller_loop_of_two_is_product(curve):
     joint = reference.miller_loop(curve.index, pairs)
     separate = t.fp12_mul(reference.miller_loop(curve.index, pairs[:1]), reference.miller_loop(curve.index, pairs[1:]))
     assert joint == separate
-    say(curve.name, "shared Miller loop equals the product of two loops")
+    say(curve.name, "joint Miller loop equals the product of two loops")
 
 
 # Jobs
