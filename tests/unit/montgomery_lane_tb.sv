@@ -171,13 +171,14 @@ module montgomery_lane_tb;
   task automatic run(input string name, input int count, input int issue_percent, input int grant_mode,
                      input int operand_mode, input logic check_period);
     int     issued;
-    int     pending_capture [$];
     longint previous_valid;
+    longint first_latency;
     int     checked_period;
     head_of_run = products.size();
     head = head_of_run;
     issued = 0;
     previous_valid = -1;
+    first_latency = -1;
     checked_period = 0;
     grant_at = NEVER;
     while (head < head_of_run + count) begin
@@ -215,6 +216,9 @@ module montgomery_lane_tb;
             end
           end
           previous_valid = cycle;
+          if (first_latency < 0) begin
+            first_latency = cycle - products[head].issued;
+          end
         end
         if (cycle >= grant_at) begin
           result_grant = 1'b1;
@@ -271,7 +275,7 @@ module montgomery_lane_tb;
       $display("%s: %0d products, %0d back-to-back intervals of %0d cycles checked", name, count, checked_period,
                2 * limbs * digits + limbs);
     end else begin
-      $display("%s: %0d products", name, count);
+      $display("%s: %0d products, the first valid %0d cycles after its issue", name, count, first_latency);
     end
   endtask
 
