@@ -42,7 +42,9 @@ set signal_bottom M2
 set signal_top M7
 
 # Placement
-set place_density 0.62
+# Scan flops and the macro halos leave a least feasible density of about 0.647,
+# so a lower target would only be raised by the placer.
+set place_density 0.65
 set scan_chain_count 16
 set scan_flop_pairs {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
