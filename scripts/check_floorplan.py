@@ -543,10 +543,11 @@ def check_densities(design, masters, settings, failures):
     areas = regions(design, masters)
     row_boxes = [(x, y, x + count_x * step_x, y + height) for x, y, count_x, count_y, step_x, _ in design["rows"]]
     totals = {name: [0.0, 0.0] for name in areas}
+    units = {name: {} for name in areas}
     for name, boxes in areas.items():
         for box in boxes:
             totals[name][1] += sum(overlap(row, box) for row in row_boxes)
-    for component in design["components"].values():
+    for instance, component in design["components"].items():
         master = masters[component["master"]]
         if master["block"] or component["at"] is None:
             continue
@@ -555,15 +556,28 @@ def check_densities(design, masters, settings, failures):
         y = component["at"][1] + cell_height * design["dbu"] / 2
         for name, boxes in areas.items():
             if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes):
-                totals[name][0] += width * cell_height * design["dbu"] ** 2
+                area = width * cell_height * design["dbu"] ** 2
+                totals[name][0] += area
+                unit = unit_of(instance)
+                if unit:
+                    units[name][unit] = units[name].get(unit, 0.0) + area
                 break
-    print(f"  {'region':<24} {'cells um2':>10} {'rows um2':>10} {'density':>8}  limit {limit}")
+    print(f"  {'region':<24} {'cells um2':>10} {'rows um2':>10} {'density':>8}  {'limit ' + str(limit):<10}  named cells by unit")
     for name, (cells, rows) in totals.items():
         density = cells / rows if rows else 0.0
         mark = "over" if density >= limit else ""
-        print(f"  {name:<24} {cells / design['dbu'] ** 2:>10.1f} {rows / design['dbu'] ** 2:>10.1f} {density:>8.3f}  {mark}")
+        ranked = sorted(units[name].items(), key=lambda item: -item[1])[:3]
+        named = sum(units[name].values())
+        largest = ", ".join(f"{unit} {100 * area / named:.0f}%" for unit, area in ranked) if named else ""
+        print(f"  {name:<24} {cells / design['dbu'] ** 2:>10.1f} {rows / design['dbu'] ** 2:>10.1f} {density:>8.3f}  {mark:<10}  {largest}")
         if density >= limit:
             failures.add("densities", f"{name} is at {density:.3f}, not below {limit}")
+
+
+def unit_of(instance):
+    """Top-level unit of a named cell; synthesis names only registers and wrappers."""
+    match = re.match(r"(g_lane\[\d+\]|u_[a-z_]+)\.", instance.replace("\\", ""))
+    return match.group(1) if match else None
 
 
 def main():
