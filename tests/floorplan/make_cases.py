@@ -92,6 +92,15 @@ def main():
               for name, master, x, y, orientation in macros]
     write_case(os.path.join(args.out, "bad_macro_orientation.def"), PINS, turned)
 
+    # Lift copy B of bank 0 into the halo of copy A
+    lifted = [(name, master, x, y + 10260, orientation) if "g_bank\\[0\\].u_copy_b" in name
+              else (name, master, x, y, orientation) for name, master, x, y, orientation in macros]
+    write_case(os.path.join(args.out, "bad_halo.def"), PINS, lifted)
+
+    # Put one result pin on M8, which carries power only
+    raised = [("res_data[0]", "OUTPUT", "M8", "east", 80000) if pin[0] == "res_data[0]" else pin for pin in PINS]
+    write_case(os.path.join(args.out, "bad_pin_layer.def"), raised, macros)
+
 
 if __name__ == "__main__":
     main()

@@ -43,6 +43,18 @@ def test_turned_macro_fails():
     assert "FAIL macros: register file pair 1: pins of" in result.stdout
 
 
+def test_macro_in_halo_fails():
+    result = run_check("bad_halo.def")
+    assert result.returncode == 1
+    assert "FAIL halos:" in result.stdout
+
+
+def test_pin_on_power_layer_fails():
+    result = run_check("bad_pin_layer.def")
+    assert result.returncode == 1
+    assert "FAIL layers: pin res_data[0] is on M8, above M7" in result.stdout
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     passed = 0
