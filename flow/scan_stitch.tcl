@@ -1,7 +1,6 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 proc center_of {inst} {
@@ -77,7 +76,8 @@ set scan_outputs [ports_by_x scan_out*]
 
 # Link the flops of each chain
 # A lockup latch, open while its clock is low, goes wherever the chain passes
-# from one clock to the other, so the next flop captures half a cycle late.
+# from one clock to the other. It holds each bit for half a cycle, so skew
+# between the two clock trees cannot let the next flop take the new bit.
 set latch_master [$db findMaster $lockup_latch]
 set buffer_master [$db findMaster $scan_enable_buffer]
 set latch_count 0
