@@ -184,9 +184,23 @@ module montgomery_lane
   logic [15:0] digit_double;
   logic        digit_top;
 
-  assign a_limb = working_a[64*limb_index +: 64];
-  assign p_limb = modulus[64*limb_index +: 64];
-  assign b_digit = working_b[32*digit_index +: 32];
+  // Select the limbs and the digit, with zero for index values past the word
+  always_comb begin
+    a_limb = '0;
+    p_limb = '0;
+    b_digit = '0;
+    for (int l = 0; l < LIMBS; l++) begin
+      if (limb_index == 3'(l)) begin
+        a_limb = working_a[64*l +: 64];
+        p_limb = modulus[64*l +: 64];
+      end
+    end
+    for (int d = 0; d < 2 * LIMBS; d++) begin
+      if (digit_index == 4'(d)) begin
+        b_digit = working_b[32*d +: 32];
+      end
+    end
+  end
   assign next_digit = phase ? q_value : b_digit;
 
   // Recode the digit before it is registered, to keep the recoding off the multiplier path
