@@ -139,7 +139,6 @@ module nephrite_pe_tb;
   bit traffic_stop = 1'b0;
 
   // Generate clk and cfg_clk
-  // cfg_clk is updated before clk so that a process woken by clk sees the new cfg_clk.
   initial begin : clock_generator
     real high_ns;
     real low_ns;
@@ -346,51 +345,65 @@ module nephrite_pe_tb;
     end
   end
 
+  // Timing helpers
+  // Inputs change one picosecond after the clock edge, and outputs are sampled at the falling edge of clk.
+  // Some simulators let a process woken by an edge update an input before the design has sampled it.
+  task automatic step_clk();
+    @(posedge clk);
+    #(0.001);
+  endtask
+
+  task automatic step_cfg();
+    @(posedge cfg_clk);
+    #(0.001);
+  endtask
+
   // Drive res_ready
-  always @(posedge clk)
+  initial forever begin : ready_driver
+    step_clk();
     if (!ready_manual)
       res_ready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+  end
 
-  // Timing helpers
   task automatic cfg_sample();
     do @(negedge clk); while (cfg_clk !== 1'b0);
   endtask
 
   task automatic wait_clk(int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) step_clk();
   endtask
 
   task automatic wait_cfg(int cycles);
-    repeat (cycles) @(posedge cfg_clk);
+    repeat (cycles) step_cfg();
   endtask
 
   // Wait for a clk edge with cfg_clk rising (phase 0) or falling (phase 1)
   task automatic align_clk(int clock_phase);
-    do @(posedge clk); while (cfg_clk !== (clock_phase == 0));
+    do step_clk(); while (cfg_clk !== (clock_phase == 0));
   endtask
 
   // Pulse rst_n; return at the edge before the first one that sees it high
   task automatic pulse_core_reset(int cycles = 4, bit now = 1'b0);
     if (!now)
-      @(posedge clk);
+      step_clk();
     rst_n <= 1'b0;
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) step_clk();
     rst_n <= 1'b1;
   endtask
 
   task automatic pulse_config_reset(int cycles = 2, bit now = 1'b0);
     if (!now)
-      @(posedge cfg_clk);
+      step_cfg();
     cfg_rst_n <= 1'b0;
-    repeat (cycles) @(posedge cfg_clk);
+    repeat (cycles) step_cfg();
     cfg_rst_n <= 1'b1;
   endtask
 
   // AXI4-Lite write; a negative data_delay sends the address after the data
   // The response is SLVERR when the transfer was cut by cfg_rst_n.
-  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
-                           input logic [3:0] strobe = 4'hf, input int data_delay = 0, input int ready_delay = 0,
-                           input bit now = 1'b0, input int limit = 4000);
+  task automatic drive_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
+                             input logic [3:0] strobe, input int data_delay, input int ready_delay, input bit now,
+                             input int limit);
     bit address_done;
     bit data_done;
     bit address_taken;
@@ -400,7 +413,7 @@ module nephrite_pe_tb;
     int waited;
     int ready_wait;
     if (!now)
-      @(posedge cfg_clk);
+      step_cfg();
     s_axi_awaddr <= address;
     s_axi_awprot <= 3'($urandom_range(7));
     s_axi_awvalid <= (data_delay >= 0);
@@ -417,7 +430,7 @@ module nephrite_pe_tb;
     forever begin
       cfg_sample();
       if (cfg_rst_n !== 1'b1) begin
-        @(posedge cfg_clk);
+        step_cfg();
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
         s_axi_bready <= 1'b0;
@@ -428,7 +441,7 @@ module nephrite_pe_tb;
       data_taken = s_axi_wvalid && s_axi_wready === 1'b1;
       response_taken = s_axi_bready && s_axi_bvalid === 1'b1;
       response_seen = s_axi_bresp;
-      @(posedge cfg_clk);
+      step_cfg();
       waited++;
       if (response_taken) begin
         if (!address_done || !data_done)
@@ -466,8 +479,8 @@ module nephrite_pe_tb;
     end
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                          input int ready_delay = 0, input bit now = 1'b0, input int limit = 4000);
+  task automatic drive_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                            input int ready_delay, input bit now, input int limit);
     bit address_done;
     bit address_taken;
     bit response_taken;
@@ -475,7 +488,7 @@ module nephrite_pe_tb;
     int waited;
     int ready_wait;
     if (!now)
-      @(posedge cfg_clk);
+      step_cfg();
     s_axi_araddr <= address;
     s_axi_arprot <= 3'($urandom_range(7));
     s_axi_arvalid <= 1'b1;
@@ -489,7 +502,7 @@ module nephrite_pe_tb;
     forever begin
       cfg_sample();
       if (cfg_rst_n !== 1'b1) begin
-        @(posedge cfg_clk);
+        step_cfg();
         s_axi_arvalid <= 1'b0;
         s_axi_rready <= 1'b0;
         read_aborted = 1'b1;
@@ -498,7 +511,7 @@ module nephrite_pe_tb;
       address_taken = s_axi_arvalid && s_axi_arready === 1'b1;
       response_taken = s_axi_rready && s_axi_rvalid === 1'b1;
       response_seen = {s_axi_rresp, s_axi_rdata};
-      @(posedge cfg_clk);
+      step_cfg();
       waited++;
       if (response_taken) begin
         if (!address_done)
@@ -524,6 +537,68 @@ module nephrite_pe_tb;
         return;
       end
     end
+  endtask
+
+  // Channel servers
+  // Every transfer is driven by one process per channel, and the tasks below only pass requests to it.
+  // This keeps the bench small when it is compiled, since every call of a task with delays is expanded in place.
+  bit write_busy = 1'b0;
+  logic [15:0] write_address_request = '0;
+  logic [31:0] write_data_request = '0;
+  logic [3:0] write_strobe_request = '0;
+  int write_delay_request = 0;
+  int write_ready_request = 0;
+  bit write_now_request = 1'b0;
+  int write_limit_request = 0;
+  logic [1:0] write_response_result = '0;
+
+  bit read_busy = 1'b0;
+  logic [15:0] read_address_request = '0;
+  int read_ready_request = 0;
+  bit read_now_request = 1'b0;
+  int read_limit_request = 0;
+  logic [31:0] read_data_result = '0;
+  logic [1:0] read_response_result = '0;
+
+  initial forever begin : write_server
+    wait (write_busy);
+    drive_write(write_address_request, write_data_request, write_response_result, write_strobe_request,
+                write_delay_request, write_ready_request, write_now_request, write_limit_request);
+    write_busy = 1'b0;
+  end
+
+  initial forever begin : read_server
+    wait (read_busy);
+    drive_read(read_address_request, read_data_result, read_response_result, read_ready_request, read_now_request,
+               read_limit_request);
+    read_busy = 1'b0;
+  end
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hf, input int data_delay = 0, input int ready_delay = 0,
+                           input bit now = 1'b0, input int limit = 4000);
+    write_address_request = address;
+    write_data_request = data;
+    write_strobe_request = strobe;
+    write_delay_request = data_delay;
+    write_ready_request = ready_delay;
+    write_now_request = now;
+    write_limit_request = limit;
+    write_busy = 1'b1;
+    wait (!write_busy);
+    response = write_response_result;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int ready_delay = 0, input bit now = 1'b0, input int limit = 4000);
+    read_address_request = address;
+    read_ready_request = ready_delay;
+    read_now_request = now;
+    read_limit_request = limit;
+    read_busy = 1'b1;
+    wait (!read_busy);
+    data = read_data_result;
+    response = read_response_result;
   endtask
 
   // Register access helpers
@@ -636,6 +711,7 @@ module nephrite_pe_tb;
 
   // Operand jobs
   function automatic element_t random_bits();
+    /* verilator no_inline_task */
     element_t value;
     for (int part = 0; part < 12; part++)
       value[32 * part +: 32] = $urandom();
@@ -643,6 +719,7 @@ module nephrite_pe_tb;
   endfunction
 
   function automatic element_t random_element(bit curve);
+    /* verilator no_inline_task */
     element_t value;
     value = random_bits();
     if (curve == CURVE_BN)
@@ -651,6 +728,7 @@ module nephrite_pe_tb;
   endfunction
 
   function automatic beat_queue_t beats_of(element_t elements [ELEMENTS]);
+    /* verilator no_inline_task */
     beat_queue_t beats;
     for (int beat = 0; beat < RESULT_BEATS; beat++)
       beats.push_back(beat_of(elements, beat));
@@ -658,6 +736,7 @@ module nephrite_pe_tb;
   endfunction
 
   function automatic beat_queue_t random_job(bit curve);
+    /* verilator no_inline_task */
     element_t elements [ELEMENTS];
     for (int element = 0; element < ELEMENTS; element++)
       elements[element] = random_element(curve);
@@ -665,18 +744,18 @@ module nephrite_pe_tb;
   endfunction
 
   // Offer beats on the operand port and count those taken
-  task automatic send_beats(input beat_queue_t beats, input bit curve, output int taken, input int gap_percent = 0,
-                            input bit mark_last = 1'b1, input bit now = 1'b0, input int first_limit = 200000);
+  task automatic drive_beats(input beat_queue_t beats, input bit curve, output int taken, input int gap_percent,
+                             input bit mark_last, input bit now, input int first_limit);
     int waited;
     taken = 0;
     if (!now)
-      @(posedge clk);
+      step_clk();
     for (int index = 0; index < beats.size(); index++) begin
       while (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
         op_valid <= 1'b0;
         op_last <= 1'($urandom());
         op_data <= {8{$urandom()}};
-        @(posedge clk);
+        step_clk();
       end
       op_valid <= 1'b1;
       op_data <= beats[index];
@@ -687,7 +766,7 @@ module nephrite_pe_tb;
         @(negedge clk);
         if (op_ready === 1'b1 && rst_n === 1'b1)
           break;
-        @(posedge clk);
+        step_clk();
         waited++;
         if (waited > first_limit) begin
           if (index > 0)
@@ -697,12 +776,42 @@ module nephrite_pe_tb;
           return;
         end
       end
-      @(posedge clk);
+      step_clk();
       taken++;
     end
     op_valid <= 1'b0;
     op_last <= 1'($urandom());
     op_data <= {8{$urandom()}};
+  endtask
+
+  // Operand server
+  bit send_busy = 1'b0;
+  beat_queue_t send_beats_request;
+  bit send_curve_request = 1'b0;
+  int send_gap_request = 0;
+  bit send_last_request = 1'b0;
+  bit send_now_request = 1'b0;
+  int send_limit_request = 0;
+  int send_taken_result = 0;
+
+  initial forever begin : operand_server
+    wait (send_busy);
+    drive_beats(send_beats_request, send_curve_request, send_taken_result, send_gap_request, send_last_request,
+                send_now_request, send_limit_request);
+    send_busy = 1'b0;
+  end
+
+  task automatic send_beats(input beat_queue_t beats, input bit curve, output int taken, input int gap_percent = 0,
+                            input bit mark_last = 1'b1, input bit now = 1'b0, input int first_limit = 200000);
+    send_beats_request = beats;
+    send_curve_request = curve;
+    send_gap_request = gap_percent;
+    send_last_request = mark_last;
+    send_now_request = now;
+    send_limit_request = first_limit;
+    send_busy = 1'b1;
+    wait (!send_busy);
+    taken = send_taken_result;
   endtask
 
   task automatic wait_result(output result_t result, output bit received, input int limit = 400000);
@@ -723,7 +832,7 @@ module nephrite_pe_tb;
   endtask
 
   // Predict a job's result from the bench's own model
-  function automatic expected_t predict(beat_queue_t beats, bit curve, int entry);
+  function automatic expected_t model_job(beat_queue_t beats, bit curve, int entry);
     element_t elements [ELEMENTS];
     logic [4607:0] flat;
     expected_t expected;
@@ -756,6 +865,28 @@ module nephrite_pe_tb;
     return expected;
   endfunction
 
+  // Model and job servers, for the same reason as the channel servers
+  bit predict_busy = 1'b0;
+  beat_queue_t predict_beats_request;
+  bit predict_curve_request = 1'b0;
+  int predict_entry_request = 0;
+  expected_t predict_result = '0;
+
+  initial forever begin : model_server
+    wait (predict_busy);
+    predict_result = model_job(predict_beats_request, predict_curve_request, predict_entry_request);
+    predict_busy = 1'b0;
+  end
+
+  task automatic predict(input beat_queue_t beats, input bit curve, input int entry, output expected_t expected);
+    predict_beats_request = beats;
+    predict_curve_request = curve;
+    predict_entry_request = entry;
+    predict_busy = 1'b1;
+    wait (!predict_busy);
+    expected = predict_result;
+  endtask
+
   function automatic bit same_result(result_t result, expected_t expected);
     return result.data === expected.data && result.is_one === expected.is_one && result.error === expected.error;
   endfunction
@@ -774,16 +905,35 @@ module nephrite_pe_tb;
   endfunction
 
   // Run one job from ENTRY and check its result
-  task automatic run_job(input beat_queue_t beats, input bit curve, input string what, output result_t result,
-                         input int gap_percent = 0);
+  bit job_busy = 1'b0;
+  beat_queue_t job_beats_request;
+  bit job_curve_request = 1'b0;
+  string job_what_request = "";
+  int job_gap_request = 0;
+  result_t job_result = '0;
+
+  initial forever begin : job_server
     expected_t expected;
     int taken;
     bit received;
-    expected = predict(beats, curve, entry_now);
-    send_beats(beats, curve, taken, gap_percent);
-    wait_result(result, received);
+    wait (job_busy);
+    predict(job_beats_request, job_curve_request, entry_now, expected);
+    send_beats(job_beats_request, job_curve_request, taken, job_gap_request);
+    wait_result(job_result, received);
     if (received)
-      check_result(result, expected, what);
+      check_result(job_result, expected, job_what_request);
+    job_busy = 1'b0;
+  end
+
+  task automatic run_job(input beat_queue_t beats, input bit curve, input string what, output result_t result,
+                         input int gap_percent = 0);
+    job_beats_request = beats;
+    job_curve_request = curve;
+    job_what_request = what;
+    job_gap_request = gap_percent;
+    job_busy = 1'b1;
+    wait (!job_busy);
+    result = job_result;
   endtask
 
   task automatic run_checked(beat_queue_t beats, bit curve, string what);
@@ -793,6 +943,7 @@ module nephrite_pe_tb;
 
   // Common programs
   function automatic uword_t probe_word(bit variant);
+    /* verilator no_inline_task */
     return variant ? op_word(OP_SUB, reg_ref(12), reg_ref(0), reg_ref(1))
                    : op_word(OP_ADD, reg_ref(12), reg_ref(0), reg_ref(1));
   endfunction
@@ -836,7 +987,7 @@ module nephrite_pe_tb;
     wait_clk(8);
     monitor_on = 1'b1;
     wait_clk(8);
-    @(posedge cfg_clk);
+    step_cfg();
     rst_n <= 1'b1;
     cfg_rst_n <= 1'b1;
     wait_clk(4);
@@ -862,9 +1013,9 @@ module nephrite_pe_tb;
     beats = probe_job();
     kept = store[PROBE_ENTRY];
     store[PROBE_ENTRY] = probe_word(1'b0);
-    old_result = predict(beats, CURVE_BLS, PROBE_ENTRY);
+    predict(beats, CURVE_BLS, PROBE_ENTRY, old_result);
     store[PROBE_ENTRY] = probe_word(1'b1);
-    new_result = predict(beats, CURVE_BLS, PROBE_ENTRY);
+    predict(beats, CURVE_BLS, PROBE_ENTRY, new_result);
     store[PROBE_ENTRY] = kept;
     send_beats(beats, CURVE_BLS, taken);
     wait_result(result, received);
@@ -1030,7 +1181,7 @@ module nephrite_pe_tb;
     // Offer a job without an image
     note("offering a job without an image");
     beats = random_job(CURVE_BLS);
-    expected = predict(beats, CURVE_BLS, ECHO_ENTRY);
+    predict(beats, CURVE_BLS, ECHO_ENTRY, expected);
     send_beats(beats, CURVE_BLS, taken, 0, 1'b1, 1'b0, 300);
     if (taken != 0)
       fail("a job was taken without an image");
@@ -1087,7 +1238,7 @@ module nephrite_pe_tb;
     set_entry(MIX_ENTRY);
     for (int job_phase = 0; job_phase < 3; job_phase++) begin
       beats = random_job(job_phase == 1 ? CURVE_BN : CURVE_BLS);
-      expected = predict(beats, job_phase == 1 ? CURVE_BN : CURVE_BLS, MIX_ENTRY);
+      predict(beats, job_phase == 1 ? CURVE_BN : CURVE_BLS, MIX_ENTRY, expected);
       ready_manual = 1'b1;
       res_ready <= 1'b0;
       fork
@@ -1102,7 +1253,7 @@ module nephrite_pe_tb;
           send_beats(first, job_phase == 1 ? CURVE_BN : CURVE_BLS, taken, 0, 1'b0);
           if (job_phase == 0)
             while (ready_manual)
-              @(posedge clk);
+              step_clk();
           send_beats(rest, 1'($urandom()), taken);
         end
         begin
@@ -1121,7 +1272,7 @@ module nephrite_pe_tb;
           write_expect(ADDR_UCODE_DATA3, 32'h0, RESP_SLVERR, "UCODE_DATA3 while busy");
           write_ok(ADDR_IRQ_ENABLE, 32'h0);
           read_expect(ADDR_STATUS, 32'h3, "STATUS after refused writes");
-          @(posedge clk);
+          step_clk();
           ready_manual = 1'b0;
         end
       join
@@ -1186,10 +1337,10 @@ module nephrite_pe_tb;
     note("checking a word write with scan_en high");
     set_entry(PROBE_ENTRY);
     stage_probe(1'b1);
-    @(posedge clk);
+    step_clk();
     scan_en <= 1'b1;
     write_expect(ADDR_UCODE_DATA3, probe_word(1'b1) >> 96, RESP_SLVERR, "UCODE_DATA3 with scan_en high");
-    @(posedge clk);
+    step_clk();
     scan_en <= 1'b0;
     wait_clk(4);
     read_expect(ADDR_UCODE_ADDR, PROBE_ENTRY, "UCODE_ADDR after a refused word write");
@@ -1208,7 +1359,7 @@ module nephrite_pe_tb;
       stage_probe(1'b1);
       wait_ready();
       probe_beats = probe_job();
-      old_result = predict(probe_beats, CURVE_BLS, PROBE_ENTRY);
+      predict(probe_beats, CURVE_BLS, PROBE_ENTRY, old_result);
       job_taken = 0;
       fork
         axi_write(ADDR_UCODE_DATA3, probe_word(1'b1) >> 96, word_response);
@@ -1257,7 +1408,7 @@ module nephrite_pe_tb;
         note($sformatf("rst_n in job phase %0d, cfg_clk phase %0d", job_phase, clock_phase));
         beats = random_job(CURVE_BLS);
         fresh = random_job(CURVE_BN);
-        expected = predict(fresh, CURVE_BN, MIX_ENTRY);
+        predict(fresh, CURVE_BN, MIX_ENTRY, expected);
 
         // Stop the job in its operand, run or result phase
         if (job_phase == 0) begin
@@ -1273,7 +1424,7 @@ module nephrite_pe_tb;
           send_beats(beats, CURVE_BLS, taken);
           while (res_valid !== 1'b1)
             @(negedge clk);
-          @(posedge clk);
+          step_clk();
           res_ready <= 1'b1;
           wait_clk(5);
           res_ready <= 1'b0;
@@ -1311,7 +1462,7 @@ module nephrite_pe_tb;
     wait_idle();
     write_ok(ADDR_UCODE_ADDR, 32'h77);
     write_ok(ADDR_UCODE_DATA0, 32'h5555aaaa);
-    @(posedge clk);
+    step_clk();
     rst_n <= 1'b0;
     wait_clk(4);
     read_expect(ADDR_STATUS, 32'h4, "STATUS while rst_n is low");
@@ -1325,7 +1476,7 @@ module nephrite_pe_tb;
     read_expect(ADDR_ENTRY, MIX_ENTRY, "ENTRY after refused writes in rst_n");
     read_expect(ADDR_UCODE_ADDR, 32'h77, "UCODE_ADDR after refused writes in rst_n");
     read_expect(ADDR_UCODE_DATA0, 32'h5555aaaa, "UCODE_DATA0 after refused writes in rst_n");
-    @(posedge clk);
+    step_clk();
     rst_n <= 1'b1;
     wait_clk(4);
     read_expect(ADDR_STATUS, 32'h0, "STATUS after rst_n");
@@ -1456,7 +1607,7 @@ module nephrite_pe_tb;
         res_ready <= 1'b0;
         for (int job = 0; job < jobs; job++) begin
           beats = random_job(CURVE_BLS);
-          expected = predict(beats, CURVE_BLS, ECHO_ENTRY);
+          predict(beats, CURVE_BLS, ECHO_ENTRY, expected);
           send_beats(beats, CURVE_BLS, taken);
           while (res_valid !== 1'b1)
             @(negedge clk);
@@ -1465,7 +1616,7 @@ module nephrite_pe_tb;
           wait_result(result, received);
           if (received)
             check_result(result, expected, "job before cfg_rst_n");
-          @(posedge clk);
+          step_clk();
           res_ready <= 1'b0;
         end
         ready_manual = 1'b0;
@@ -1490,7 +1641,7 @@ module nephrite_pe_tb;
       commit();
       set_entry(MIX_ENTRY);
       beats = random_job(CURVE_BN);
-      expected = predict(beats, CURVE_BN, MIX_ENTRY);
+      predict(beats, CURVE_BN, MIX_ENTRY, expected);
       fork
         begin
           beat_queue_t first;
@@ -1516,7 +1667,7 @@ module nephrite_pe_tb;
             longint results_before;
             results_before = results_total;
             wait_clk(80);
-            @(posedge cfg_clk);
+            step_cfg();
             cfg_rst_n <= 1'b0;
             while (results_total == results_before)
               @(negedge clk);
@@ -1586,7 +1737,7 @@ module nephrite_pe_tb;
         beats = random_job(CURVE_BLS);
         fresh = probe_job();
         store[PROBE_ENTRY] = probe_word(1'b0);
-        expected = predict(fresh, CURVE_BLS, PROBE_ENTRY);
+        predict(fresh, CURVE_BLS, PROBE_ENTRY, expected);
 
         // Start the activity to be cut
         if (activity == 0) begin
@@ -1626,11 +1777,11 @@ module nephrite_pe_tb;
             end else begin
               wait_cfg(1);
               cfg_rst_n <= 1'b0;
-              @(posedge clk);
+              step_clk();
               rst_n <= 1'b0;
               wait_clk(3);
               cfg_rst_n <= 1'b1;
-              @(posedge clk);
+              step_clk();
               rst_n <= 1'b1;
             end
           end
@@ -1729,7 +1880,7 @@ module nephrite_pe_tb;
         begin
           while (accepted_beats < start_count + cut)
             @(negedge clk);
-          @(posedge clk);
+          step_clk();
           pulse_core_reset(4, 1'b1);
         end
       join
@@ -2150,19 +2301,19 @@ module nephrite_pe_tb;
     ready_manual = 1'b1;
     res_ready <= 1'b0;
     beats = random_job(CURVE_BN);
-    expected = predict(beats, CURVE_BN, MIX_ENTRY);
+    predict(beats, CURVE_BN, MIX_ENTRY, expected);
     send_beats(beats, CURVE_BN, taken);
     while (res_valid !== 1'b1)
       @(negedge clk);
     wait_clk(300);
     for (int beat = 0; beat < RESULT_BEATS; beat++) begin
-      @(posedge clk);
+      step_clk();
       res_ready <= 1'b1;
-      @(posedge clk);
+      step_clk();
       res_ready <= 1'b0;
       wait_clk($urandom_range(20));
     end
-    @(posedge clk);
+    step_clk();
     ready_manual = 1'b0;
     wait_result(result, received);
     if (received)
@@ -2174,8 +2325,8 @@ module nephrite_pe_tb;
     // Back-to-back jobs
     beats = random_job(CURVE_BLS);
     second = random_job(CURVE_BN);
-    expected = predict(beats, CURVE_BLS, MIX_ENTRY);
-    expected_second = predict(second, CURVE_BN, MIX_ENTRY);
+    predict(beats, CURVE_BLS, MIX_ENTRY, expected);
+    predict(second, CURVE_BN, MIX_ENTRY, expected_second);
     send_beats(beats, CURVE_BLS, taken);
     send_beats(second, CURVE_BN, taken, 0, 1'b1, 1'b1);
     wait_result(result, received);
@@ -2196,6 +2347,7 @@ module nephrite_pe_tb;
   beat_t vector_lines [8192];
 
   function automatic bit file_present(string path);
+    /* verilator no_inline_task */
     int handle;
     handle = $fopen(path, "r");
     if (handle == 0)

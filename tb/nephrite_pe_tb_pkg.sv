@@ -71,15 +71,18 @@ package nephrite_pe_tb_pkg;
 
   // Field arithmetic
   function automatic element_t prime_of(bit curve);
+    /* verilator no_inline_task */
     return curve ? PRIME_BN : PRIME_BLS;
   endfunction
 
   function automatic int r_bits(bit curve);
+    /* verilator no_inline_task */
     return curve ? 256 : 384;
   endfunction
 
   // Compute -p^-1 mod R by Newton iteration
   function automatic logic [1151:0] neg_inverse(bit curve);
+    /* verilator no_inline_task */
     logic [1151:0] prime;
     logic [1151:0] mask;
     logic [1151:0] inverse;
@@ -95,6 +98,7 @@ package nephrite_pe_tb_pkg;
   endfunction
 
   function automatic element_t mont_mul(element_t a, element_t b, bit curve);
+    /* verilator no_inline_task */
     logic [1151:0] prime;
     logic [1151:0] mask;
     logic [1151:0] product;
@@ -108,6 +112,7 @@ package nephrite_pe_tb_pkg;
   endfunction
 
   function automatic element_t mod_add(element_t a, element_t b, bit curve);
+    /* verilator no_inline_task */
     logic [385:0] sum;
     logic [385:0] twice;
     sum = {2'b0, a} + {2'b0, b};
@@ -118,6 +123,7 @@ package nephrite_pe_tb_pkg;
   endfunction
 
   function automatic element_t mod_sub(element_t a, element_t b, bit curve);
+    /* verilator no_inline_task */
     logic [385:0] twice;
     logic [385:0] difference;
     twice = {2'b0, prime_of(curve)} << 1;
@@ -129,10 +135,12 @@ package nephrite_pe_tb_pkg;
   endfunction
 
   function automatic element_t mod_red(element_t a, bit curve);
+    /* verilator no_inline_task */
     return (a >= prime_of(curve)) ? a - prime_of(curve) : a;
   endfunction
 
   function automatic bit string_bit(logic [1:0] select, logic [15:0] index, bit curve);
+    /* verilator no_inline_task */
     element_t value;
     case (select)
       2'd0: value = curve ? NAF_NONZERO : X_ABS;
@@ -146,12 +154,14 @@ package nephrite_pe_tb_pkg;
   // Microcode words
   // A register reference is {base, offset}.
   function automatic logic [8:0] reg_ref(int offset, int base = 0);
+    /* verilator no_inline_task */
     return {base[1:0], offset[6:0]};
   endfunction
 
   function automatic uword_t make_word(logic [3:0] op, logic [8:0] dest, logic [8:0] src_a, logic [8:0] src_b,
                                        logic [3:0] ctl = CTL_NEXT, int target = 0, int imm = 0,
                                        logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     uword_t word;
     word = '0;
     word[3:0] = op;
@@ -170,29 +180,35 @@ package nephrite_pe_tb_pkg;
 
   function automatic uword_t op_word(logic [3:0] op, logic [8:0] dest, logic [8:0] src_a, logic [8:0] src_b,
                                      logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     return make_word(op, dest, src_a, src_b, CTL_NEXT, 0, 0, pred);
   endfunction
 
   function automatic uword_t ctl_word(logic [3:0] ctl, int target = 0, int imm = 0, logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     return make_word(OP_NOP, '0, '0, '0, ctl, target, imm, pred);
   endfunction
 
   function automatic uword_t setbase_word(int base, int offset, bit relative = 0, int source = 0,
                                           logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     int imm;
     imm = (offset & 'h7f) | ((base & 3) << 8) | (int'(relative) << 10) | ((source & 3) << 11);
     return make_word(OP_NOP, '0, '0, '0, CTL_SETBASE, 0, imm, pred);
   endfunction
 
   function automatic uword_t ldc_word(logic [8:0] dest, int constant_address, logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     return make_word(OP_NOP, dest, '0, '0, CTL_LDC, constant_address, 0, pred);
   endfunction
 
   function automatic uword_t emit_word(logic [8:0] first, logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     return make_word(OP_NOP, first, '0, '0, CTL_EMIT, 0, 0, pred);
   endfunction
 
   function automatic uword_t end_word(logic [1:0] pred = PRED_ALWAYS);
+    /* verilator no_inline_task */
     return make_word(OP_NOP, '0, '0, '0, CTL_END, 0, 0, pred);
   endfunction
 
@@ -214,18 +230,15 @@ package nephrite_pe_tb_pkg;
     end
   endfunction
 
-  function automatic element_t element_of(beat_t beats [RESULT_BEATS], int index);
-    logic [4607:0] flat;
-    for (int beat = 0; beat < RESULT_BEATS; beat++)
-      flat[256 * beat +: 256] = beats[beat];
-    return flat[384 * index +: 384];
-  endfunction
-
   function automatic beat_t beat_of(element_t elements [ELEMENTS], int index);
-    logic [4607:0] flat;
-    for (int element = 0; element < ELEMENTS; element++)
-      flat[384 * element +: 384] = elements[element];
-    return flat[256 * index +: 256];
+    /* verilator no_inline_task */
+    beat_t beat;
+    int limb;
+    for (int part = 0; part < 4; part++) begin
+      limb = 4 * index + part;
+      beat[64 * part +: 64] = elements[limb / 6][64 * (limb % 6) +: 64];
+    end
+    return beat;
   endfunction
 
   function automatic uword_t fetch(int address);
