@@ -192,6 +192,12 @@ module config_port_tb;
 
   // Microcode store stand-in
   always @(posedge clk) begin
+    if (check_outputs && $isunknown(ucode_write_en)) begin
+      fail("store write enable unknown");
+    end
+    if (ucode_write_en && $isunknown({ucode_write_addr, ucode_write_data})) begin
+      fail("store write with unknown address or data");
+    end
     if (scan_en && ucode_write_en) begin
       fail("store write enable high while scan_en is high");
     end
@@ -265,6 +271,10 @@ module config_port_tb;
       prev_bvalid = 1'b0;
       prev_rvalid = 1'b0;
     end else begin
+      if (check_outputs && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                                       s_axi_rvalid, s_axi_rresp, s_axi_rdata, irq, image_valid, entry})) begin
+        fail("cfg_clk output unknown");
+      end
       if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp !== prev_bresp)) begin
         fail("write response changed before it was taken");
       end

@@ -82,6 +82,7 @@ module operand_unpacker_tb;
   bit                    prev_rst_n = 1'b1;
   bit                    open_after_start = 1'b0;
   int                    reset_handshakes = 0;
+  bit                    known_check = 1'b0;
 
   // Step to just past a clock edge, so that what is driven next is seen on the following edge
   task automatic tick();
@@ -251,6 +252,12 @@ module operand_unpacker_tb;
       last_error_known = 1'b0;
       curve_known = 1'b0;
     end else begin
+      if (known_check && $isunknown({op_ready, job_start, job_curve, operands_done, job_error, write_valid})) begin
+        fail("control output unknown");
+      end
+      if (write_valid && $isunknown({write_addr, write_data})) begin
+        fail("register write with unknown address or data");
+      end
       if (monitor_state == MON_WAIT && op_ready) begin
         fail("op_ready high after op_last was accepted");
       end
@@ -395,6 +402,7 @@ module operand_unpacker_tb;
     $display("operand unpacker bench");
     apply_reset(4);
     tick();
+    known_check = 1'b1;
 
     // Valid jobs, one beat a cycle
     mark = errors;

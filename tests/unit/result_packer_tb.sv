@@ -61,6 +61,7 @@ module result_packer_tb;
   logic              expect_one;
   logic              expect_error;
   int                beat_count = 0;
+  bit                known_check = 1'b0;
 
   // Step to just past a clock edge, so that what is driven next is seen on the following edge
   task automatic tick();
@@ -142,6 +143,11 @@ module result_packer_tb;
       held_valid = 1'b0;
       beat_count = 0;
     end else begin
+      if (known_check && $isunknown({read_en, read_addr, res_valid, res_data, res_last, res_is_one, res_error,
+                                     emit_done})) begin
+        fail("output unknown");
+      end
+
       // Read port use
       if (read_en && !emitting) begin
         fail("read_en outside an emit");
@@ -277,6 +283,7 @@ module result_packer_tb;
     repeat (4) tick();
     rst_n <= 1'b1;
     repeat (2) tick();
+    known_check = 1'b1;
 
     // Random results, sink always ready
     mark = errors;
