@@ -26,6 +26,8 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# Cells added since the floorplan, scan flops included, join the supplies here.
+global_connect
 detailed_placement
 improve_placement
 check_placement -verbose
