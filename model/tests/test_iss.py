@@ -279,3 +279,18 @@ def test_trace():
     assert [address for _, address in trace] == [0, 2]
     assert trace[1][0] - trace[0][0] == ADDER_WRITE + 1
     assert result.issued == 3
+
+
+def test_program_job_speed():
+    print("running a whole job of the program on both curves")
+    from model.build import assemble, load_program
+
+    image, _ = assemble(load_program())
+    iss = Iss(image.words)
+    for curve in CURVES:
+        start = time.time()
+        result = iss.run_job(curve, [0] * 12)
+        elapsed = time.time() - start
+        print(f"  curve {curve}: {result.cycles} cycles, {result.issued} words in {elapsed:.1f} s")
+        assert result.cycles > 100_000
+        assert elapsed < 20
