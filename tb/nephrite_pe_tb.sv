@@ -2262,6 +2262,137 @@ module nephrite_pe_tb;
     end
   endtask
 
+  // Random programs
+  // Each program is straight code with short loops, calls and base changes, which stresses the scoreboard,
+  // the lanes and the write port. Predicated words only write registers that are already defined.
+  bit defined [128];
+  logic [6:0] generator_bases [4];
+
+  function automatic int random_defined();
+    int address;
+    do address = $urandom_range(127); while (!defined[address]);
+    return address;
+  endfunction
+
+  // Name an absolute register through a random base
+  function automatic logic [8:0] through_base(int address);
+    int base;
+    base = $urandom_range(3);
+    return {base[1:0], 7'((address - generator_bases[base]) & 'h7f)};
+  endfunction
+
+  function automatic logic [3:0] random_op();
+    int pick;
+    pick = $urandom_range(99);
+    return pick < 35 ? OP_MUL : (pick < 60 ? OP_ADD : (pick < 85 ? OP_SUB : OP_RED));
+  endfunction
+
+  task automatic put_random_program(int start, int length, int subroutine, int constants);
+    int destination;
+    int pick;
+    int base;
+    logic [1:0] pred;
+    org(start);
+    for (int address = 0; address < 128; address++)
+      defined[address] = (address < ELEMENTS);
+    for (int index = 0; index < 4; index++)
+      generator_bases[index] = '0;
+    for (int step = 0; step < length; step++) begin
+      pick = $urandom_range(99);
+      destination = 12 + $urandom_range(47);
+      if (pick < 60) begin
+        put(op_word(random_op(), through_base(destination), through_base(random_defined()),
+                    through_base(random_defined())));
+        defined[destination] = 1'b1;
+      end else if (pick < 68) begin
+        pred = 2'($urandom_range(3));
+        destination = random_defined();
+        if (destination >= ELEMENTS)
+          put(op_word(random_op(), through_base(destination), through_base(random_defined()),
+                      through_base(random_defined()), pred));
+      end else if (pick < 76) begin
+        base = 1 + $urandom_range(2);
+        if ($urandom_range(1)) begin
+          generator_bases[base] = 7'($urandom_range(127));
+          put(setbase_word(base, generator_bases[base]));
+        end else begin
+          pick = $urandom_range(3);
+          destination = $urandom_range(127);
+          put(setbase_word(base, destination, 1'b1, pick));
+          generator_bases[base] = 7'((generator_bases[pick] + destination) & 'h7f);
+        end
+      end else if (pick < 82) begin
+        destination = 60 + $urandom_range(3);
+        put(ldc_word(through_base(destination), constants + 3 * $urandom_range(3)));
+        defined[destination] = 1'b1;
+      end else if (pick < 88) begin
+        destination = random_defined();
+        if (destination >= ELEMENTS) begin
+          put(ctl_word(CTL_SETLOOP, 0, 2 + $urandom_range(3)));
+          put(make_word(OP_ADD, through_base(destination), through_base(destination), through_base(random_defined()),
+                        CTL_LOOP, here()));
+        end
+      end else if (pick < 94) begin
+        put(make_word(random_op(), through_base(64), through_base(random_defined()), through_base(random_defined()),
+                      CTL_CALL, subroutine));
+        defined[64] = 1'b1;
+        for (int address = 65; address < 68; address++)
+          defined[address] = 1'b1;
+      end else begin
+        put(make_word(4'(5 + $urandom_range(10)), through_base(random_defined()), through_base(random_defined()),
+                      through_base(random_defined()), 4'(12 + $urandom_range(3)), $urandom_range(1023)));
+      end
+    end
+    for (int index = 0; index < ELEMENTS; index++)
+      put(op_word($urandom_range(1) ? OP_RED : OP_ADD, reg_ref(100 + index), reg_ref(random_defined()),
+                  reg_ref(random_defined())));
+    put(emit_word(reg_ref(100)));
+    put(end_word());
+  endtask
+
+  task automatic test_random_programs();
+    int programs;
+    int subroutine;
+    int constants;
+    element_t elements [ELEMENTS];
+
+    // Shared subroutine and constants
+    subroutine = 40;
+    constants = 60;
+    org(subroutine);
+    put(setbase_word(1, 65));
+    put(op_word(OP_MUL, reg_ref(0, 1), reg_ref(1), reg_ref(2)));
+    put(op_word(OP_SUB, reg_ref(1, 1), reg_ref(3), reg_ref(0, 1)));
+    put(make_word(OP_ADD, reg_ref(2, 1), reg_ref(4), reg_ref(5), CTL_RET));
+    load_code();
+    org(constants);
+    for (int index = 0; index < 4; index++)
+      put_constant(random_element(CURVE_BN));
+    load_code();
+
+    // Programs
+    programs = 14;
+    for (int program_index = 0; program_index < programs; program_index++) begin
+      put_random_program(100 + 64 * program_index, 30 + $urandom_range(10), subroutine, constants);
+      if (code.size() > 64)
+        fail("a random program is longer than its slot");
+      load_code();
+    end
+    commit();
+    note($sformatf("%0d random programs loaded", programs));
+
+    // Run each on both curves
+    for (int program_index = 0; program_index < programs; program_index++) begin
+      set_entry(100 + 64 * program_index);
+      for (int curve = 0; curve < 2; curve++) begin
+        for (int element = 0; element < ELEMENTS; element++)
+          elements[element] = random_element(curve[0]);
+        run_checked(beats_of(elements), curve[0], $sformatf("random program %0d on curve %0d", program_index, curve));
+      end
+    end
+    note("random programs done");
+  endtask
+
   // Backpressure and gaps
 
   task automatic test_flow();
@@ -2287,7 +2418,7 @@ module nephrite_pe_tb;
     end
 
     // Random gaps and random res_ready
-    for (int job = 0; job < 6; job++) begin
+    for (int job = 0; job < 16; job++) begin
       curve = 1'($urandom());
       ready_percent = 10 + $urandom_range(70);
       run_job(random_job(curve), curve, $sformatf("job %0d with gaps", job), result, 10 + $urandom_range(60));
@@ -2488,7 +2619,8 @@ module nephrite_pe_tb;
       watchdog_cycles = 20000000;
     $display("[0] %s: starting with seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "registers", "core_reset", "config_reset", "both_resets", "framing",
-                            "operand_checks", "arithmetic", "sequencer", "flow", "job_bls", "job_bn"})) begin
+                            "operand_checks", "arithmetic", "sequencer", "flow", "random_programs", "job_bls",
+                            "job_bn"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       $display("BENCH FAIL: no such run");
       $finish;
@@ -2584,6 +2716,14 @@ module nephrite_pe_tb;
     wait (run_started);
     if (test_name == "flow") begin
       test_flow();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : run_random_programs
+    wait (run_started);
+    if (test_name == "random_programs") begin
+      test_random_programs();
       run_done = 1'b1;
     end
   end
