@@ -192,6 +192,36 @@ module modular_adder_tb;
     rst_n = 1'b1;
   endtask
 
+  // Reset with every stage full: from the first reset edge on, no result and nothing in flight
+  task automatic reset_in_flight(input string name);
+    logic clean;
+    repeat (6) begin
+      @(negedge clk);
+      issue = 1'b1;
+      issue_op = 2'($urandom % 3);
+      issue_dest = 7'($urandom);
+    end
+    @(negedge clk);
+    issue = 1'b0;
+    rst_n = 1'b0;
+    clean = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      @(negedge clk);
+      if (k == 3) begin
+        rst_n = 1'b1;
+      end
+      if (result_valid || !idle) begin
+        clean = 1'b0;
+      end
+    end
+    if (clean) begin
+      passed++;
+    end else begin
+      fail($sformatf("%s: a result or a busy stage after the reset edge", name));
+    end
+    $display("%s: no result after the reset edge", name);
+  endtask
+
   task automatic select_curve(input logic which);
     curve = which;
     modulus = (which == CURVE_BN) ? P_BN : P_BLS;
@@ -219,6 +249,7 @@ module modular_adder_tb;
       run({name, " random below 2p, every cycle"}, 3000, 100, 0);
       run({name, " random below 2p, sparse"}, 1000, 30, 0);
       run({name, " any 384-bit word"}, 1000, 70, 2);
+      reset_in_flight({name, " reset in flight"});
       repeat (3) @(negedge clk);
     end
 

@@ -324,7 +324,8 @@ module montgomery_lane_tb;
 
   // Reset with products in flight: the lane must come back idle and drop them
   task automatic reset_in_flight(input string name, input int wait_cycles);
-    int issued;
+    int   issued;
+    logic clean;
     issued = 0;
     while (issued < 2) begin
       @(negedge clk);
@@ -351,17 +352,25 @@ module montgomery_lane_tb;
       issue = 1'b0;
       result_grant = 1'b0;
     end
-    reset_lane();
+    rst_n = 1'b0;
+    issue = 1'b0;
+    result_grant = 1'b0;
     head_of_run = products.size();
     head = head_of_run;
+    clean = 1'b1;
     for (int k = 0; k < 300; k++) begin
       @(negedge clk);
-      if (result_valid || !ready || !idle) begin
-        fail($sformatf("%s: after reset valid %b ready %b idle %b", name, result_valid, ready, idle));
-        break;
+      if (k == 3) begin
+        rst_n = 1'b1;
+      end
+      if (clean && (result_valid || !ready || !idle)) begin
+        clean = 1'b0;
+        fail($sformatf("%s: after the reset edge valid %b ready %b idle %b", name, result_valid, ready, idle));
       end
     end
-    passed++;
+    if (clean) begin
+      passed++;
+    end
     $display("%s: reset after %0d cycles", name, wait_cycles);
   endtask
 
