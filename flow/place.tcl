@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_bottom-$signal_top
 
 # Swap in scan flops
 source flow/scan_swap.tcl
+global_connect
 
 # Place globally
 global_placement -timing_driven -density $place_density
