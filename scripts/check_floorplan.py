@@ -28,7 +28,7 @@ PIN_SIDES = [
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SITES = {}
-CHECKS = ["utilization", "macros", "halos", "pins", "layers", "scan", "densities"]
+CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities"]
 
 
 class Failures:
@@ -173,6 +173,15 @@ def read_def(path):
             routed_layers[name] = layers
     design["nets"] = nets
     design["routed_layers"] = routed_layers
+
+    supplies = {}
+    for statement in statements(section(text, "SPECIALNETS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        head = statement.split("+", 1)[0]
+        supplies[words[1]] = {inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN"}
+    design["supplies"] = supplies
     return design
 
 
@@ -417,6 +426,19 @@ def check_layers(design, masters, settings, failures):
     for name in high[:10]:
         failures.add("layers", f"signal net {name} is routed above {settings['signal_top']}")
     print(f"  signal top layer {settings['signal_top']}, {len(design['routed_layers'])} nets routed, {len(high)} above it")
+
+
+def check_supplies(design, masters, settings, failures):
+    print("check supplies")
+    for net in ("VDD", "VSS"):
+        joined = design["supplies"].get(net, set())
+        if "*" in joined:
+            print(f"  {net} joins every component")
+            continue
+        missing = [name for name in design["components"] if name not in joined]
+        if missing:
+            failures.add("supplies", f"{len(missing)} components are not on {net}, such as {missing[0]}")
+        print(f"  {net}: {len(joined)} of {len(design['components'])} components")
 
 
 def check_scan(design, masters, settings, failures):
