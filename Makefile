@@ -1,0 +1,57 @@
+# Nephrite-PE build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/nephrite_pe.toml
+SIGNOFF_JOBS ?= 8
+THREADS ?= 4
+
+.DEFAULT_GOAL := help
+
+# Tool recipes
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: help ci test-model image check-image test-unit bench bench-ci full-jobs early
+
+help:
+	@echo "make ci          everything that continuous integration runs"
+	@echo "make test-model  reference model and assembler tests"
+	@echo "make image       rebuild the microcode image and vectors in tests/cases"
+	@echo "make test-unit   unit testbenches"
+	@echo "make bench       sign-off bench on the RTL"
+	@echo "make synth, floorplan, place   the layout flow through placement"
+
+# Model
+test-model:
+	$(PYTHON) -m pytest -q model/tests
+
+image:
+	$(PYTHON) -m model.build --out tests/cases
+
+check-image:
+	@mkdir -p build/image
+	$(PYTHON) -m model.build --out build/image
+	@for file in build/image/*.hex; do \
+	  cmp "$$file" "tests/cases/$$(basename $$file)" || { echo "check-image: $$file differs from tests/cases, run make image"; exit 1; }; \
+	done
+	@echo "check-image: tests/cases matches the model"
+
+# Unit tests
+test-unit:
+	bash tests/unit/run_datapath.sh
+	bash tests/unit/run_io.sh
+	bash tests/unit/run_core.sh
+
+# Sign-off bench and its early checks
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+bench-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: $(PLACE_DIR)/nephrite_pe.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/nephrite_pe.def --out build/signoff/early
+
+ci: test-model check-image test-unit bench-ci full-jobs place floorplan-check early equivalence
+	@echo "ci: all steps passed"
