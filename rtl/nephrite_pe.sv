@@ -273,6 +273,7 @@ module nephrite_pe
   ) u_operand_crossbar (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .seq_read_en      (seq_read_en),
     .seq_read0_addr   (seq_read0_addr),
     .seq_read1_addr   (seq_read1_addr),

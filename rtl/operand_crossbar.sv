@@ -5,6 +5,7 @@ module operand_crossbar #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Read addresses
   input  logic                    seq_read_en,
@@ -57,20 +58,54 @@ module operand_crossbar #(
 
   // Register read data per consumer group
   // Two neighbouring lanes share a copy, and the adder shares one with the packer, so that every
-  // register drives one side of the die.
+  // register drives one side of the die. The copies are clocked only in the cycle after a read.
   localparam int LANE_GROUPS = (LANES + 1) / 2;
+
+  logic read0_seen;
+  logic read1_seen;
+  logic copy_clk_a;
+  logic copy_clk_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read0_seen <= 1'b0;
+      read1_seen <= 1'b0;
+    end else begin
+      read0_seen <= rf_read0_en;
+      read1_seen <= rf_read1_en;
+    end
+  end
+
+  clock_gate u_gate_a (
+    .clk         (clk),
+    .enable      (read0_seen),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk_a)
+  );
+
+  clock_gate u_gate_b (
+    .clk         (clk),
+    .enable      (read1_seen),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk_b)
+  );
 
   (* keep *) logic [LANE_GROUPS-1:0][383:0] lane_copy_a;
   (* keep *) logic [LANE_GROUPS-1:0][383:0] lane_copy_b;
   (* keep *) logic [383:0]                  adder_copy_a;
   (* keep *) logic [383:0]                  adder_copy_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk_a) begin
     for (int group = 0; group < LANE_GROUPS; group++) begin
       lane_copy_a[group] <= rf_read0_data;
-      lane_copy_b[group] <= rf_read1_data;
     end
     adder_copy_a <= rf_read0_data;
+  end
+
+  always_ff @(posedge copy_clk_b) begin
+    for (int group = 0; group < LANE_GROUPS; group++) begin
+      lane_copy_b[group] <= rf_read1_data;
+    end
     adder_copy_b <= rf_read1_data;
   end
 

@@ -584,9 +584,10 @@ module core_smoke_tb #(
     end else begin
       passed++;
     end
-    $display("run %s: %s, %0d cycles first beat to last result, %0d from ENTRY to EMIT, %0d EMIT to last beat",
+    $display("run %s: %s, %0d cycles first beat to last result, %0d operand phase, %0d from ENTRY to EMIT, %0d EMIT to last beat",
              name, flag_error ? "mismatch" : "result matches", last_beat_cycle - first_beat_cycle,
-             emit_start_cycle - run_start_cycle, last_beat_cycle - emit_start_cycle);
+             run_start_cycle - first_beat_cycle, emit_start_cycle - run_start_cycle,
+             last_beat_cycle - emit_start_cycle);
   endtask
 
   logic [37+LANES:0] control;
