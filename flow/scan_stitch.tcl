@@ -28,18 +28,22 @@ set flop_count [llength $flops]
 puts "scan: $flop_count flops, [llength [lsearch -all -index 3 $flops cfg_clk]] on cfg_clk"
 
 # Cut the die into equal bands from west to east
-# Each chain takes one band, runs north along its western half and back south
-# along its eastern half, and visits flops of its minority clock as one group.
+# Each chain takes one band, which is cut again into columns that the chain
+# runs north and south in turn, so it starts and ends at the south edge. It
+# visits the flops of its minority clock as one group.
 set by_x [lsort -integer -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
   set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
   set band [lrange $by_x $first $last]
-  set middle [expr {[llength $band] / 2}]
-  set north [lsort -integer -index 2 [lrange $band 0 [expr {$middle - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $band $middle end]]
-  set order [concat $north $south]
+  set order {}
+  for {set column 0} {$column < $scan_band_columns} {incr column} {
+    set low [expr {$column * [llength $band] / $scan_band_columns}]
+    set high [expr {($column + 1) * [llength $band] / $scan_band_columns - 1}]
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 2 [lrange $band $low $high]]
+  }
   set majority [expr {[llength [lsearch -all -index 3 $order cfg_clk]] * 2 > [llength $order] ? "cfg_clk" : "clk"}]
   set grouped {}
   set minority {}
@@ -134,6 +138,13 @@ foreach chain $chains scan_in $scan_inputs scan_out $scan_outputs {
   $buffer setPlacementStatus PLACED
   incr index
 }
+set span 0
+foreach chain $chains {
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    incr span [expr {abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 2] - [lindex $from 2])}]
+  }
+}
+puts "scan: [expr {$span / [$block getDbUnitsPerMicron]}] um from flop to flop over all chains"
 puts "scan: $scan_chain_count chains of [llength [lindex $chains 0]] to [llength [lindex $chains end]] flops, $latch_count lockup latches"
 
 # Buffer scan_en

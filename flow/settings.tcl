@@ -46,6 +46,7 @@ set signal_top M7
 # so a lower target would only be raised by the placer.
 set place_density 0.65
 set scan_chain_count 16
+set scan_band_columns 4
 set scan_flop_pairs {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
