@@ -238,6 +238,10 @@ module nephrite_pe_tb;
       end
     end
 
+    // Hold the flags low outside the last beat
+    if (res_valid !== 1'b1 && (res_last !== 1'b0 || res_is_one !== 1'b0 || res_error !== 1'b0))
+      fail("res_last, res_is_one or res_error is high while res_valid is low");
+
     // Collect result beats
     if (res_valid !== 1'b0) begin
       if (phase != PHASE_RUN) begin
@@ -1134,6 +1138,20 @@ module nephrite_pe_tb;
     write_ok(ADDR_CONTROL, 32'h1);
     read_expect(ADDR_CONTROL, 32'h0, "CONTROL after COMMIT");
     read_expect(ADDR_STATUS, 32'h1, "STATUS after COMMIT");
+
+    // Read and write at the same time
+    note("reading while writing");
+    fork
+      for (int index = 0; index < 8; index++)
+        write_ok(ADDR_ENTRY, 32'h100 + index);
+      for (int index = 0; index < 12; index++) begin
+        read_register(ADDR_ENTRY, value);
+        if (value !== 32'h155 && (value < 32'h100 || value > 32'h107))
+          fail($sformatf("ENTRY read %h while it was written", value));
+        read_expect(ADDR_ID, ID_VALUE, "ID during writes");
+      end
+    join
+    write_ok(ADDR_ENTRY, 32'h155);
 
     // Refuse partial strobes
     note("checking partial strobes");
@@ -2525,7 +2543,17 @@ module nephrite_pe_tb;
   endtask
 
   // Run the records of a vector file; wanted lists the entry indexes to run, empty for all
-  task automatic run_records(input int wanted [$], input int curve_wanted, output int latencies [16]);
+  // Latencies of the records run so far, by curve and entry index
+  int latencies [2][16];
+
+  function automatic void clear_latencies();
+    for (int curve = 0; curve < 2; curve++)
+      for (int index = 0; index < 16; index++)
+        latencies[curve][index] = -1;
+  endfunction
+
+  // A limit above zero skips further records of an entry whose first record took longer
+  task automatic run_records(input int wanted [$], input int curve_wanted, input int repeat_limit = 0);
     int line;
     int record;
     int entry_index;
@@ -2536,8 +2564,6 @@ module nephrite_pe_tb;
     bit received;
     bit selected;
     int taken;
-    foreach (latencies[index])
-      latencies[index] = -1;
     line = 0;
     record = 0;
     while (line + 37 < 8192 && vector_lines[line] != 256'hff) begin
@@ -2547,6 +2573,8 @@ module nephrite_pe_tb;
       foreach (wanted[index])
         if (wanted[index] == entry_index)
           selected = 1'b1;
+      if (repeat_limit > 0 && latencies[curve][entry_index] > repeat_limit)
+        selected = 1'b0;
       if (selected && (curve_wanted < 0 || curve == curve_wanted[0])) begin
         beats.delete();
         for (int beat = 0; beat < RESULT_BEATS; beat++)
@@ -2562,7 +2590,10 @@ module nephrite_pe_tb;
         if (received)
           check_result(result, expected, $sformatf("record %0d (entry %0d, curve %0d)", record, entry_index, curve));
         note($sformatf("record %0d, entry %0d, curve %0d: %0d cycles", record, entry_index, curve, result.latency));
-        latencies[entry_index] = result.latency;
+        if (latencies[curve][entry_index] >= 0 && latencies[curve][entry_index] != result.latency)
+          fail($sformatf("entry %0d on curve %0d took %0d cycles here and %0d before", entry_index, curve,
+                         result.latency, latencies[curve][entry_index]));
+        latencies[curve][entry_index] = result.latency;
       end
       line += 38;
       record++;
@@ -2573,7 +2604,6 @@ module nephrite_pe_tb;
 
   task automatic test_workload();
     bit ready;
-    int latencies [16];
     int wanted [$];
     read_image(ready);
     if (!ready)
@@ -2582,17 +2612,40 @@ module nephrite_pe_tb;
     if (!ready)
       return;
     load_image();
+    clear_latencies();
     wanted = '{1, 2};
-    run_records(wanted, CURVE_BLS, latencies);
-    if (latencies[1] < 0 || latencies[2] < 0)
+    run_records(wanted, CURVE_BLS);
+    if (latencies[CURVE_BLS][1] < 0 || latencies[CURVE_BLS][2] < 0)
       fail("tests.hex holds no BLS12-381 record for test_fp12_mul_1 or test_fp12_mul_9");
     else
-      $display("FIGURE fp12_mul_cycles %0d", (latencies[2] - latencies[1]) / 8);
+      $display("FIGURE fp12_mul_cycles %0d", (latencies[CURVE_BLS][2] - latencies[CURVE_BLS][1]) / 8);
+  endtask
+
+  // Every other test entry of the image, on both curves
+  task automatic test_image_entries();
+    bit ready;
+    int wanted [$];
+    read_image(ready);
+    if (!ready)
+      return;
+    read_vectors("tests/cases/tests.hex", ready);
+    if (!ready)
+      return;
+    load_image();
+    clear_latencies();
+    wanted = '{1, 2};
+    run_records(wanted, CURVE_BN);
+    wanted.delete();
+    for (int index = 3; index < 16; index++)
+      if (entry_lines[index] != '1)
+        wanted.push_back(index);
+    if (wanted.size() == 0)
+      fail("ucode_entries.hex lists no test entry after test_fp12_mul_9");
+    run_records(wanted, -1, 20000);
   endtask
 
   task automatic test_job(string path);
     bit ready;
-    int latencies [16];
     int wanted [$];
     read_image(ready);
     if (!ready)
@@ -2601,9 +2654,10 @@ module nephrite_pe_tb;
     if (!ready)
       return;
     load_image();
-    run_records(wanted, -1, latencies);
+    clear_latencies();
+    wanted = '{0};
+    run_records(wanted, -1);
   endtask
-
 
   // Each run has a process of its own, which keeps the compiled processes small
   bit run_started = 1'b0;
@@ -2617,10 +2671,12 @@ module nephrite_pe_tb;
     clear_store();
     if (test_name inside {"job_bls", "job_bn"})
       watchdog_cycles = 20000000;
+    if (test_name == "image_entries")
+      watchdog_cycles = 2000000;
     $display("[0] %s: starting with seed %0d", test_name, seed);
     if (!(test_name inside {"workload", "registers", "core_reset", "config_reset", "both_resets", "framing",
-                            "operand_checks", "arithmetic", "sequencer", "flow", "random_programs", "job_bls",
-                            "job_bn"})) begin
+                            "operand_checks", "arithmetic", "sequencer", "flow", "random_programs",
+                            "image_entries", "job_bls", "job_bn"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       $display("BENCH FAIL: no such run");
       $finish;
@@ -2724,6 +2780,14 @@ module nephrite_pe_tb;
     wait (run_started);
     if (test_name == "random_programs") begin
       test_random_programs();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : run_image_entries
+    wait (run_started);
+    if (test_name == "image_entries") begin
+      test_image_entries();
       run_done = 1'b1;
     end
   end
