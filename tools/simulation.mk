@@ -13,7 +13,7 @@ BENCH_SOURCES := $(SIM_RTL) tb/nephrite_pe_tb_pkg.sv tb/nephrite_pe_tb.sv
 
 # One entry a run; each also gets +period_ns
 BENCH_RUNS := workload registers core_reset config_reset both_resets framing operand_checks arithmetic sequencer \
-  random_programs flow
+  random_programs flow image_entries
 JOB_RUNS := job_bls job_bn
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
