@@ -66,8 +66,7 @@ module nephrite_pe
   logic         job_error;
   logic         engine_busy;
   logic         curve;
-  logic [383:0] modulus;
-  logic [31:0]  mont_inv;
+  logic [LANES:0] unit_curve;
 
   // Microcode
   logic         fetch_en;
@@ -207,6 +206,7 @@ module nephrite_pe
     .operands_done (operands_done),
     .engine_busy   (engine_busy),
     .curve         (curve),
+    .unit_curve    (unit_curve),
     .fetch_en      (fetch_en),
     .fetch_addr    (fetch_addr),
     .fetch_data    (fetch_data),
@@ -238,8 +238,8 @@ module nephrite_pe
     .curve      (curve),
     .string_sel (string_sel),
     .bit_index  (bit_index),
-    .modulus    (modulus),
-    .mont_inv   (mont_inv),
+    .modulus    (),
+    .mont_inv   (),
     .string_bit (string_bit)
   );
 
@@ -310,11 +310,23 @@ module nephrite_pe
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [383:0] modulus;
+    logic [31:0]  mont_inv;
+
+    curve_constants u_constants (
+      .curve      (unit_curve[lane]),
+      .string_sel (2'd0),
+      .bit_index  (16'd0),
+      .modulus    (modulus),
+      .mont_inv   (mont_inv),
+      .string_bit ()
+    );
+
     montgomery_lane u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .curve        (curve),
+      .curve        (unit_curve[lane]),
       .modulus      (modulus),
       .mont_inv     (mont_inv),
       .ready        (lane_ready[lane]),
@@ -330,11 +342,22 @@ module nephrite_pe
     );
   end
 
+  logic [383:0] adder_modulus;
+
+  curve_constants u_adder_constants (
+    .curve      (unit_curve[LANES]),
+    .string_sel (2'd0),
+    .bit_index  (16'd0),
+    .modulus    (adder_modulus),
+    .mont_inv   (),
+    .string_bit ()
+  );
+
   modular_adder u_modular_adder (
     .clk          (clk),
     .rst_n        (rst_n),
-    .curve        (curve),
-    .modulus      (modulus),
+    .curve        (unit_curve[LANES]),
+    .modulus      (adder_modulus),
     .issue        (adder_issue),
     .issue_op     (adder_op),
     .issue_dest   (issue_dest),

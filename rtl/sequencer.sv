@@ -17,6 +17,7 @@ module sequencer
   input  logic               operands_done,
   output logic               engine_busy,
   output logic               curve,
+  output logic [LANES:0]     unit_curve,
 
   // Microcode fetch
   output logic               fetch_en,
@@ -306,10 +307,12 @@ module sequencer
   assign engine_busy = (phase != PHASE_IDLE);
   assign accept      = image_valid && ((phase == PHASE_IDLE) || job_end);
 
+  // Lanes and the adder each get their own copy of the curve, because it selects every modulus bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= PHASE_IDLE;
-      curve <= CURVE_BLS;
+      phase      <= PHASE_IDLE;
+      curve      <= CURVE_BLS;
+      unit_curve <= '0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
@@ -318,7 +321,8 @@ module sequencer
           end
         end
         PHASE_OPERANDS: begin
-          curve <= job_curve;
+          curve      <= job_curve;
+          unit_curve <= {(LANES + 1){job_curve}};
           if (operands_done) begin
             phase <= PHASE_RUN;
           end
