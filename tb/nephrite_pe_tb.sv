@@ -2388,24 +2388,26 @@ module nephrite_pe_tb;
       put_constant(random_element(CURVE_BN));
     load_code();
 
-    // Programs
-    programs = 14;
-    for (int program_index = 0; program_index < programs; program_index++) begin
-      put_random_program(100 + 64 * program_index, 30 + $urandom_range(10), subroutine, constants);
-      if (code.size() > 64)
-        fail("a random program is longer than its slot");
-      load_code();
-    end
-    commit();
-    note($sformatf("%0d random programs loaded", programs));
-
-    // Run each on both curves
-    for (int program_index = 0; program_index < programs; program_index++) begin
-      set_entry(100 + 64 * program_index);
-      for (int curve = 0; curve < 2; curve++) begin
-        for (int element = 0; element < ELEMENTS; element++)
-          elements[element] = random_element(curve[0]);
-        run_checked(beats_of(elements), curve[0], $sformatf("random program %0d on curve %0d", program_index, curve));
+    // Load and run the programs in batches of twelve
+    programs = 12;
+    for (int batch = 0; batch < 2; batch++) begin
+      wait_idle();
+      for (int program_index = 0; program_index < programs; program_index++) begin
+        put_random_program(100 + 64 * program_index, 30 + $urandom_range(10), subroutine, constants);
+        if (code.size() > 64)
+          fail("a random program is longer than its slot");
+        load_code();
+      end
+      commit();
+      note($sformatf("batch %0d of %0d random programs loaded", batch, programs));
+      for (int program_index = 0; program_index < programs; program_index++) begin
+        set_entry(100 + 64 * program_index);
+        for (int curve = 0; curve < 2; curve++) begin
+          for (int element = 0; element < ELEMENTS; element++)
+            elements[element] = random_element(curve[0]);
+          run_checked(beats_of(elements), curve[0], $sformatf("random program %0d.%0d on curve %0d", batch,
+                                                                program_index, curve));
+        end
       end
     end
     note("random programs done");
