@@ -30,7 +30,10 @@ set pin_corner_clearance 5.0
 
 # Power grid
 set rail_width 0.018
-set strap_pitch 5.4
+# M5 straps stand at half the stock pitch, because the twelve register-file
+# macros draw 24 mW in 92 x 79 um and the stock pitch let the centre drop 4%.
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
