@@ -31,7 +31,8 @@ set pin_corner_clearance 5.0
 # Power grid
 set rail_width 0.018
 # M5 straps stand at half the stock pitch, because the twelve register-file
-# macros draw 24 mW in 92 x 79 um and the stock pitch let the centre drop 4%.
+# macros draw 24 mW in 92 x 79 um, and at the stock pitch a static estimate at
+# placement dropped 4% there.
 set m5_strap_pitch 2.7
 set m6_strap_pitch 5.4
 set mesh_width 1.6
