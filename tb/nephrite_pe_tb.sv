@@ -6,8 +6,6 @@ module nephrite_pe_tb;
 
   import nephrite_pe_tb_pkg::*;
 
-  typedef beat_t beat_queue_t [$];
-  typedef uword_t word_queue_t [$];
 
   typedef struct packed {
     logic [4607:0] data;
@@ -714,39 +712,6 @@ module nephrite_pe_tb;
   endtask
 
   // Operand jobs
-  function automatic element_t random_bits();
-    /* verilator no_inline_task */
-    element_t value;
-    for (int part = 0; part < 12; part++)
-      value[32 * part +: 32] = $urandom();
-    return value;
-  endfunction
-
-  function automatic element_t random_element(bit curve);
-    /* verilator no_inline_task */
-    element_t value;
-    value = random_bits();
-    if (curve == CURVE_BN)
-      value[383:256] = '0;
-    return value % prime_of(curve);
-  endfunction
-
-  function automatic beat_queue_t beats_of(element_t elements [ELEMENTS]);
-    /* verilator no_inline_task */
-    beat_queue_t beats;
-    for (int beat = 0; beat < RESULT_BEATS; beat++)
-      beats.push_back(beat_of(elements, beat));
-    return beats;
-  endfunction
-
-  function automatic beat_queue_t random_job(bit curve);
-    /* verilator no_inline_task */
-    element_t elements [ELEMENTS];
-    for (int element = 0; element < ELEMENTS; element++)
-      elements[element] = random_element(curve);
-    return beats_of(elements);
-  endfunction
-
   // Offer beats on the operand port and count those taken
   task automatic drive_beats(input beat_queue_t beats, input bit curve, output int taken, input int gap_percent,
                              input bit mark_last, input bit now, input int first_limit);
@@ -946,12 +911,6 @@ module nephrite_pe_tb;
   endtask
 
   // Common programs
-  function automatic uword_t probe_word(bit variant);
-    /* verilator no_inline_task */
-    return variant ? op_word(OP_SUB, reg_ref(12), reg_ref(0), reg_ref(1))
-                   : op_word(OP_ADD, reg_ref(12), reg_ref(0), reg_ref(1));
-  endfunction
-
   task automatic load_common();
     note("loading the common programs");
     org(PROBE_ENTRY);
@@ -2496,16 +2455,6 @@ module nephrite_pe_tb;
   uword_t image_words [1024];
   logic [11:0] entry_lines [64];
   beat_t vector_lines [8192];
-
-  function automatic bit file_present(string path);
-    /* verilator no_inline_task */
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
 
   // Read the image and the entry list, or stop the run
   task automatic read_image(output bit ready);

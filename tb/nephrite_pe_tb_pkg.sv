@@ -5,6 +5,8 @@ package nephrite_pe_tb_pkg;
   typedef logic [383:0] element_t;
   typedef logic [127:0] uword_t;
   typedef logic [255:0] beat_t;
+  typedef beat_t beat_queue_t [$];
+  typedef uword_t word_queue_t [$];
 
   // Curves
   localparam bit CURVE_BLS = 1'b0;
@@ -210,6 +212,56 @@ package nephrite_pe_tb_pkg;
   function automatic uword_t end_word(logic [1:0] pred = PRED_ALWAYS);
     /* verilator no_inline_task */
     return make_word(OP_NOP, '0, '0, '0, CTL_END, 0, 0, pred);
+  endfunction
+
+  // Jobs and files
+  function automatic element_t random_bits();
+    /* verilator no_inline_task */
+    element_t value;
+    for (int part = 0; part < 12; part++)
+      value[32 * part +: 32] = $urandom();
+    return value;
+  endfunction
+
+  function automatic element_t random_element(bit curve);
+    /* verilator no_inline_task */
+    element_t value;
+    value = random_bits();
+    if (curve == CURVE_BN)
+      value[383:256] = '0;
+    return value % prime_of(curve);
+  endfunction
+
+  function automatic beat_queue_t beats_of(element_t elements [ELEMENTS]);
+    /* verilator no_inline_task */
+    beat_queue_t beats;
+    for (int beat = 0; beat < RESULT_BEATS; beat++)
+      beats.push_back(beat_of(elements, beat));
+    return beats;
+  endfunction
+
+  function automatic beat_queue_t random_job(bit curve);
+    /* verilator no_inline_task */
+    element_t elements [ELEMENTS];
+    for (int element = 0; element < ELEMENTS; element++)
+      elements[element] = random_element(curve);
+    return beats_of(elements);
+  endfunction
+
+  function automatic uword_t probe_word(bit variant);
+    /* verilator no_inline_task */
+    return variant ? op_word(OP_SUB, reg_ref(12), reg_ref(0), reg_ref(1))
+                   : op_word(OP_ADD, reg_ref(12), reg_ref(0), reg_ref(1));
+  endfunction
+
+  function automatic bit file_present(string path);
+    /* verilator no_inline_task */
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
   endfunction
 
   // Store image as the bench wrote it
