@@ -71,7 +71,8 @@ module sequencer
     logic [3:0][6:0] bases;
   } frame_t;
 
-  phase_t phase;
+  phase_t     phase;
+  logic [9:0] job_entry;
 
   // Fetch state
   logic [9:0]  fetch_pc;
@@ -307,17 +308,21 @@ module sequencer
   assign engine_busy = (phase != PHASE_IDLE);
   assign accept      = image_valid && ((phase == PHASE_IDLE) || job_end);
 
-  // Lanes and the adder each get their own copy of the curve, because it selects every modulus bit
+  // Lanes and the adder each get their own copy of the curve, because it selects every modulus bit.
+  // ENTRY is taken with the first beat, so that a configuration reset during the operands cannot
+  // move the job.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase      <= PHASE_IDLE;
+      job_entry  <= '0;
       curve      <= CURVE_BLS;
       unit_curve <= '0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
           if (job_start) begin
-            phase <= PHASE_OPERANDS;
+            phase     <= PHASE_OPERANDS;
+            job_entry <= entry;
           end
         end
         PHASE_OPERANDS: begin
@@ -363,7 +368,7 @@ module sequencer
       end
 
       if (run_start) begin
-        fetch_pc <= entry;
+        fetch_pc <= job_entry;
       end else if (redirect) begin
         fetch_pc <= taken_pc;
       end
@@ -444,7 +449,7 @@ module sequencer
       emitting <= 1'b0;
     end else begin
       if (run_start) begin
-        issue_pc <= entry;
+        issue_pc <= job_entry;
       end else if (act && taken) begin
         issue_pc <= taken_pc;
       end else if (fire) begin

@@ -436,7 +436,7 @@ module core_smoke_tb #(
   int   late_ready;
 
   always @(posedge clk) begin
-    ended <= dut.u_sequencer.job_end && rst_n;
+    ended <= dut.u_sequencer.job_end && rst_n && dut.image_valid;
     if (ended && !op_ready) begin
       late_ready <= late_ready + 1;
     end
@@ -467,7 +467,8 @@ module core_smoke_tb #(
     end
   endtask
 
-  task automatic run_job(input string name, input bit nested, input logic curve, input int seed, input bit throttle);
+  task automatic run_job(input string name, input bit nested, input logic curve, input int seed, input bit throttle,
+                         input bit config_reset = 1'b0);
     logic [11:0][383:0] element;
     logic [4607:0] operands;
     logic [4607:0] expected;
@@ -512,6 +513,16 @@ module core_smoke_tb #(
       wait_cycles++;
       if (wait_cycles > TIMEOUT) begin
         $fatal(1, "FAIL %s: operands not taken", name);
+      end
+
+      // Pulse the configuration reset halfway through the operands
+      if (config_reset && taken && beat == 9) begin
+        op_valid = 1'b0;
+        cfg_step();
+        cfg_rst_n = 1'b0;
+        repeat (2) cfg_step();
+        cfg_rst_n = 1'b1;
+        clk_step();
       end
     end
     op_valid = 1'b0;
@@ -702,6 +713,12 @@ module core_smoke_tb #(
     // Reset the core in the middle of a job, then run one more
     abandon_job(CURVE_BLS, 6);
     run_job("nested after reset", 1'b1, CURVE_BLS, 7, 1'b0);
+
+    // Keep a job on its ENTRY through a configuration reset, then restore the registers
+    run_job("nested through config reset", 1'b1, CURVE_BN, 8, 1'b0, 1'b1);
+    axi_write(16'h000c, 32'(NEST_ADDR));
+    axi_write(16'h0008, 32'd1);
+    run_job("nested after config reset", 1'b1, CURVE_BLS, 9, 1'b0);
 
     $display("write port: %0d cycles with two or more lane results waiting, %0d with the adder over a lane",
              lane_contention, adder_contention);
