@@ -270,6 +270,10 @@ class Routine:
     to alias unless the routine declares them apart with ``disjoint=True`` (every pair of bases) or a list of
     base pairs such as ``[(0, 1), (0, 2)]``. Bases set from an immediate, or from another base plus an offset,
     are tracked, so such accesses are compared exactly.
+
+    A control statement that directly follows a stretch is merged into the stretch's last operation word when
+    both have the same predicate. ``ldc`` and ``emit`` are never merged, because they use the destination
+    field. Every routine must end with an unpredicated ``ret``, ``end`` or ``jump``.
     """
 
     def __init__(self, assembler, name, entry=False, schedule=True, disjoint=False):
