@@ -572,8 +572,27 @@ module sequencer
 
   assign const_valid = const_full;
 
-  // Check scoreboard and queue use
+  // Count call depth for the checks
+  logic [2:0] call_depth;
+
   always_ff @(posedge clk) begin
+    if (!rst_n || run_start) begin
+      call_depth <= '0;
+    end else if (act && word.ctl == CTL_CALL) begin
+      call_depth <= call_depth + 3'd1;
+    end else if (act && word.ctl == CTL_RET) begin
+      call_depth <= call_depth - 3'd1;
+    end
+  end
+
+  // Check scoreboard, queue and stack use
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && act === 1'b1 && word.ctl == CTL_CALL) begin
+      assert (call_depth < 3'(STACK_DEPTH));
+    end
+    if (rst_n === 1'b1 && act === 1'b1 && word.ctl == CTL_RET) begin
+      assert (call_depth != 3'd0);
+    end
     if (rst_n === 1'b1 && phase == PHASE_RUN && write_en === 1'b1) begin
       assert (busy[write_addr]);
     end
