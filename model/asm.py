@@ -637,7 +637,8 @@ def _schedule_run(run, states, disjoint):
                 predecessors[later] += 1
 
     # Rank by longest path
-    mul_latency = 3 + timing.MUL_CYCLES[BLS] + timing.RESOLVE_CYCLES[BLS] + 1
+    mul_cycles = timing.MUL_CYCLES[BLS] + timing.RESOLVE_CYCLES[BLS]
+    mul_latency = timing.OPERAND_CYCLES + mul_cycles + timing.RESULT_CYCLES + 1
     latency = []
     for item, _ in run:
         if item.op == OP_MUL:
@@ -658,11 +659,17 @@ def _schedule_run(run, states, disjoint):
     # Issue in simulated time
     earliest = [0] * count
     ready = {index for index in range(count) if predecessors[index] == 0}
-    lane_accept = [0] * timing.LANES
+    lane_starts = [[] for _ in range(timing.LANES)]
     lane_free = [0] * timing.LANES
     ldc_free = 0
     now = 0
     order = []
+
+    def accepting(number):
+        # Same rule as the ISS: a lane takes a second product only when its waiting one starts at once
+        waiting = [start for start in lane_starts[number] if start >= now]
+        return not waiting or (len(waiting) == 1 and waiting[0] <= now + timing.OPERAND_CYCLES)
+
     while ready:
         best = None
         lane = None
@@ -671,8 +678,7 @@ def _schedule_run(run, states, disjoint):
                 continue
             item = run[index][0]
             if item.op == OP_MUL:
-                free_lanes = [number for number in range(timing.LANES) if lane_accept[number] <= now]
-                if not free_lanes:
+                if not any(accepting(number) for number in range(timing.LANES)):
                     continue
             elif item.ctl == CTL_LDC and ldc_free > now:
                 continue
@@ -680,7 +686,9 @@ def _schedule_run(run, states, disjoint):
                 best = index
         if best is None:
             later = [earliest[index] for index in ready if earliest[index] > now]
-            later += [time for time in lane_accept if time > now]
+            for starts in lane_starts:
+                later += [time for start in starts for time in (start + 1, start - timing.OPERAND_CYCLES)
+                          if time > now]
             if ldc_free > now:
                 later.append(ldc_free)
             now = min(later) if later else now + 1
@@ -688,17 +696,17 @@ def _schedule_run(run, states, disjoint):
         item = run[best][0]
         step = 1
         if item.op == OP_MUL:
-            lane = min(number for number in range(timing.LANES) if lane_accept[number] <= now)
-            start = max(now + 3, lane_free[lane])
-            done = start + timing.MUL_CYCLES[BLS] + timing.RESOLVE_CYCLES[BLS]
+            lane = min(number for number in range(timing.LANES) if accepting(number))
+            start = max(now + timing.OPERAND_CYCLES, lane_free[lane])
+            done = start + mul_cycles
             lane_free[lane] = done + timing.START_CYCLES
-            lane_accept[lane] = start + 1
-            complete = done + 1
+            lane_starts[lane] = [time for time in lane_starts[lane] if time >= now] + [start]
+            complete = done + timing.RESULT_CYCLES + 1
         elif item.op in ADDER_OPS:
             complete = now + timing.ADDER_WRITE + 1
         else:
             complete = now + timing.LDC_WRITE + 1
-            ldc_free = complete
+            ldc_free = now + timing.LDC_WRITE + timing.LDC_RELEASE
             step = 1 + timing.LDC_HOLD
         ready.discard(best)
         order.append(best)

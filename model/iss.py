@@ -14,11 +14,13 @@ from model.asm import (
 LANES = 4
 MUL_CYCLES = {BLS: 144, BN: 64}
 RESOLVE_CYCLES = {BLS: 6, BN: 4}
-START_CYCLES = 2
+START_CYCLES = 0
 OPERAND_CYCLES = 3
+RESULT_CYCLES = 4
 ADDER_WRITE = 5
 LDC_HOLD = 3
 LDC_WRITE = 4
+LDC_RELEASE = 2
 FETCH_STAGES = 2
 BRANCH_PENALTY = 2
 EMIT_CYCLES = 21
@@ -109,10 +111,23 @@ class _Lane:
     __slots__ = ("staged", "computing", "result", "free")
 
     def __init__(self):
-        self.staged = None
+        self.staged = deque()
         self.computing = None
         self.result = None
         self.free = 0
+
+    def next_start(self):
+        issue = self.staged[0][0]
+        if self.computing is None:
+            return max(issue + OPERAND_CYCLES, self.free)
+        return max(issue + OPERAND_CYCLES, self.computing[0] + START_CYCLES)
+
+    def ready(self, cycle):
+        # A lane whose multiplier will take its one waiting product at once accepts a second one, so products
+        # issued back to back can pair up on the lowest lane while a higher one stays idle
+        if not self.staged:
+            return True
+        return len(self.staged) == 1 and self.next_start() <= cycle + OPERAND_CYCLES
 
 
 class Iss:
@@ -187,6 +202,7 @@ class Iss:
         adder = deque()
         lanes = [_Lane() for _ in range(self.lanes)]
         ldc = None
+        ldc_release = 0
         cursor = 0
         fetch = FETCH_STAGES + 1
 
@@ -205,8 +221,8 @@ class Iss:
                     candidate = None
                 if candidate is not None and (time is None or candidate < time):
                     time = candidate
-                if lane.staged is not None and lane.computing is None:
-                    candidate = max(lane.staged[0] + OPERAND_CYCLES, lane.free)
+                if lane.staged and lane.computing is None:
+                    candidate = max(lane.staged[0][0] + OPERAND_CYCLES, lane.free)
                     if time is None or candidate < time:
                         time = candidate
             if time is None:
@@ -214,13 +230,13 @@ class Iss:
             return max(time, cursor)
 
         def process(cycle):
-            nonlocal ldc, cursor
+            nonlocal ldc, ldc_release, cursor
 
             # Move resolved products into free result registers
             for lane in lanes:
                 computing = lane.computing
                 if computing is not None and computing[0] <= cycle and lane.result is None:
-                    lane.result = (cycle, computing[1], computing[2])
+                    lane.result = (cycle + RESULT_CYCLES, computing[1], computing[2])
                     lane.computing = None
                     lane.free = cycle + START_CYCLES
 
@@ -231,6 +247,7 @@ class Iss:
             elif ldc is not None and ldc[0] <= cycle:
                 written = ldc
                 ldc = None
+                ldc_release = cycle + LDC_RELEASE
             else:
                 for lane in lanes:
                     if lane.result is not None and lane.result[0] <= cycle:
@@ -243,11 +260,10 @@ class Iss:
 
             # Start staged products
             for lane in lanes:
-                staged = lane.staged
-                if (staged is not None and lane.computing is None and staged[0] + OPERAND_CYCLES <= cycle
-                        and lane.free <= cycle):
-                    lane.computing = (cycle + mul_cycles, staged[1], staged[2])
-                    lane.staged = None
+                if lane.staged and lane.computing is None and lane.staged[0][0] + OPERAND_CYCLES <= cycle \
+                        and lane.free <= cycle:
+                    _, address, value = lane.staged.popleft()
+                    lane.computing = (cycle + mul_cycles, address, value)
             cursor = cycle + 1
 
         def advance(limit):
@@ -259,7 +275,7 @@ class Iss:
 
         def drain(start):
             advance(None)
-            return max(start, cursor)
+            return max(start, cursor, ldc_release)
 
         def fail(message):
             raise IssError(f"{message} at word {pc} ({'BLS12-381' if curve == BLS else 'BN254'})")
@@ -299,15 +315,25 @@ class Iss:
                         advance(cycle)
                         blocked = d_addr in busy or any(source in busy for source in sources)
                         if op == OP_MUL and not blocked:
-                            blocked = all(lane.staged is not None for lane in lanes)
+                            blocked = not any(lane.ready(cycle) for lane in lanes)
                         if ctl == CTL_LDC and op == 0 and not blocked:
-                            blocked = ldc is not None
+                            blocked = ldc is not None or cycle < ldc_release
                         if not blocked:
                             break
+
+                        # Wake at the next event, or when a lane or the constant register frees without one
+                        wakes = []
                         time = next_event()
-                        if time is None:
+                        if time is not None:
+                            wakes.append(time + 1)
+                        if ctl == CTL_LDC:
+                            wakes.append(ldc_release)
+                        if op == OP_MUL:
+                            wakes += [lane.next_start() - OPERAND_CYCLES for lane in lanes if len(lane.staged) == 1]
+                        wakes = [wake for wake in wakes if wake > cycle]
+                        if not wakes:
                             fail("deadlock")
-                        cycle = max(cycle + 1, time + 1)
+                        cycle = min(wakes)
                 if op == OP_MUL:
                     a = operand(sources[0])
                     b = operand(sources[1])
@@ -334,8 +360,8 @@ class Iss:
                     busy.add(d_addr)
                     if op == OP_MUL:
                         for lane in lanes:
-                            if lane.staged is None:
-                                lane.staged = (cycle, d_addr, value)
+                            if lane.ready(cycle):
+                                lane.staged.append((cycle, d_addr, value))
                                 break
                     elif op in ADDER_OPS:
                         adder.append((cycle + ADDER_WRITE, d_addr, value))

@@ -6,7 +6,8 @@ import pytest
 
 from model.asm import B0, B1, B2, B3, BLS, BN, CURVES, MODULUS, MONT_BITS, PRED_BLS, PRED_BN, Assembler
 from model.iss import (
-    ADDER_WRITE, BRANCH_PENALTY, MUL_CYCLES, STRINGS, Iss, IssError, pack_beats, unpack_beats,
+    ADDER_WRITE, BRANCH_PENALTY, LDC_RELEASE, LDC_WRITE, MUL_CYCLES, STRINGS, Iss, IssError, pack_beats,
+    unpack_beats,
 )
 
 EDGES = {curve: [0, 1, MODULUS[curve] - 1, MODULUS[curve], 2 * MODULUS[curve] - 1] for curve in CURVES}
@@ -204,7 +205,7 @@ def test_product_throughput():
         def products(count):
             return single(lambda job: [job.mul(B0[1 + k], B0[0], B0[0]) for k in range(count)], curve=curve).cycles
 
-        per_round = (products(40) - products(4)) / 9
+        per_round = (products(40) - products(8)) / 8
         print(f"  curve {curve}: {per_round:.1f} cycles a round")
         assert MUL_CYCLES[curve] < per_round <= MUL_CYCLES[curve] + 10
 
@@ -294,3 +295,29 @@ def test_program_job_speed():
         print(f"  curve {curve}: {result.cycles} cycles, {result.issued} words in {elapsed:.1f} s")
         assert result.cycles > 100_000
         assert elapsed < 20
+
+
+def test_lane_pairing_and_constant_spacing():
+    print("pairing products on the lowest lane and spacing constant loads")
+
+    def products(count):
+        def build(job):
+            for k in range(count):
+                job.mul(B0[20 + k], B0[1], B0[1])
+        return single(build).cycles
+
+    # Products issued back to back pair up on each lane, so two take two rounds and nine take three
+    assert products(2) > 2 * MUL_CYCLES[BLS]
+    assert products(8) - products(2) < 20
+    assert products(9) - products(8) >= MUL_CYCLES[BLS]
+
+    def loads(count):
+        asm = Assembler()
+        asm.constant("k", bls=3, bn=3)
+        job = asm.routine("job", entry=True)
+        for k in range(count):
+            job.ldc(B0[k], "k")
+        job.end()
+        return Iss(asm.link().words).run_routine(BLS, 0).cycles
+
+    assert loads(6) - loads(1) == 5 * (LDC_WRITE + LDC_RELEASE)
