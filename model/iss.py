@@ -9,8 +9,8 @@ from model.asm import (
     PRED_BN, REGISTERS, STACK_DEPTH,
 )
 
-# Timing in cycles, counted from the issue cycle as cycle 1. These are estimates of the RTL; the testbench
-# measures the figures that count.
+# Timing in cycles, counted from the issue cycle as cycle 1. The values were fitted to the testbench's
+# latencies for short test entries, but they stay estimates, and the testbench measures the figures that count.
 LANES = 4
 MUL_CYCLES = {BLS: 144, BN: 64}
 RESOLVE_CYCLES = {BLS: 6, BN: 4}
