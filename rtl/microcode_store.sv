@@ -2,6 +2,7 @@
 
 module microcode_store (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         read_en,
   input  logic [9:0]   read_addr,
@@ -36,7 +37,9 @@ module microcode_store (
 
   // Track the bank of the last read
   always_ff @(posedge clk) begin
-    if (read_en && !write_en) begin
+    if (!rst_n) begin
+      read_bank <= '0;
+    end else if (read_en && !write_en) begin
       read_bank <= read_addr[9:8];
     end
   end

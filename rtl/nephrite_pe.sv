@@ -245,6 +245,7 @@ module nephrite_pe
 
   microcode_store u_microcode_store (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .read_en    (fetch_en),
     .read_addr  (fetch_addr),
