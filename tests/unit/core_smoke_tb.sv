@@ -726,6 +726,7 @@ module core_smoke_tb #(
       $display("FAIL op_ready was low in the cycle after END %0d times", late_ready);
       failures++;
     end
+
     // Only four or more lanes finish close enough together in this program to meet at the port
     if (LANES >= 4 && lane_contention == 0) begin
       $display("FAIL the lane priority was never exercised");
