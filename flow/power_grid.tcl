@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, straps and the top mesh
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300

@@ -38,6 +38,7 @@ set m6_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
+set supply_pin_layer M9
 set mesh_resistance_m8 8.4e-3
 set mesh_resistance_m9 8.9e-3
 

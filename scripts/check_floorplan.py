@@ -430,6 +430,9 @@ def check_layers(design, masters, settings, failures):
 
 def check_supplies(design, masters, settings, failures):
     print("check supplies")
+    for pin in design["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") and pin["layer"] != settings["supply_pin_layer"]:
+            failures.add("supplies", f"supply pin {pin['name']} is on {pin['layer']}, not {settings['supply_pin_layer']}")
     for net in ("VDD", "VSS"):
         joined = design["supplies"].get(net, set())
         if "*" in joined:
