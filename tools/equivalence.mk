@@ -1,5 +1,8 @@
 # Equivalence of netlists and the RTL
 
+FLOW_BUILD ?= build/flow
+SYNTH_DIR ?= $(FLOW_BUILD)/synth
+
 EQUIVALENCE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
