@@ -28,6 +28,7 @@ PIN_SIDES = [
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SITES = {}
+JUDGED = {}
 CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities"]
 
 
@@ -40,6 +41,19 @@ class Failures:
         self.items.append((check, text))
         if not self.quiet:
             print(f"FAIL {check}: {text}")
+
+
+def read_pending(path):
+    """Open items of this check: rows of the pending list keyed floorplan-CHECK."""
+    pending = {}
+    if not os.path.exists(path):
+        return pending
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan-") and ":" not in words[0]:
+                pending[words[0][len("floorplan-"):]] = words[1].strip() if len(words) > 1 else ""
+    return pending
 
 
 def read_settings(path):
@@ -244,6 +258,7 @@ def check_utilization(design, masters, settings, failures):
     placed = any(c["status"] == "PLACED" for c in design["components"].values() if not masters[c["master"]]["block"])
     if placed:
         print("  placed layout: utilization is judged on the floorplan, before scan and repair")
+        JUDGED["utilization"] = False
         return
     cells = 0.0
     blocks = 0.0
@@ -449,6 +464,7 @@ def check_scan(design, masters, settings, failures):
     flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
     if not flops:
         print("  no scan flops yet")
+        JUDGED["scan"] = False
         return
     chain_count = int(settings["scan_chain_count"])
     fanout = int(settings["scan_enable_fanout"])
@@ -563,6 +579,7 @@ def check_densities(design, masters, settings, failures):
     placed = [c for c in design["components"].values() if c["status"] == "PLACED" and not masters[c["master"]]["block"]]
     if not placed:
         print("  no placed cells yet")
+        JUDGED["densities"] = False
         return
     height = row_height(design, masters)
     areas = regions(design, masters)
@@ -612,6 +629,7 @@ def main():
     parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated checks to run")
     parser.add_argument("--densities-only", action="store_true", help="report region densities and exit 0")
     parser.add_argument("--lef-dir", default=None, help="folder of the kit's LEF files")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     lef_dir = args.lef_dir or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -635,9 +653,20 @@ def main():
         if check not in CHECKS:
             print(f"FAIL read: unknown check {check}")
             return 1
+        JUDGED[check] = True
         globals()[f"check_{check}"](design, masters, settings, failures)
-    print(f"{len(chosen) - len({c for c, _ in failures.items})} passed, {len({c for c, _ in failures.items})} failed")
-    return 1 if failures.items else 0
+
+    # Hold failures against the open items
+    pending = read_pending(args.pending)
+    failed = {check for check, _ in failures.items}
+    stale = [check for check in chosen if check in pending and check not in failed and JUDGED.get(check)]
+    for check in sorted(failed & set(pending)):
+        print(f"PENDING {check}: {pending[check]}")
+    for check in stale:
+        print(f"FAIL pending: floorplan-{check} is listed as open, but the check passes; remove the row")
+    blocking = (failed - set(pending)) | set(stale)
+    print(f"{len(chosen) - len(failed | set(stale))} passed, {len(blocking)} failed")
+    return 1 if blocking else 0
 
 
 if __name__ == "__main__":
