@@ -6,7 +6,6 @@ module nephrite_pe_tb;
 
   import nephrite_pe_tb_pkg::*;
 
-
   typedef struct packed {
     logic [4607:0] data;
     logic is_one;
@@ -28,6 +27,7 @@ module nephrite_pe_tb;
   localparam int PROBE_ENTRY = 0;
   localparam int ECHO_ENTRY = 8;
   localparam int MIX_ENTRY = 16;
+  localparam int FIRST_ENTRY = 40;
   localparam int SCRATCH = 900;
 
   // Clocks and resets
@@ -940,9 +940,16 @@ module nephrite_pe_tb;
     put(emit_word(reg_ref(12)));
     put(end_word());
     load_code();
+
+    org(FIRST_ENTRY);
+    put(op_word(OP_ADD, reg_ref(12), reg_ref(11), reg_ref(10)));
+    put(op_word(OP_SUB, reg_ref(13), reg_ref(11), reg_ref(9)));
+    put(emit_word(reg_ref(2)));
+    put(end_word());
+    load_code();
   endtask
 
-  // Start every run from both resets and the common programs
+  // Start every run from both resets
   task automatic start_up();
     note("resetting");
     rst_n <= 1'b0;
@@ -1029,6 +1036,49 @@ module nephrite_pe_tb;
 
   // AXI4-Lite registers and refusals
 
+  // Offer a second read while the first response waits
+  task automatic overlapping_reads();
+    logic [31:0] expected [2];
+    bit address_taken;
+    bit response_taken;
+    logic [33:0] response_seen;
+    int addresses;
+    int responses;
+    note("offering a read while a response waits");
+    expected = '{ID_VALUE, 32'h155};
+    wait (!read_busy);
+    step_cfg();
+    s_axi_araddr <= ADDR_ID;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b0;
+    addresses = 0;
+    responses = 0;
+    for (int step = 0; step < 40 && responses < 2; step++) begin
+      cfg_sample();
+      address_taken = s_axi_arvalid && s_axi_arready === 1'b1;
+      response_taken = s_axi_rready && s_axi_rvalid === 1'b1;
+      response_seen = {s_axi_rresp, s_axi_rdata};
+      step_cfg();
+      if (address_taken) begin
+        addresses++;
+        if (addresses == 1)
+          s_axi_araddr <= ADDR_ENTRY;
+        else
+          s_axi_arvalid <= 1'b0;
+      end
+      if (response_taken) begin
+        if (response_seen !== {RESP_OKAY, expected[responses]})
+          fail($sformatf("overlapping read %0d gave %h, expected %h", responses, response_seen, expected[responses]));
+        responses++;
+      end
+      s_axi_rready <= (step >= 8);
+    end
+    s_axi_arvalid <= 1'b0;
+    s_axi_rready <= 1'b0;
+    if (responses != 2)
+      fail($sformatf("two overlapping reads gave %0d responses", responses));
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [1:0] response;
@@ -1111,6 +1161,7 @@ module nephrite_pe_tb;
       end
     join
     write_ok(ADDR_ENTRY, 32'h155);
+    overlapping_reads();
 
     // Refuse partial strobes
     note("checking partial strobes");
@@ -1880,6 +1931,12 @@ module nephrite_pe_tb;
 
     load_common();
     commit();
+
+    // Read the last element in the first word of a program
+    set_entry(FIRST_ENTRY);
+    for (int job = 0; job < 4; job++)
+      run_checked(random_job(job[0]), job[0], "last element read first");
+
     set_entry(ECHO_ENTRY);
     positions = '{0, 5, 11};
 
@@ -2405,6 +2462,10 @@ module nephrite_pe_tb;
         fail($sformatf("job %0d with gaps took %0d cycles, expected %0d", job, result.latency, reference[curve]));
     end
     ready_percent = 100;
+    set_entry(FIRST_ENTRY);
+    for (int job = 0; job < 6; job++)
+      run_job(random_job(job[0]), job[0], $sformatf("job %0d reading the last element first", job), result, 40);
+    set_entry(MIX_ENTRY);
     note("random gaps done");
 
     // Hold res_ready low for a long time
@@ -2493,7 +2554,6 @@ module nephrite_pe_tb;
     commit();
   endtask
 
-  // Run the records of a vector file; wanted lists the entry indexes to run, empty for all
   // Latencies of the records run so far, by curve and entry index
   int latencies [2][16];
 
@@ -2503,7 +2563,8 @@ module nephrite_pe_tb;
         latencies[curve][index] = -1;
   endfunction
 
-  // A limit above zero skips further records of an entry whose first record took longer
+  // Run the records of the listed entries from a vector file
+  // A limit above zero skips further records of an entry whose first record took longer.
   task automatic run_records(input int wanted [$], input int curve_wanted, input int repeat_limit = 0);
     int line;
     int record;
