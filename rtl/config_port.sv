@@ -41,7 +41,7 @@ module config_port
   input  logic                    job_done_error
 );
 
-  // Register map
+  // Map the registers
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_CONTROL     = 16'h0008;
@@ -58,7 +58,7 @@ module config_port
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
   localparam logic [31:0] ID_VALUE    = {24'h4E5045, 4'(LANES), 4'h1};
 
-  // cfg_clk registers
+  // Keep cfg_clk state
   logic                    awready_q;
   logic                    aw_full_q;
   logic [15:0]             aw_addr_q;
@@ -68,6 +68,8 @@ module config_port
   logic [3:0]              w_strb_q;
   logic                    bvalid_q;
   logic [1:0]              bresp_q;
+  logic                    write_step_q;
+  logic                    write_refused_q;
   logic                    answer_wait_q;
   logic                    arready_q;
   logic                    rvalid_q;
@@ -82,12 +84,13 @@ module config_port
   logic [UCODE_ADDR_W-1:0] ucode_addr_q;
   logic [UCODE_W-1:0]      staging_q;
 
-  // clk registers
+  // Keep clk state
+  logic                    cfg_rst_n_late;
   logic                    write_en_q;
   logic                    performed_q;
   logic                    done_error_q;
 
-  // Crossing wires
+  // Connect the crossings
   logic                    request_toggle;
   logic                    request_copy;
   logic                    request_arrived;
@@ -129,7 +132,7 @@ module config_port
   logic [31:0]             read_value;
   logic                    read_hit;
 
-  // Channel handshakes
+  // Detect channel handshakes
   assign aw_take = s_axi_awvalid && awready_q;
   assign w_take  = s_axi_wvalid && wready_q;
   assign b_take  = bvalid_q && s_axi_bready;
@@ -140,8 +143,8 @@ module config_port
   assign w_full_d  = (w_full_q || w_take) && !b_take;
   assign rvalid_d  = ar_take || (rvalid_q && !r_take);
 
-  // Write decode
-  assign write_go       = aw_full_q && w_full_q && !bvalid_q && !answer_wait_q;
+  // Decode the open write
+  assign write_go       = aw_full_q && w_full_q && !write_step_q && !bvalid_q && !answer_wait_q;
   assign strobe_ok      = w_strb_q == 4'hF;
   assign hit_control    = aw_addr_q == ADDR_CONTROL;
   assign hit_entry      = aw_addr_q == ADDR_ENTRY;
@@ -156,16 +159,16 @@ module config_port
   assign guarded  = hit_control || hit_entry || hit_ucode_addr || hit_data0 || hit_data1 || hit_data2 || hit_data3;
   assign writable = guarded || hit_irq_status || hit_irq_enable;
   assign refused  = !strobe_ok || !writable || (guarded && (engine_busy || !rst_n));
-  assign write_ok = write_go && !refused;
+  assign write_ok = write_step_q && !write_refused_q;
 
-  // Word write request and its answer. The answer is taken on the cfg_clk edge that also ends the store write, and
+  // Send the word write and take its answer. The answer is taken on the cfg_clk edge that also ends the store write, and
   // scan_en gates that write, so a write that scan_en blocked is answered as refused.
   assign request_send  = write_ok && hit_data3;
   assign written       = performed_q && !scan_en;
   assign answer_take   = answer_wait_q && answer_arrived;
   assign answer_wait_d = request_send || (answer_wait_q && !answer_take);
 
-  // Next register values
+  // Compute the next register values
   always_comb begin
     image_valid_d = image_valid_q;
     if (write_ok && hit_control && w_data_q[0]) begin
@@ -191,7 +194,7 @@ module config_port
 
   assign irq_enable_d = (write_ok && hit_irq_enable) ? w_data_q[1:0] : irq_enable_q;
 
-  // Read decode
+  // Decode the read address
   always_comb begin
     read_value = '0;
     read_hit   = 1'b1;
@@ -237,7 +240,7 @@ module config_port
     endcase
   end
 
-  // AXI channels
+  // Run the AXI channels
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       awready_q     <= 1'b0;
@@ -247,9 +250,11 @@ module config_port
       w_full_q      <= 1'b0;
       w_data_q      <= '0;
       w_strb_q      <= '0;
-      bvalid_q      <= 1'b0;
-      bresp_q       <= RESP_OKAY;
-      answer_wait_q <= 1'b0;
+      bvalid_q        <= 1'b0;
+      bresp_q         <= RESP_OKAY;
+      write_step_q    <= 1'b0;
+      write_refused_q <= 1'b0;
+      answer_wait_q   <= 1'b0;
       arready_q     <= 1'b0;
       rvalid_q      <= 1'b0;
       rresp_q       <= RESP_OKAY;
@@ -272,10 +277,17 @@ module config_port
         w_strb_q <= s_axi_wstrb;
       end
 
+      // Decide on a write, then apply it in the next cycle. Registering the decision keeps rst_n and BUSY off
+      // the enables of the register bits.
+      write_step_q <= write_go;
+      if (write_go) begin
+        write_refused_q <= refused;
+      end
+
       // Respond to a write
-      if (write_go && !request_send) begin
+      if (write_step_q && !request_send) begin
         bvalid_q <= 1'b1;
-        bresp_q  <= refused ? RESP_SLVERR : RESP_OKAY;
+        bresp_q  <= write_refused_q ? RESP_SLVERR : RESP_OKAY;
       end else if (answer_take) begin
         bvalid_q <= 1'b1;
         bresp_q  <= written ? RESP_OKAY : RESP_SLVERR;
@@ -291,7 +303,7 @@ module config_port
     end
   end
 
-  // Registers
+  // Update the registers
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       image_valid_q     <= 1'b0;
@@ -337,7 +349,7 @@ module config_port
     end
   end
 
-  // Word write request toward clk
+  // Send the word write toward clk
   toggle_sender u_request_sender (
     .clk    (cfg_clk),
     .rst_n  (cfg_rst_n),
@@ -345,10 +357,16 @@ module config_port
     .toggle (request_toggle)
   );
 
+  // Take cfg_rst_n into the clk side through a register. Its 680 ps input delay on cfg_clk leaves too little of the
+  // next clk cycle for the receiver logic, and a view one clk cycle late still covers every cfg_clk edge.
+  always_ff @(posedge clk) begin
+    cfg_rst_n_late <= cfg_rst_n;
+  end
+
   toggle_receiver u_request_receiver (
     .clk     (clk),
     .toggle  (request_toggle),
-    .enable  (rst_n && cfg_rst_n),
+    .enable  (rst_n && cfg_rst_n_late),
     .copy    (request_copy),
     .arrived (request_arrived)
   );
@@ -368,8 +386,8 @@ module config_port
     end
   end
 
-  // The answer toggle is the clk side's copy of the request toggle, which rst_n never forces. The answer is
-  // therefore taken while rst_n is low too, so a word written just before rst_n falls still gets OKAY.
+  // Take the answer while rst_n is low too, so that a word written just before rst_n falls still gets OKAY.
+  // The answer toggle is the clk side's copy of the request toggle, which rst_n never forces.
   toggle_receiver u_answer_receiver (
     .clk     (cfg_clk),
     .toggle  (request_copy),
@@ -378,18 +396,18 @@ module config_port
     .arrived (answer_arrived)
   );
 
-  // Job done event toward cfg_clk
+  // Send the job done event toward cfg_clk
   toggle_sender u_done_sender (
     .clk    (clk),
     .rst_n  (rst_n),
-    .send   (job_done && cfg_rst_n),
+    .send   (job_done && cfg_rst_n_late),
     .toggle (done_toggle)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_error_q <= 1'b0;
-    end else if (job_done && cfg_rst_n) begin
+    end else if (job_done && cfg_rst_n_late) begin
       done_error_q <= job_done_error;
     end
   end
@@ -402,7 +420,7 @@ module config_port
     .arrived (done_arrived)
   );
 
-  // Outputs
+  // Drive the outputs
   assign s_axi_awready    = awready_q;
   assign s_axi_wready     = wready_q;
   assign s_axi_bvalid     = bvalid_q;
@@ -417,7 +435,7 @@ module config_port
   assign ucode_write_addr = ucode_addr_q;
   assign ucode_write_data = {w_data_q, staging_q[95:0]};
 
-  // The write enable is gated after its register because scan shifting loads that register with any value
+  // Gate the write enable after its register, because scan shifting loads that register with any value
   assign ucode_write_en = write_en_q && !scan_en;
 
 endmodule

@@ -40,6 +40,9 @@ module operand_unpacker
   logic [4:0]        beat_q;
   logic [1:0]        phase_q;
   logic [3:0]        element_q;
+  logic              beat_valid_q;
+  logic [1:0]        beat_phase_q;
+  logic [BEAT_W-1:0] beat_data_q;
   logic              element_valid_q;
   logic [3:0]        element_addr_q;
   logic [BEAT_W-1:0] hold_q;
@@ -56,22 +59,22 @@ module operand_unpacker
   logic fill;
   logic finished;
 
-  // Beat handshake
+  // Take beats
   assign beat_taken  = op_valid && op_ready_q && rst_n;
   assign job_start   = beat_taken && (state_q == IDLE);
   assign job_curve   = job_start ? op_curve : curve_q;
   assign in_frame    = beat_q < 5'(JOB_BEATS);
-  assign completes   = beat_taken && in_frame && (phase_q != 2'd0);
+  assign completes   = beat_valid_q && (beat_phase_q != 2'd0);
   assign frame_error = beat_taken && (op_last != (beat_q == 5'(LAST_BEAT)));
 
   // Check the element range. The full-width compare with the BN254 modulus also rejects nonzero limbs 4 and 5.
   assign element_ok = element_data_q < ((curve_q == CURVE_BN) ? modulus_bn : modulus_bls);
 
-  // Zero fill after an early op_last
-  assign fill     = (state_q == FINISH) && !element_valid_q && (element_q != 4'(ELEMENTS));
-  assign finished = (state_q == FINISH) && !element_valid_q && (element_q == 4'(ELEMENTS));
+  // Fill missing elements with zero after an early op_last
+  assign fill     = (state_q == FINISH) && !beat_valid_q && !element_valid_q && (element_q != 4'(ELEMENTS));
+  assign finished = (state_q == FINISH) && !beat_valid_q && !element_valid_q && (element_q == 4'(ELEMENTS));
 
-  // Phase sequence
+  // Step through the phases
   always_comb begin
     state_d = state_q;
     case (state_q)
@@ -96,7 +99,7 @@ module operand_unpacker
     endcase
   end
 
-  // Control registers
+  // Update the control registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q         <= IDLE;
@@ -107,6 +110,8 @@ module operand_unpacker
       beat_q          <= '0;
       phase_q         <= '0;
       element_q       <= '0;
+      beat_valid_q    <= 1'b0;
+      beat_phase_q    <= '0;
       element_valid_q <= 1'b0;
       element_addr_q  <= '0;
       write_valid_q   <= 1'b0;
@@ -122,6 +127,8 @@ module operand_unpacker
       end
 
       // Track the frame
+      beat_valid_q <= beat_taken && in_frame;
+      beat_phase_q <= phase_q;
       if (beat_taken && in_frame) begin
         beat_q  <= beat_q + 5'd1;
         phase_q <= (phase_q == 2'd2) ? 2'd0 : phase_q + 2'd1;
@@ -160,25 +167,31 @@ module operand_unpacker
     end
   end
 
+  // Register every beat on the port. Only the small control path sees op_valid, because the 380 ps input delay
+  // leaves no time to fan it out to the data registers.
+  always_ff @(posedge clk) begin
+    beat_data_q <= op_data;
+  end
+
   // Assemble elements from limbs
   always_ff @(posedge clk) begin
-    if (beat_taken && in_frame) begin
-      case (phase_q)
+    if (beat_valid_q) begin
+      case (beat_phase_q)
         2'd0: begin
-          hold_q <= op_data;
+          hold_q <= beat_data_q;
         end
         2'd1: begin
-          element_data_q <= {op_data[127:0], hold_q};
-          hold_q[127:0]  <= op_data[255:128];
+          element_data_q <= {beat_data_q[127:0], hold_q};
+          hold_q[127:0]  <= beat_data_q[255:128];
         end
         default: begin
-          element_data_q <= {op_data, hold_q[127:0]};
+          element_data_q <= {beat_data_q, hold_q[127:0]};
         end
       endcase
     end
   end
 
-  // Write data, zero for a failed or missing element
+  // Zero a failed or missing element
   always_ff @(posedge clk) begin
     if (element_valid_q && element_ok) begin
       write_data_q <= element_data_q;

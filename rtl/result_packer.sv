@@ -23,7 +23,7 @@ module result_packer
   localparam int PAIRS     = JOB_BEATS / 3;
   localparam int LAST_BEAT = JOB_BEATS - 1;
 
-  // Where a read's limbs land in the staging beat
+  // Name where a read's limbs land in the staging beat
   typedef enum logic [1:0] {
     LOW_TO_BEAT,
     HIGH_TO_LOW,
@@ -69,7 +69,7 @@ module result_packer
   logic                  send_last;
   logic                  one_now;
 
-  // Output register hand-over
+  // Hand beats to the output register
   assign taken     = res_valid_q && res_ready;
   assign load      = staging_full_q && (!res_valid_q || res_ready);
   assign send_last = send_beat_q == 5'(LAST_BEAT);
@@ -95,7 +95,7 @@ module result_packer
     end
   end
 
-  // Control registers
+  // Update the control registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q          <= 1'b0;

@@ -8,8 +8,8 @@ module toggle_receiver (
   output logic arrived
 );
 
-  // The copy has no reset of its own. It follows the sender's toggle on every edge, so a reset of either
-  // domain only ever leaves it equal to the toggle, and no event is created or repeated.
+  // Follow the sender's toggle on every edge. The copy has no reset of its own, and a reset of either domain
+  // only ever leaves it equal to the toggle, which creates or repeats no event.
   always_ff @(posedge clk) begin
     copy <= toggle;
   end

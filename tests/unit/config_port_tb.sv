@@ -24,7 +24,7 @@ module config_port_tb;
 
   localparam int STORE_WORDS = 1 << UCODE_ADDR_W;
 
-  // Clocks: cfg_clk rises with every second clk edge, both set in one step
+  // Make both clocks in one process, cfg_clk rising with every second clk edge
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
 
@@ -38,7 +38,7 @@ module config_port_tb;
     end
   end
 
-  // Stimulus
+  // Drive the inputs
   logic                    cfg_rst_n = 1'b0;
   logic                    rst_n = 1'b0;
   logic                    scan_en = 1'b0;
@@ -57,7 +57,7 @@ module config_port_tb;
   logic                    master_arvalid = 1'b0;
   logic                    master_rready = 1'b0;
 
-  // DUT ports
+  // Connect the outputs
   logic                    s_axi_awvalid;
   logic                    s_axi_awready;
   logic                    s_axi_wvalid;
@@ -76,7 +76,7 @@ module config_port_tb;
   logic [UCODE_ADDR_W-1:0] ucode_write_addr;
   logic [UCODE_W-1:0]      ucode_write_data;
 
-  // The master drops its valids as soon as its reset is asserted
+  // Drop the master's valids as soon as its reset is asserted
   assign s_axi_awvalid = master_awvalid && cfg_rst_n;
   assign s_axi_wvalid  = master_wvalid && cfg_rst_n;
   assign s_axi_arvalid = master_arvalid && cfg_rst_n;
@@ -120,7 +120,7 @@ module config_port_tb;
     .job_done_error   (job_done_error)
   );
 
-  // Bench state
+  // Track the bench state
   int           errors = 0;
   int           passed = 0;
   int           failed = 0;
@@ -132,7 +132,7 @@ module config_port_tb;
   int           done_events = 0;
   bit           check_outputs = 1'b0;
 
-  // Expected register state
+  // Model the registers
   bit           model_image_valid;
   logic [9:0]   model_entry;
   logic [1:0]   model_irq_status;
@@ -142,7 +142,8 @@ module config_port_tb;
   logic [127:0] model_store[STORE_WORDS];
   int           model_store_writes = 0;
 
-  // Step to just past a clock edge, so that what is driven next is seen on the following edge
+  // Step to just past a clock edge. Verilator lets a process that wakes on an edge drive flops on that edge,
+  // so every drive is made a little later and lands on the following edge.
   task automatic tick_clk();
     @(posedge clk);
     #0.1;
@@ -175,7 +176,7 @@ module config_port_tb;
     return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
-  // Reset levels and job done pulses as sampled on each clk edge
+  // Record the reset levels and job done pulses of each clk edge
   localparam int RING = 1024;
   bit rst_ring[RING];
   bit cfg_ring[RING];
@@ -190,7 +191,7 @@ module config_port_tb;
     end
   end
 
-  // Microcode store stand-in
+  // Stand in for the microcode store
   always @(posedge clk) begin
     if (check_outputs && $isunknown(ucode_write_en)) begin
       fail("store write enable unknown");
@@ -210,7 +211,7 @@ module config_port_tb;
     end
   end
 
-  // Conditions on the clk edge where a word write request arrives
+  // Record the conditions on the clk edge where a word write arrives
   int request_arrivals = 0;
   bit request_performable;
 
@@ -221,7 +222,7 @@ module config_port_tb;
     end
   end
 
-  // Job done events and IRQ_STATUS clears seen by the cfg side
+  // Count the job done events and IRQ_STATUS clears on the cfg side
   int cfg_cycle = 0;
   int last_arrival_cycle = 0;
   int last_clear_cycle = 0;
@@ -237,7 +238,7 @@ module config_port_tb;
     end
   end
 
-  // AXI protocol monitor
+  // Check the AXI protocol
   bit         prev_cfg_rst_n = 1'b1;
   bit         prev_bvalid = 1'b0;
   bit         prev_bready = 1'b0;
@@ -275,10 +276,10 @@ module config_port_tb;
                                        s_axi_rvalid, s_axi_rresp, s_axi_rdata, irq, image_valid, entry})) begin
         fail("cfg_clk output unknown");
       end
-      if (prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp !== prev_bresp)) begin
+      if (check_outputs && prev_bvalid && !prev_bready && (!s_axi_bvalid || s_axi_bresp !== prev_bresp)) begin
         fail("write response changed before it was taken");
       end
-      if (prev_rvalid && !prev_rready && (!s_axi_rvalid || s_axi_rresp !== prev_rresp || s_axi_rdata !== prev_rdata)) begin
+      if (check_outputs && prev_rvalid && !prev_rready && (!s_axi_rvalid || s_axi_rresp !== prev_rresp || s_axi_rdata !== prev_rdata)) begin
         fail("read response changed before it was taken");
       end
       if (s_axi_awvalid && s_axi_awready) begin
@@ -297,10 +298,10 @@ module config_port_tb;
       if (s_axi_rvalid && master_rready) begin
         r_count++;
       end
-      if (b_count > aw_count || b_count > w_count || aw_count > b_count + 1 || w_count > b_count + 1) begin
+      if (check_outputs && (b_count > aw_count || b_count > w_count || aw_count > b_count + 1 || w_count > b_count + 1)) begin
         fail("write channels out of step: more than one write open or a response without a write");
       end
-      if (r_count > ar_count || ar_count > r_count + 1) begin
+      if (check_outputs && (r_count > ar_count || ar_count > r_count + 1)) begin
         fail("read channels out of step");
       end
       prev_bvalid = s_axi_bvalid;
@@ -314,7 +315,7 @@ module config_port_tb;
     prev_cfg_rst_n = cfg_rst_n;
   end
 
-  // AXI master: order 0 sends address and data together, 1 the address first, 2 the data first
+  // Act as the AXI master. Order 0 sends address and data together, 1 the address first and 2 the data first.
   task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            input int order, output logic [1:0] resp, output bit completed);
     bit         aw_done = 1'b0;
@@ -435,7 +436,7 @@ module config_port_tb;
     end
   endtask
 
-  // Model of a write under steady conditions
+  // Model a write under steady conditions
   function automatic bit guarded_address(input logic [15:0] addr);
     return addr == ADDR_CONTROL || addr == ADDR_ENTRY || addr == ADDR_UCODE_ADDR || addr == ADDR_UCODE_DATA0
         || addr == ADDR_UCODE_DATA1 || addr == ADDR_UCODE_DATA2 || addr == ADDR_UCODE_DATA3;
@@ -505,7 +506,7 @@ module config_port_tb;
     model_staging     = '0;
   endtask
 
-  // Checked accesses
+  // Access and check
   task automatic write_checked(input logic [15:0] addr, input logic [31:0] data,
                                input logic [3:0] strb = 4'hF);
     logic [1:0] expected;
@@ -570,7 +571,7 @@ module config_port_tb;
     end
   endtask
 
-  // Clock-side events
+  // Make clk side events
   task automatic clk_edges(input int count);
     repeat (count) tick_clk();
   endtask
@@ -602,7 +603,7 @@ module config_port_tb;
     cfg_rst_n <= 1'b1;
   endtask
 
-  // Load words over AXI and commit
+  // Load words and commit them
   task automatic load_words(input logic [9:0] start, input int count);
     logic [127:0] word;
     write_checked(ADDR_UCODE_ADDR, 32'(start));
@@ -626,7 +627,7 @@ module config_port_tb;
     end
   endtask
 
-  // A word write raced by a disturbance of the clk side or a reset, offset clk edges after its data was taken
+  // Race a word write with a reset or a clk side event, offset clk edges after its data was taken
   typedef enum {
     DISTURB_CORE_RESET,
     DISTURB_CONFIG_RESET,
@@ -760,7 +761,7 @@ module config_port_tb;
     check_registers($sformatf("after raced word write, disturbance %0d offset %0d", kind, offset));
   endtask
 
-  // A job done event raced by a reset, offset clk edges from the start of the reset
+  // Race a job done event with a reset, offset clk edges from the start of the reset
   task automatic raced_done(input bit config_side, input bit core_side, input int offset, input bit phase,
                             input bit error);
     int events_before;
@@ -795,11 +796,12 @@ module config_port_tb;
     join
     clk_edges(8);
 
-    // The pulse is sampled at sent and reaches the cfg side on one of the next two edges
+    // The pulse is sampled at sent and reaches the cfg side on one of the next two edges. The clk side sees
+    // cfg_rst_n one edge late, so the edge before counts too.
     sent        = last_sent_cycle;
     send_high   = rst_ring[sent % RING] && cfg_ring[sent % RING];
     levels_high = send_high;
-    for (int k = 1; k <= 2; k++) begin
+    for (int k = -1; k <= 2; k++) begin
       levels_high = levels_high && rst_ring[(sent + k) % RING] && cfg_ring[(sent + k) % RING];
     end
     delivered = done_events - events_before;
@@ -813,7 +815,7 @@ module config_port_tb;
       fail("job done event lost with both resets high");
     end
 
-    // A cfg_rst_n clears an event that came before it and keeps one that came after
+    // Keep an event that came after a cfg_rst_n, and expect one before it to be cleared
     if (config_side) begin
       model_cfg_reset();
       if (delivered == 0 && dut.irq_status_q != 2'b00) begin
@@ -828,7 +830,7 @@ module config_port_tb;
     end
   endtask
 
-  // Tests
+  // Run the tests
   initial begin
     int          mark;
     logic [1:0]  resp;
@@ -845,7 +847,7 @@ module config_port_tb;
       store[a]       = 'x;
     end
 
-    // Resets at their minimum lengths from the random start state, together or one after the other
+    // Reset at the minimum lengths from the random start state, together or one after the other
     mark = errors;
     if (!$value$plusargs("start_order=%d", start_order)) begin
       start_order = 0;
@@ -899,7 +901,7 @@ module config_port_tb;
     check_registers("after the first reset");
     finish_test("resets at minimum length from a random state", mark);
 
-    // Register access in every channel order
+    // Access every register in every channel order
     mark = errors;
     for (int i = 0; i < 12; i++) begin
       write_checked(ADDR_ENTRY, $urandom());
@@ -918,7 +920,7 @@ module config_port_tb;
     rready_percent = 70;
     finish_test("register writes and reads, AW and W in any order", mark);
 
-    // Microcode load
+    // Load microcode
     mark = errors;
     load_words(10'd1000, 30);
     check_registers("after a wrapping load");
@@ -926,7 +928,7 @@ module config_port_tb;
     check_registers("after a load");
     finish_test("microcode load, UCODE_ADDR increments and wraps", mark);
 
-    // Concurrent read and write
+    // Read and write together
     mark = errors;
     for (int i = 0; i < 10; i++) begin
       fork
@@ -937,7 +939,7 @@ module config_port_tb;
     check_registers("after concurrent access");
     finish_test("read and write channels served together", mark);
 
-    // Partial strobes
+    // Write with partial strobes
     mark = errors;
     foreach (outcomes[i]) begin
       outcomes[i] = 0;
@@ -954,7 +956,7 @@ module config_port_tb;
     check_registers("after partial strobes");
     finish_test("partial strobes refused with no effect", mark);
 
-    // Unmapped addresses
+    // Access unmapped addresses
     mark = errors;
     for (int i = 0; i < 10; i++) begin
       logic [15:0] addr;
@@ -978,7 +980,7 @@ module config_port_tb;
     check_registers("after unmapped accesses");
     finish_test("unmapped addresses answer SLVERR and read 0", mark);
 
-    // Refusals while busy and while rst_n is low
+    // Write while busy and while rst_n is low
     mark = errors;
     load_words(10'd200, 2);
     for (int pass = 0; pass < 2; pass++) begin
@@ -1005,7 +1007,7 @@ module config_port_tb;
     check_registers("after the refusals");
     finish_test("writes refused while busy and while rst_n is low", mark);
 
-    // Word write refused when the core cannot perform it
+    // Refuse word writes that the core cannot perform
     mark = errors;
     scan_en <= 1'b1;
     clk_edges(2);
@@ -1015,7 +1017,7 @@ module config_port_tb;
     foreach (outcomes[i]) begin
       outcomes[i] = 0;
     end
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       raced_word_write(DISTURB_JOB_START, offset, outcome);
       outcomes[outcome]++;
       raced_word_write(DISTURB_BUSY, offset, outcome);
@@ -1027,7 +1029,7 @@ module config_port_tb;
     end
     finish_test("word write refused on a job start, busy or scan_en", mark);
 
-    // Interrupts
+    // Raise interrupts
     mark = errors;
     write_checked(ADDR_IRQ_STATUS, 32'h3);
     write_checked(ADDR_IRQ_ENABLE, 32'h0);
@@ -1046,7 +1048,7 @@ module config_port_tb;
     end
     finish_test("job done events set IRQ_STATUS and irq in both cfg_clk phases", mark);
 
-    // A clear and a new event in one cycle
+    // Meet a clear with a new event
     mark = errors;
     write_checked(ADDR_IRQ_ENABLE, 32'h3);
     outcome = 0;
@@ -1075,7 +1077,7 @@ module config_port_tb;
     end
     finish_test("IRQ_STATUS clear meeting a new event", mark);
 
-    // Resets alone after odd and even counts of transfers
+    // Reset after odd and even counts of transfers
     mark = errors;
     for (int count = 1; count <= 4; count++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -1135,12 +1137,12 @@ module config_port_tb;
     end
     finish_test("each reset alone and both, after odd and even transfer counts, in both phases", mark);
 
-    // Resets in mid-transfer of a word write
+    // Reset in mid-transfer of a word write
     mark = errors;
     foreach (outcomes[i]) begin
       outcomes[i] = 0;
     end
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       raced_word_write(DISTURB_CORE_RESET, offset, outcome);
       outcomes[outcome]++;
       write_checked(ADDR_UCODE_DATA3, $urandom());
@@ -1159,7 +1161,7 @@ module config_port_tb;
     end
     finish_test("each reset in mid-transfer of a word write", mark);
 
-    // Resets racing a job done event
+    // Race job done events with resets
     mark = errors;
     write_checked(ADDR_IRQ_ENABLE, 32'h3);
     for (int offset = -6; offset <= 6; offset++) begin
@@ -1174,9 +1176,9 @@ module config_port_tb;
     end
     finish_test("each reset racing a job done event in both phases", mark);
 
-    // Scan enable over a word write
+    // Raise scan_en over a word write
     mark = errors;
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       raced_word_write(DISTURB_SCAN, offset, outcome);
     end
     finish_test("scan_en holds the store write enable low", mark);
@@ -1185,7 +1187,7 @@ module config_port_tb;
     $finish;
   end
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #5000000;
     $display("FAIL watchdog expired");

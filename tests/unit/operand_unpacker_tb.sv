@@ -49,7 +49,7 @@ module operand_unpacker_tb;
 
   always #0.5 clk = ~clk;
 
-  // Bench state
+  // Track the bench state
   int     errors = 0;
   int     passed = 0;
   int     failed = 0;
@@ -84,7 +84,8 @@ module operand_unpacker_tb;
   int                    reset_handshakes = 0;
   bit                    known_check = 1'b0;
 
-  // Step to just past a clock edge, so that what is driven next is seen on the following edge
+  // Step to just past a clock edge. Verilator lets a process that wakes on an edge drive flops on that edge,
+  // so every drive is made a little later and lands on the following edge.
   task automatic tick();
     @(posedge clk);
     #0.1;
@@ -95,7 +96,7 @@ module operand_unpacker_tb;
     $display("  error at cycle %0d: %s", cycle, message);
   endtask
 
-  // Random values
+  // Make random values
   function automatic logic [WORD_W-1:0] random_word();
     logic [WORD_W-1:0] value;
     for (int i = 0; i < WORD_W / 32; i++) begin
@@ -112,7 +113,7 @@ module operand_unpacker_tb;
     return random_word() % modulus_of(curve);
   endfunction
 
-  // Expected writes of a closed job
+  // Predict the writes of a closed job
   task automatic compute_expected();
     logic [LIMB_W-1:0] limbs[JOB_BEATS*4];
     logic [WORD_W-1:0] value;
@@ -170,7 +171,7 @@ module operand_unpacker_tb;
     jobs_checked++;
   endtask
 
-  // Operand sender
+  // Send operand beats
   always @(posedge clk) begin
     if (op_valid && op_ready) begin
       void'(send_queue.pop_front());
@@ -190,7 +191,7 @@ module operand_unpacker_tb;
     end
   end
 
-  // Engine stand-in for accept
+  // Stand in for the engine's accept
   always @(posedge clk) begin
     if (!rst_n) begin
       engine_phase <= 0;
@@ -224,7 +225,7 @@ module operand_unpacker_tb;
     end
   end
 
-  // Monitor
+  // Check every cycle
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -262,7 +263,7 @@ module operand_unpacker_tb;
         fail("op_ready high after op_last was accepted");
       end
 
-      // Accepted beats
+      // Collect accepted beats
       if (op_valid && op_ready) begin
         if (monitor_state == MON_IDLE) begin
           if (!job_start) begin
@@ -303,7 +304,7 @@ module operand_unpacker_tb;
       if (monitor_state == MON_OPEN) begin
         open_after_start = 1'b1;
       end
-      // Register writes
+      // Collect register writes
       if (write_valid) begin
         if (monitor_state == MON_IDLE) begin
           fail("register write outside a job");
@@ -312,7 +313,7 @@ module operand_unpacker_tb;
         seen_data.push_back(write_data);
       end
 
-      // End of the operand phase
+      // Check the job at operands_done
       if (operands_done) begin
         if (monitor_state != MON_WAIT) begin
           fail("operands_done before op_last");
@@ -322,7 +323,7 @@ module operand_unpacker_tb;
         monitor_state = MON_IDLE;
       end
 
-      // Stable job outputs
+      // Check that the job outputs hold
       if (monitor_state == MON_IDLE && !job_start && last_error_known && job_error !== last_error) begin
         fail("job_error changed after operands_done");
       end
@@ -334,7 +335,7 @@ module operand_unpacker_tb;
     prev_accept = accept;
   end
 
-  // Job builders
+  // Build jobs
   task automatic push_beats(input logic curve, input logic [WORD_W-1:0] elements[RESULT_REGS], input int beats);
     logic [LIMB_W-1:0] limbs[JOB_BEATS*4];
     beat_t             beat;
@@ -393,7 +394,7 @@ module operand_unpacker_tb;
     end
   endtask
 
-  // Tests
+  // Run the tests
   initial begin
     int          mark;
     int          jobs_before;
@@ -404,7 +405,7 @@ module operand_unpacker_tb;
     tick();
     known_check = 1'b1;
 
-    // Valid jobs, one beat a cycle
+    // Send valid jobs, one beat a cycle
     mark = errors;
     jobs_before = jobs_checked;
     valid_percent = 100;
@@ -418,7 +419,7 @@ module operand_unpacker_tb;
     end
     finish_test("valid jobs, back to back", mark);
 
-    // Valid jobs with gaps
+    // Send valid jobs with gaps
     mark = errors;
     jobs_before = jobs_checked;
     valid_percent = 40;
@@ -431,7 +432,7 @@ module operand_unpacker_tb;
     end
     finish_test("valid jobs with op_valid gaps", mark);
 
-    // Range boundaries
+    // Try the range boundaries
     mark = errors;
     valid_percent = 100;
     for (int c = 0; c < 2; c++) begin
@@ -462,7 +463,7 @@ module operand_unpacker_tb;
     wait_quiet(5000);
     finish_test("element range checks on both curves", mark);
 
-    // Early op_last on every beat
+    // End jobs early on every beat
     mark = errors;
     for (int b = 1; b < JOB_BEATS; b++) begin
       valid_percent = (b % 2 == 0) ? 100 : 60;
@@ -472,7 +473,7 @@ module operand_unpacker_tb;
     wait_quiet(20000);
     finish_test("early op_last on beats 1 to 17", mark);
 
-    // Late op_last
+    // End jobs late
     mark = errors;
     valid_percent = 100;
     push_random_job(CURVE_BLS, 19);
@@ -482,7 +483,7 @@ module operand_unpacker_tb;
     wait_quiet(5000);
     finish_test("late op_last, extra beats dropped", mark);
 
-    // Accept held low
+    // Hold accept low
     mark = errors;
     accept_enable = 1'b0;
     repeat (4) tick();
@@ -544,13 +545,13 @@ module operand_unpacker_tb;
     end
     finish_test("rst_n as the first beat arrives", mark);
 
-    // Summary
+    // Report the totals
     $display("%0d jobs checked", jobs_checked);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #2000000;
     $display("FAIL watchdog expired");

@@ -41,7 +41,7 @@ module result_packer_tb;
 
   always #0.5 clk = ~clk;
 
-  // Bench state
+  // Track the bench state
   int                errors = 0;
   int                passed = 0;
   int                failed = 0;
@@ -63,7 +63,8 @@ module result_packer_tb;
   int                beat_count = 0;
   bit                known_check = 1'b0;
 
-  // Step to just past a clock edge, so that what is driven next is seen on the following edge
+  // Step to just past a clock edge. Verilator lets a process that wakes on an edge drive flops on that edge,
+  // so every drive is made a little later and lands on the following edge.
   task automatic tick();
     @(posedge clk);
     #0.1;
@@ -82,13 +83,13 @@ module result_packer_tb;
     return value;
   endfunction
 
-  // Register file stand-in with two cycles of read latency
+  // Stand in for the register file, with two cycles of read latency
   always @(posedge clk) begin
     read_stage <= read_en ? registers[read_addr] : random_word();
     read_data  <= read_stage;
   end
 
-  // Result sink
+  // Take result beats
   always @(posedge clk) begin
     if (stall_length > 0) begin
       res_ready    <= 1'b0;
@@ -101,7 +102,7 @@ module result_packer_tb;
     end
   end
 
-  // Expected beats from the register snapshot
+  // Predict the beats from the registers
   task automatic compute_expected(input logic [REG_ADDR_W-1:0] base, input logic error);
     logic [LIMB_W-1:0] limbs[JOB_BEATS*4];
     logic [WORD_W-1:0] value;
@@ -123,7 +124,7 @@ module result_packer_tb;
     expect_error = error;
   endtask
 
-  // Monitor
+  // Check every cycle
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
@@ -148,12 +149,12 @@ module result_packer_tb;
         fail("output unknown");
       end
 
-      // Read port use
+      // Check the read port use
       if (read_en && !emitting) begin
         fail("read_en outside an emit");
       end
 
-      // Beats held under backpressure
+      // Check beats held under backpressure
       if (held_valid) begin
         if (!res_valid) begin
           fail("res_valid dropped before the beat was taken");
@@ -165,12 +166,12 @@ module result_packer_tb;
       held_data  = res_data;
       held_last  = res_last;
 
-      // Flags only on the last beat
+      // Check the flags on other beats
       if (res_valid && !res_last && (res_is_one || res_error)) begin
         fail("res_is_one or res_error high on a beat other than the last");
       end
 
-      // Beats taken
+      // Check the beats taken
       if (res_valid && res_ready) begin
         if (!emitting) begin
           fail("beat outside an emit");
@@ -195,7 +196,7 @@ module result_packer_tb;
         end
       end
 
-      // Completion pulse
+      // Check the completion pulse
       if (emit_done) begin
         if (!done_expected) begin
           fail("emit_done without a completed emit");
@@ -273,7 +274,7 @@ module result_packer_tb;
     end
   endtask
 
-  // Tests
+  // Run the tests
   initial begin
     int mark;
     int cycles;
@@ -285,7 +286,7 @@ module result_packer_tb;
     repeat (2) tick();
     known_check = 1'b1;
 
-    // Random results, sink always ready
+    // Send random results with the sink ready
     mark = errors;
     ready_percent = 100;
     for (int j = 0; j < 8; j++) begin
@@ -297,7 +298,7 @@ module result_packer_tb;
     end
     finish_test("random results with res_ready high", mark);
 
-    // Backpressure patterns
+    // Vary the backpressure
     mark = errors;
     for (int j = 0; j < 30; j++) begin
       fill_registers();
@@ -308,7 +309,7 @@ module result_packer_tb;
     ready_percent = 100;
     finish_test("random res_ready patterns", mark);
 
-    // Result equal to one and near misses
+    // Send one and near misses
     mark = errors;
     for (int kind = 0; kind < 5; kind++) begin
       for (int j = 0; j < 3; j++) begin
@@ -322,7 +323,7 @@ module result_packer_tb;
     ready_percent = 100;
     finish_test("res_is_one on exactly one only", mark);
 
-    // Failed job
+    // Send failed jobs
     mark = errors;
     fill_registers();
     start_emit(7'd20, 1'b1);
@@ -335,7 +336,7 @@ module result_packer_tb;
     wait_emit(20000);
     finish_test("job_error gives zero beats and res_error", mark);
 
-    // Base wrapping past register 127
+    // Wrap the base past register 127
     mark = errors;
     fill_registers();
     start_emit(7'd120, 1'b0);
@@ -368,7 +369,7 @@ module result_packer_tb;
     $finish;
   end
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     #2000000;
     $display("FAIL watchdog expired");

@@ -18,7 +18,7 @@ mkdir -p "$build"
 total_passed=0
 total_failed=0
 
-# Sources of each bench
+# List the sources of each bench
 declare -A sources
 sources[operand_unpacker_tb]="$rtl/operand_unpacker.sv"
 sources[result_packer_tb]="$rtl/result_packer.sv"
