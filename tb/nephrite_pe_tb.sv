@@ -665,6 +665,7 @@ module nephrite_pe_tb;
   endtask
 
   task automatic set_entry(int address);
+    wait_idle();
     write_ok(ADDR_ENTRY, address);
     entry_now = address;
   endtask
@@ -2115,8 +2116,8 @@ module nephrite_pe_tb;
     put(op_word(OP_ADD, reg_ref(25), reg_ref(58), reg_ref(59)));
     put(op_word(OP_MUL, reg_ref(26), reg_ref(60), reg_ref(61)));
     put(op_word(OP_ADD, reg_ref(27), reg_ref(62), reg_ref(63)));
-    put(emit_word(reg_ref(28, 3)));
-    put(end_word());
+    put(make_word(OP_ADD, reg_ref(28, 3), reg_ref(16), reg_ref(0), CTL_EMIT));
+    put(make_word(OP_MUL, reg_ref(70), reg_ref(0), reg_ref(1), CTL_END));
     load_code();
     org(130);
     put(setbase_word(1, 40));
@@ -2168,8 +2169,8 @@ module nephrite_pe_tb;
     put(op_word(OP_MUL, reg_ref(21), reg_ref(16), reg_ref(17)));
     put(op_word(OP_ADD, reg_ref(22), reg_ref(19), reg_ref(20)));
     put(op_word(OP_SUB, reg_ref(23), reg_ref(21), reg_ref(22)));
-    put(emit_word(reg_ref(12)));
-    put(end_word());
+    put(make_word(OP_MUL, reg_ref(12), reg_ref(12), reg_ref(23), CTL_EMIT));
+    put(make_word(OP_ADD, reg_ref(71), reg_ref(0), reg_ref(1), CTL_END));
     load_code();
     org(230);
     put(ctl_word(CTL_SETLOOP, 0, 4));
