@@ -5,13 +5,13 @@ SIM_THREADS ?= 2
 BENCH_PERIOD_NS ?= 0.851
 BENCH_SEED ?= 1
 
-# The package comes first; the portable clock gate stands in for the cell
+# The package comes first, and the portable clock gate stands in for the cell
 SIM_RTL := rtl/nephrite_pkg.sv \
   $(filter-out rtl/nephrite_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
   $(sort $(wildcard rtl/models/*.sv))
 BENCH_SOURCES := $(SIM_RTL) tb/nephrite_pe_tb_pkg.sv tb/nephrite_pe_tb.sv
 
-# One entry a run; each also gets +period_ns
+# One entry a run, each given +period_ns last
 BENCH_RUNS := workload registers core_reset config_reset both_resets framing operand_checks arithmetic sequencer \
   random_programs flow image_entries
 JOB_RUNS := job_bls job_bn
@@ -71,7 +71,7 @@ full-jobs: $(BENCH_BINARY)
 	done; \
 	exit $$failed
 
-# Four-state reset: no control output may be X or Z after both resets
+# Four-state reset check, which fails on any X or Z at a control output
 reset-x:
 	@mkdir -p $(SIM_DIR)/reset_x
 	@timeout 600 poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --top reset_x_tb $(SIM_RTL) tb/reset_x_tb.sv \
