@@ -298,7 +298,6 @@ def facing_pair(design, masters, left, right, channel, failures, label):
 
 def check_macros(design, masters, settings, failures):
     print("check macros")
-    dbu = design["dbu"]
     left, bottom, right, top = core_box(design)
     height = row_height(design, masters)
     core_top = top + height
