@@ -384,7 +384,7 @@ module nephrite_pe_tb;
     do step_clk(); while (cfg_clk !== (clock_phase == 0));
   endtask
 
-  // Pulse rst_n; return at the edge before the first one that sees it high
+  // Pulse rst_n and return at the edge before the first one that sees it high
   task automatic pulse_core_reset(int cycles = 4, bit now = 1'b0);
     if (!now)
       step_clk();
@@ -401,7 +401,7 @@ module nephrite_pe_tb;
     cfg_rst_n <= 1'b1;
   endtask
 
-  // AXI4-Lite write; a negative data_delay sends the address after the data
+  // AXI4-Lite write, with the address after the data for a negative data_delay
   // The response is SLVERR when the transfer was cut by cfg_rst_n.
   task automatic drive_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response,
                              input logic [3:0] strobe, input int data_delay, input int ready_delay, input bit now,
@@ -964,7 +964,7 @@ module nephrite_pe_tb;
     wait_clk(4);
   endtask
 
-  // Store probes: the word at PROBE_ENTRY decides the probe result
+  // Store probes, whose result depends on the word at PROBE_ENTRY
   function automatic beat_queue_t probe_job();
     element_t elements [ELEMENTS];
     for (int element = 0; element < ELEMENTS; element++)
@@ -972,7 +972,7 @@ module nephrite_pe_tb;
     return beats_of(elements);
   endfunction
 
-  // Tell which probe word the store holds: 0 old, 1 new, -1 neither
+  // Tell which probe word the store holds (0 old, 1 new, -1 neither)
   task automatic probe_store(output int variant, input string what);
     beat_queue_t beats;
     result_t result;
@@ -2032,7 +2032,7 @@ module nephrite_pe_tb;
         put_constant(values[curve][index]);
     load_code();
 
-    // Operation list: op, a, b
+    // Operations coded as op, a and b in decimal digits
     for (int op = OP_MUL; op <= OP_SUB; op++)
       for (int a = 0; a < 6; a++)
         for (int b = 0; b < 6; b++)
