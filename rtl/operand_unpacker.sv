@@ -25,6 +25,10 @@ module operand_unpacker
   localparam int ELEMENTS  = RESULT_REGS;
   localparam int LAST_BEAT = JOB_BEATS - 1;
 
+  // Hold every job in FINISH for the time that a job of one beat needs to zero all elements, so the phase ends
+  // a fixed number of cycles after op_last whatever the framing, and the job's latency stays constant.
+  localparam int FINISH_CYCLES = ELEMENTS + 2;
+
   typedef enum logic [1:0] {
     IDLE,
     RECEIVE,
@@ -40,6 +44,7 @@ module operand_unpacker
   logic [4:0]        beat_q;
   logic [1:0]        phase_q;
   logic [3:0]        element_q;
+  logic [3:0]        finish_count_q;
   logic              beat_valid_q;
   logic [1:0]        beat_phase_q;
   logic [BEAT_W-1:0] beat_data_q;
@@ -72,7 +77,7 @@ module operand_unpacker
 
   // Fill missing elements with zero after an early op_last
   assign fill     = (state_q == FINISH) && !beat_valid_q && !element_valid_q && (element_q != 4'(ELEMENTS));
-  assign finished = (state_q == FINISH) && !beat_valid_q && !element_valid_q && (element_q == 4'(ELEMENTS));
+  assign finished = (state_q == FINISH) && (finish_count_q == 4'(FINISH_CYCLES - 1));
 
   // Step through the phases
   always_comb begin
@@ -110,6 +115,7 @@ module operand_unpacker
       beat_q          <= '0;
       phase_q         <= '0;
       element_q       <= '0;
+      finish_count_q  <= '0;
       beat_valid_q    <= 1'b0;
       beat_phase_q    <= '0;
       element_valid_q <= 1'b0;
@@ -136,6 +142,13 @@ module operand_unpacker
       if (finished) begin
         beat_q  <= '0;
         phase_q <= '0;
+      end
+
+      // Count the cycles after op_last
+      if (state_q == FINISH) begin
+        finish_count_q <= finish_count_q + 4'd1;
+      end else begin
+        finish_count_q <= '0;
       end
 
       // Number the elements
@@ -197,6 +210,13 @@ module operand_unpacker
       write_data_q <= element_data_q;
     end else if (element_valid_q || fill) begin
       write_data_q <= '0;
+    end
+  end
+
+  // Check that every element was written when the phase ends
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && finished === 1'b1) begin
+      assert (element_q == 4'(ELEMENTS) && !element_valid_q && !beat_valid_q);
     end
   end
 

@@ -83,6 +83,8 @@ module operand_unpacker_tb;
   bit                    open_after_start = 1'b0;
   int                    reset_handshakes = 0;
   bit                    known_check = 1'b0;
+  int                    last_cycle = 0;
+  int                    done_latency = -1;
 
   // Step to just past a clock edge. Verilator lets a process that wakes on an edge drive flops on that edge,
   // so every drive is made a little later and lands on the following edge.
@@ -292,6 +294,7 @@ module operand_unpacker_tb;
         job_beats.push_back('{data: op_data, last: op_last, curve: latched_curve});
         if (op_last) begin
           monitor_state = MON_WAIT;
+          last_cycle    = cycle;
         end
       end else begin
         if (job_start) begin
@@ -319,6 +322,13 @@ module operand_unpacker_tb;
           fail("operands_done before op_last");
         end else begin
           check_job();
+          if (done_latency < 0) begin
+            done_latency = cycle - last_cycle;
+            $display("  operands_done %0d cycles after the op_last handshake", done_latency);
+          end else if (cycle - last_cycle != done_latency) begin
+            fail($sformatf("operands_done %0d cycles after op_last in a job of %0d beats, %0d before",
+                           cycle - last_cycle, job_beats.size(), done_latency));
+          end
         end
         monitor_state = MON_IDLE;
       end

@@ -28,7 +28,7 @@ for bench in operand_unpacker_tb result_packer_tb config_port_tb; do
   echo "== $bench: building"
   obj=$build/$bench
   rm -rf "$obj"
-  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --assert -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
       --x-assign unique --x-initial unique \
       --top-module "$bench" --Mdir "$obj" -o "$bench" \
       "$rtl/nephrite_pkg.sv" ${sources[$bench]} "$root/tests/unit/$bench.sv" \
