@@ -682,8 +682,12 @@ def _schedule_run(run, states, disjoint):
                     continue
             elif item.ctl == CTL_LDC and ldc_free > now:
                 continue
-            if best is None or (rank[index], -index) > (rank[best], -best):
+
+            # Prefer a product while a lane takes one, then the longest path
+            key = (item.op == OP_MUL, rank[index], -index)
+            if best is None or key > best_key:
                 best = index
+                best_key = key
         if best is None:
             later = [earliest[index] for index in ready if earliest[index] > now]
             for starts in lane_starts:
