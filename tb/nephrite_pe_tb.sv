@@ -1362,6 +1362,43 @@ module nephrite_pe_tb;
       fail("irq stayed high after IRQ_STATUS was cleared");
     write_ok(ADDR_IRQ_ENABLE, 32'h0);
 
+    // Meet the DONE event with a clear of IRQ_STATUS
+    // DONE must survive a clear answered before the last beat and be gone after a clear sent well after it.
+    note("sweeping an IRQ_STATUS clear against DONE");
+    set_entry(ECHO_ENTRY);
+    for (int offset = 0; offset < 126; offset += (offset >= 56 && offset < 84) ? 1 : 6) begin
+      longint results_before;
+      longint last_beat_cycle_seen;
+      longint clear_start_cycle;
+      longint clear_end_cycle;
+      logic [31:0] status;
+      results_before = results_total;
+      last_beat_cycle_seen = 0;
+      fork
+        run_checked(random_job(CURVE_BLS), CURVE_BLS, "job meeting a clear");
+        begin
+          while (res_valid !== 1'b1)
+            @(negedge clk);
+          wait_clk(offset);
+          clear_start_cycle = cycle;
+          write_ok(ADDR_IRQ_STATUS, 32'h1);
+          clear_end_cycle = cycle;
+        end
+        begin
+          while (results_total == results_before)
+            @(negedge clk);
+          last_beat_cycle_seen = cycle;
+        end
+      join
+      wait_cfg(6);
+      read_register(ADDR_IRQ_STATUS, status);
+      if (clear_end_cycle < last_beat_cycle_seen && status[0] !== 1'b1)
+        fail($sformatf("offset %0d: a clear answered before the last beat removed DONE", offset));
+      if (clear_start_cycle > last_beat_cycle_seen + 20 && status[0] !== 1'b0)
+        fail($sformatf("offset %0d: a clear sent after DONE left it set", offset));
+      write_ok(ADDR_IRQ_STATUS, 32'h3);
+    end
+
     // Refuse a word write while scan_en is high
     note("checking a word write with scan_en high");
     set_entry(PROBE_ENTRY);
