@@ -214,6 +214,13 @@ module result_packer
     end
   end
 
+  // Check that an emit starts only when the last one has ended
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && emit_start === 1'b1) begin
+      assert (!busy_q);
+    end
+  end
+
   assign read_en    = read_en_q;
   assign read_addr  = read_addr_q;
   assign res_valid  = res_valid_q;
