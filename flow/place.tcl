@@ -26,6 +26,9 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin $setup_repair_margin
+
 # Legalize
 # Cells added since the floorplan, scan flops included, join the supplies here.
 global_connect
@@ -39,6 +42,7 @@ report_worst_slack -max -digits 1 > $out_dir/timing.rpt
 report_tns -digits 1 >> $out_dir/timing.rpt
 report_checks -path_delay max -group_path_count 5 -format summary -digits 1 >> $out_dir/timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.rpt
+report_timing_histogram -bin_size 10 > $out_dir/histogram.rpt
 report_design_area
 
 # Save the placement

@@ -76,3 +76,6 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 set region_density_limit 0.65
+
+# Timing repair
+set setup_repair_margin 0
