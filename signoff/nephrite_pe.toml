@@ -31,3 +31,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ports that the specification gives no budget, and the drivers and loads of every port
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
