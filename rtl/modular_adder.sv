@@ -102,23 +102,27 @@ module modular_adder
     sum_carry <= first_sum[WORD_W];
   end
 
-  // Cycle 5: correct by 2p, or by p for RED
+  // Select the correction in cycle 4 as well
+  // It is registered beside the sum, so that the operation decode and its fanout to 384 bits stay out
+  // of the correction add.
   logic [WORD_W-1:0] twice_modulus;
   logic [WORD_W-1:0] correction;
   logic              correction_carry_in;
-  logic [WORD_W:0]   corrected;
-  logic              use_corrected;
 
   assign twice_modulus = {modulus[WORD_W-2:0], 1'b0};
 
-  always_comb begin
-    unique case (op_correct)
-      ADDER_SUB: correction = twice_modulus;
-      ADDER_RED: correction = ~modulus;
-      default:   correction = ~twice_modulus;
+  always_ff @(posedge clk) begin
+    unique case (op_sum)
+      ADDER_SUB: correction <= twice_modulus;
+      ADDER_RED: correction <= ~modulus;
+      default:   correction <= ~twice_modulus;
     endcase
-    correction_carry_in = (op_correct != ADDER_SUB);
+    correction_carry_in <= (op_sum != ADDER_SUB);
   end
+
+  // Cycle 5: correct by 2p, or by p for RED
+  logic [WORD_W:0]   corrected;
+  logic              use_corrected;
 
   assign corrected = {1'b0, sum} + {1'b0, correction} + {{WORD_W{1'b0}}, correction_carry_in};
 
