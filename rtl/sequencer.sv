@@ -404,23 +404,38 @@ module sequencer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_word  <= '0;
       queue_valid <= '0;
     end else if (redirect || job_end || run_start) begin
       queue_valid <= '0;
     end else begin
-      queue_word  <= kept_word;
       queue_valid <= kept_valid;
       if (pending_word) begin
         if (!kept_valid[0]) begin
-          queue_word[0]  <= incoming;
           queue_valid[0] <= 1'b1;
         end else if (!kept_valid[1]) begin
-          queue_word[1]  <= incoming;
           queue_valid[1] <= 1'b1;
         end else begin
-          queue_word[2]  <= incoming;
           queue_valid[2] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load the words whatever the redirect decision
+  // A flush clears only the valid bits, which keeps the loop counter and the bit-string lookup off the
+  // load enable of 189 word bits. A word without its valid bit has no effect.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_word <= '0;
+    end else begin
+      queue_word <= kept_word;
+      if (pending_word) begin
+        if (!kept_valid[0]) begin
+          queue_word[0] <= incoming;
+        end else if (!kept_valid[1]) begin
+          queue_word[1] <= incoming;
+        end else begin
+          queue_word[2] <= incoming;
         end
       end
     end
