@@ -4,10 +4,8 @@ First synthesis and the lane count
 The first synthesis of the whole design ran on the working tree just after commit ``0eff4cc``, at LANES = 4,
 with the slow-corner libraries (RVT first, LVT and SLVT allowed) and registers kept by name.
 
-::
-
-   [FLOW-040] 108754 cells, 21900 of them registers, area 24510.5; the clock of 851 ps is missed by 38 ps,
-   by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis counted 108,754 cells, 21,900 of them registers, in 24,510 um2 with the macros, and estimated that the
+851 ps clock was missed by 38 ps once wires, the clock tree and port buffers are added.
 
 ====================== ============ =========================
 Unit                   Registers    Plan's estimate (cells)
