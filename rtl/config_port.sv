@@ -83,11 +83,13 @@ module config_port
   logic                    irq_q;
   logic [UCODE_ADDR_W-1:0] ucode_addr_q;
   logic [UCODE_W-1:0]      staging_q;
+  logic                    cfg_rst_n_q;
 
   // Keep clk state
-  logic                    cfg_rst_n_late;
   logic                    write_en_q;
   logic                    performed_q;
+  logic                    job_done_q;
+  logic                    job_done_error_q;
   logic                    done_error_q;
 
   // Connect the crossings
@@ -357,16 +359,16 @@ module config_port
     .toggle (request_toggle)
   );
 
-  // Take cfg_rst_n into the clk side through a register. Its 680 ps input delay on cfg_clk leaves too little of the
-  // next clk cycle for the receiver logic, and a view one clk cycle late still covers every cfg_clk edge.
-  always_ff @(posedge clk) begin
-    cfg_rst_n_late <= cfg_rst_n;
+  // Give the clk side cfg_rst_n through a cfg_clk register. The 680 ps input delay of cfg_rst_n leaves too little
+  // of the next clk cycle, and the register shows the cfg_clk side as its last edge left it, in reset or not.
+  always_ff @(posedge cfg_clk) begin
+    cfg_rst_n_q <= cfg_rst_n;
   end
 
   toggle_receiver u_request_receiver (
     .clk     (clk),
     .toggle  (request_toggle),
-    .enable  (rst_n && cfg_rst_n_late),
+    .enable  (rst_n && cfg_rst_n_q),
     .copy    (request_copy),
     .arrived (request_arrived)
   );
@@ -396,19 +398,30 @@ module config_port
     .arrived (answer_arrived)
   );
 
-  // Send the job done event toward cfg_clk
+  // Hold the job done pulse for one clk cycle, so that cfg_rst_n_q shows the cfg_clk side as it was at the pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_done_q       <= 1'b0;
+      job_done_error_q <= 1'b0;
+    end else begin
+      job_done_q       <= job_done;
+      job_done_error_q <= job_done_error;
+    end
+  end
+
+  // Send the job done event toward cfg_clk, or drop it when the cfg_clk side was in reset
   toggle_sender u_done_sender (
     .clk    (clk),
     .rst_n  (rst_n),
-    .send   (job_done && cfg_rst_n_late),
+    .send   (job_done_q && cfg_rst_n_q),
     .toggle (done_toggle)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_error_q <= 1'b0;
-    end else if (job_done && cfg_rst_n_late) begin
-      done_error_q <= job_done_error;
+    end else if (job_done_q && cfg_rst_n_q) begin
+      done_error_q <= job_done_error_q;
     end
   end
 

@@ -226,6 +226,7 @@ module config_port_tb;
   int cfg_cycle = 0;
   int last_arrival_cycle = 0;
   int last_clear_cycle = 0;
+  bit decision_rst_n;
 
   always @(posedge cfg_clk) begin
     cfg_cycle++;
@@ -235,6 +236,9 @@ module config_port_tb;
     end
     if (dut.write_ok && dut.hit_irq_status) begin
       last_clear_cycle = cfg_cycle;
+    end
+    if (dut.write_go) begin
+      decision_rst_n = rst_n;
     end
   end
 
@@ -761,6 +765,38 @@ module config_port_tb;
     check_registers($sformatf("after raced word write, disturbance %0d offset %0d", kind, offset));
   endtask
 
+  // Race a register write with rst_n, offset clk edges after its data was taken
+  task automatic raced_register_write(input int offset, output bit accepted);
+    logic [31:0] value;
+    logic [1:0]  resp;
+    bit          completed;
+    int          w_before;
+    value    = $urandom();
+    w_before = w_total;
+    fork
+      axi_write(ADDR_ENTRY, value, 4'hF, 0, resp, completed);
+      begin
+        @(negedge clk);
+        while (w_total == w_before) begin
+          @(negedge clk);
+        end
+        clk_edges(offset);
+        core_reset(4);
+      end
+    join
+    clk_edges(8);
+    accepted = completed && resp == OKAY;
+    if (!completed) begin
+      fail("ENTRY write got no response");
+    end else if (resp !== (decision_rst_n ? OKAY : SLVERR)) begin
+      fail($sformatf("ENTRY write answered %b with rst_n %b at its decision", resp, decision_rst_n));
+    end
+    if (accepted) begin
+      model_entry = value[9:0];
+    end
+    check_registers($sformatf("after an ENTRY write raced by rst_n, offset %0d", offset));
+  endtask
+
   // Race a job done event with a reset, offset clk edges from the start of the reset
   task automatic raced_done(input bit config_side, input bit core_side, input int offset, input bit phase,
                             input bit error);
@@ -796,12 +832,12 @@ module config_port_tb;
     join
     clk_edges(8);
 
-    // The pulse is sampled at sent and reaches the cfg side on one of the next two edges. The clk side sees
-    // cfg_rst_n one edge late, so the edge before counts too.
+    // Expect the pulse sampled at sent to be sent one edge later and to reach the cfg side on one of the two
+    // edges after that. The clk side sees cfg_rst_n as the last cfg_clk edge took it, so the edge before counts.
     sent        = last_sent_cycle;
     send_high   = rst_ring[sent % RING] && cfg_ring[sent % RING];
     levels_high = send_high;
-    for (int k = -1; k <= 2; k++) begin
+    for (int k = -1; k <= 3; k++) begin
       levels_high = levels_high && rst_ring[(sent + k) % RING] && cfg_ring[(sent + k) % RING];
     end
     delivered = done_events - events_before;
@@ -1116,21 +1152,30 @@ module config_port_tb;
               model_cfg_reset();
             end
           endcase
-          clk_edges(20);
-          if (store_writes != writes_before) begin
-            fail($sformatf("store written by a reset after %0d transfers", count));
-          end
-          if (done_events != events_before) begin
-            fail($sformatf("job done event created by a reset after %0d transfers", count));
-          end
-          check_registers($sformatf("after reset %0d, %0d transfers, phase %0d", kind, count, phase));
 
-          // Access in the first cycle after the reset ends
-          load_words(10'($urandom()), 1);
-          pulse_done(1'b1);
-          clk_edges(6);
+          // Access both sides in the first cycle after the reset ends. The cfg_clk side leaves its reset on the
+          // first edge that samples cfg_rst_n high, one clk edge after the release.
+          fork
+            load_words(10'($urandom()), 1);
+            begin
+              if (kind != 0) begin
+                tick_clk();
+              end
+              pulse_done(1'b1);
+            end
+          join
+          clk_edges(20);
+          if (store_writes != writes_before + 1) begin
+            fail($sformatf("%0d store writes after a reset and one word, %0d transfers before",
+                           store_writes - writes_before, count));
+          end
+          if (done_events != events_before + 1) begin
+            fail($sformatf("%0d job done events after a reset and one pulse, %0d transfers before",
+                           done_events - events_before, count));
+          end
           model_irq_status = model_irq_status | 2'b11;
-          check_registers("after the first access following a reset");
+          check_registers($sformatf("after reset %0d, %0d transfers, phase %0d and a first access", kind, count,
+                                    phase));
           write_checked(ADDR_IRQ_STATUS, 32'h3);
         end
       end
@@ -1160,6 +1205,22 @@ module config_port_tb;
       fail("reset races did not reach every outcome");
     end
     finish_test("each reset in mid-transfer of a word write", mark);
+
+    // Race register writes with rst_n
+    mark = errors;
+    foreach (outcomes[i]) begin
+      outcomes[i] = 0;
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      bit accepted;
+      raced_register_write(offset, accepted);
+      outcomes[accepted]++;
+    end
+    $display("  register write races: %0d refused, %0d accepted", outcomes[0], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail("register write races did not reach both outcomes");
+    end
+    finish_test("rst_n meeting a register write", mark);
 
     // Race job done events with resets
     mark = errors;
