@@ -53,5 +53,5 @@ bench-ci:
 early: $(PLACE_DIR)/nephrite_pe.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/nephrite_pe.def --out build/signoff/early
 
-ci: test-model check-image test-unit bench-ci full-jobs place floorplan-check early equivalence
+ci: test-model check-image test-unit bench-ci full-jobs reset-x place floorplan-check early equivalence equivalence-place
 	@echo "ci: all steps passed"
