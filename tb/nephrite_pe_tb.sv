@@ -2428,7 +2428,7 @@ module nephrite_pe_tb;
     int constants;
     element_t elements [ELEMENTS];
 
-    // Shared subroutine and constants
+    // Common subroutine and constants
     subroutine = 40;
     constants = 60;
     org(subroutine);
