@@ -12,7 +12,7 @@ THREADS ?= 4
 # Tool recipes
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: help ci test-model image check-image test-unit bench bench-ci full-jobs early
+.PHONY: help ci test-model test-scripts image check-image test-unit bench bench-ci full-jobs early vt-mix
 
 help:
 	@echo "make ci          everything that continuous integration runs"
@@ -25,6 +25,10 @@ help:
 # Model
 test-model:
 	$(PYTHON) -m pytest -q model/tests
+
+# Project scripts on their own small cases
+test-scripts:
+	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan
 
 image:
 	$(PYTHON) -m model.build --out tests/cases
@@ -53,5 +57,9 @@ bench-ci:
 early: $(PLACE_DIR)/nephrite_pe.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/nephrite_pe.def --out build/signoff/early
 
-ci: test-model check-image test-unit bench-ci full-jobs reset-x place floorplan-check early equivalence equivalence-place
+# Vt mix of the placed design, reported and not judged until the leakage ECO
+vt-mix: $(PLACE_DIR)/nephrite_pe.odb
+	$(PYTHON) scripts/vt_mix.py --report-only $(PLACE_DIR)/nephrite_pe.def | tee $(PLACE_DIR)/vt_mix.rpt
+
+ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix early equivalence equivalence-place
 	@echo "ci: all steps passed"
