@@ -227,6 +227,7 @@ module config_port_tb;
   int last_arrival_cycle = 0;
   int last_clear_cycle = 0;
   bit decision_rst_n;
+  bit decision_busy;
 
   always @(posedge cfg_clk) begin
     cfg_cycle++;
@@ -239,6 +240,7 @@ module config_port_tb;
     end
     if (dut.write_go) begin
       decision_rst_n = rst_n;
+      decision_busy  = engine_busy;
     end
   end
 
@@ -440,7 +442,7 @@ module config_port_tb;
     end
   endtask
 
-  // Model a write under steady conditions
+  // Model a write under steady conditions, with rst_n and BUSY as the port saw them at its decision
   function automatic bit guarded_address(input logic [15:0] addr);
     return addr == ADDR_CONTROL || addr == ADDR_ENTRY || addr == ADDR_UCODE_ADDR || addr == ADDR_UCODE_DATA0
         || addr == ADDR_UCODE_DATA1 || addr == ADDR_UCODE_DATA2 || addr == ADDR_UCODE_DATA3;
@@ -453,7 +455,7 @@ module config_port_tb;
   task automatic model_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                              output logic [1:0] resp);
     resp = OKAY;
-    if (strb != 4'hF || !writable_address(addr) || (guarded_address(addr) && (engine_busy || !rst_n))) begin
+    if (strb != 4'hF || !writable_address(addr) || (guarded_address(addr) && (decision_busy || !decision_rst_n))) begin
       resp = SLVERR;
     end else if (addr == ADDR_UCODE_DATA3 && scan_en) begin
       resp = SLVERR;
@@ -516,8 +518,8 @@ module config_port_tb;
     logic [1:0] expected;
     logic [1:0] resp;
     bit         completed;
-    model_write(addr, data, strb, expected);
     axi_write(addr, data, strb, $urandom_range(2), resp, completed);
+    model_write(addr, data, strb, expected);
     if (!completed) begin
       fail($sformatf("write to %h did not complete", addr));
     end else if (resp !== expected) begin
