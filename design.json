@@ -69,7 +69,8 @@
       "+test=arithmetic",
       "+test=sequencer",
       "+test=random_programs",
-      "+test=flow"
+      "+test=flow",
+      "+test=image_entries"
     ]
   },
   "spec": "doc/specification.rst",

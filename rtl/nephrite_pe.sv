@@ -257,6 +257,7 @@ module nephrite_pe
 
   register_file u_register_file (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .read0_en   (rf_read0_en),
     .read0_addr (rf_read0_addr),

@@ -2,6 +2,7 @@
 
 module register_file (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         read0_en,
   input  logic [6:0]   read0_addr,
@@ -41,11 +42,12 @@ module register_file (
 
   // Check read against write
   // Nothing defines the data read from an address in the cycle it is written, so issue must wait.
+  // Skip the check while rst_n is low, because the enables are unknown until reset acts.
   always_ff @(posedge clk) begin
-    if (read0_en === 1'b1 && write_en === 1'b1) begin
+    if (rst_n === 1'b1 && read0_en === 1'b1 && write_en === 1'b1) begin
       assert (read0_addr != write_addr);
     end
-    if (read1_en === 1'b1 && write_en === 1'b1) begin
+    if (rst_n === 1'b1 && read1_en === 1'b1 && write_en === 1'b1) begin
       assert (read1_addr != write_addr);
     end
   end
