@@ -321,3 +321,96 @@ def test_lane_pairing_and_constant_spacing():
         return Iss(asm.link().words).run_routine(BLS, 0).cycles
 
     assert loads(6) - loads(1) == 5 * (LDC_WRITE + LDC_RELEASE)
+
+
+def bench_programs():
+    def adds(job):
+        for _ in range(40):
+            job.add(B0[0], B0[0], B0[1])
+
+    def chain(job):
+        for _ in range(10):
+            job.mul(B0[0], B0[0], B0[1])
+
+    def parallel(job):
+        for k in range(4):
+            job.mul(B0[20 + k], B0[1], B0[2])
+        for k in range(4):
+            job.add(B0[0], B0[0], B0[20 + k])
+
+    def loop(job):
+        job.setloop(50)
+        job.label("top")
+        job.loop("top")
+
+    def loads(job):
+        for k in range(10):
+            job.ldc(B0[20 + k], "k1" if k % 2 else "k2")
+        for k in range(10):
+            job.add(B0[0], B0[0], B0[20 + k])
+
+    def skipped(job):
+        for _ in range(40):
+            job.add(B0[3], B0[3], B0[1], pred=PRED_BN)
+
+    def contention(job):
+        for k in range(4):
+            job.mul(B0[20 + k], B0[1], B0[2])
+        for k in range(200):
+            job.add(B0[40 + k % 40], B0[1], B0[2])
+        for k in range(4):
+            job.add(B0[0], B0[0], B0[20 + k])
+
+    def calls(job):
+        job.setloop(10)
+        job.label("top")
+        job.call("leaf")
+        job.loop("top")
+
+    def bits(job):
+        job.setloop(60)
+        job.label("top")
+        job.bset(0, "one")
+        job.label("one")
+        job.loop("top")
+
+    # Latencies from the last operand beat to the first result beat, read off testbench runs of these programs
+    return [
+        ("empty", lambda job: None, 12, 12, 0),
+        ("adds", adds, 252, 252, 0),
+        ("chain", chain, 1592, 772, 0),
+        ("parallel", parallel, 338, 174, 0),
+        ("loop", loop, 161, 161, 0),
+        ("loads", loads, 128, 127, 3),
+        ("skipped", skipped, 52, 252, 0),
+        ("contention", contention, 338, 246, 0),
+        ("calls", calls, 103, 103, 0),
+        ("bits", bits, 259, 289, 0),
+    ]
+
+
+def test_bench_latencies():
+    print("comparing short programs with their testbench latencies")
+    asm = Assembler()
+    asm.constant("k1", bls=12345, bn=678)
+    asm.constant("k2", bls=999, bn=999)
+    programs = bench_programs()
+    for name, build, _, _, _ in programs:
+        routine = asm.routine(name, entry=True, schedule=False)
+        build(routine)
+        routine.emit(B0[0])
+        routine.end()
+    leaf = asm.routine("leaf", schedule=False)
+    leaf.add(B0[5], B0[1], B0[1])
+    leaf.ret()
+    names = [name for name, *_ in programs]
+    image = asm.link(job="empty", tests=names[1:])
+    iss = Iss(image.words)
+    operands = [3, 5, 7] + [1] * 9
+    for curve in CURVES:
+        offset = iss.run_job(curve, operands, entry=image.symbols["empty"]).cycles - 12
+        for name, _, bls, bn, slack in programs:
+            latency = iss.run_job(curve, operands, entry=image.symbols[name]).cycles - offset
+            bench = (bls, bn)[curve]
+            print(f"  {name:<10} curve {curve}: ISS {latency}, testbench {bench}")
+            assert abs(latency - bench) <= slack, f"{name} on curve {curve}"
