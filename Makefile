@@ -12,7 +12,7 @@ THREADS ?= 4
 # Tool recipes
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: help ci test-model test-scripts image check-image test-unit bench bench-ci full-jobs early vt-mix
+.PHONY: help ci test-model test-scripts image check-image test-unit bench bench-ci full-jobs early vt-mix figures
 
 help:
 	@echo "make ci          everything that continuous integration runs"
@@ -60,6 +60,15 @@ early: $(PLACE_DIR)/nephrite_pe.odb
 # Vt mix of the placed design, reported and not judged until the leakage ECO
 vt-mix: $(PLACE_DIR)/nephrite_pe.odb
 	$(PYTHON) scripts/vt_mix.py --report-only $(PLACE_DIR)/nephrite_pe.def | tee $(PLACE_DIR)/vt_mix.rpt
+
+# Figures of the documents, from the floorplan and placement of the last flow run (needs ImageMagick)
+figures: $(PLACE_DIR)/nephrite_pe.odb
+	@mkdir -p build/figures doc/figures
+	PICTURE_DEF=$(FLOORPLAN_DIR)/nephrite_pe.def PICTURE_PNG=$(CURDIR)/doc/figures/floorplan.png PICTURE_WIDTH=360 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/floorplan.log 2>&1
+	PICTURE_DEF=$(PLACE_DIR)/nephrite_pe.def PICTURE_PNG=$(CURDIR)/build/figures/placement.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/placement.log 2>&1
+	convert build/figures/placement.png -resize 420x -colors 32 -strip doc/figures/placement.png
 
 ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix early equivalence equivalence-place
 	@echo "ci: all steps passed"

@@ -12,4 +12,5 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells and macros without the grid
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
