@@ -703,7 +703,7 @@ def _schedule_run(run, states, disjoint):
             lane = min(number for number in range(timing.LANES) if accepting(number))
             start = max(now + timing.OPERAND_CYCLES, lane_free[lane])
             done = start + mul_cycles
-            lane_free[lane] = done + timing.START_CYCLES
+            lane_free[lane] = done
             lane_starts[lane] = [time for time in lane_starts[lane] if time >= now] + [start]
             complete = done + timing.RESULT_CYCLES + 1
         elif item.op in ADDER_OPS:

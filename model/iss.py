@@ -14,7 +14,6 @@ from model.asm import (
 LANES = 4
 MUL_CYCLES = {BLS: 144, BN: 64}
 RESOLVE_CYCLES = {BLS: 6, BN: 4}
-START_CYCLES = 0
 OPERAND_CYCLES = 3
 RESULT_CYCLES = 4
 ADDER_WRITE = 5
@@ -120,7 +119,7 @@ class _Lane:
         issue = self.staged[0][0]
         if self.computing is None:
             return max(issue + OPERAND_CYCLES, self.free)
-        return max(issue + OPERAND_CYCLES, self.computing[0] + START_CYCLES)
+        return max(issue + OPERAND_CYCLES, self.computing[0])
 
     def ready(self, cycle):
         # A lane whose multiplier will take its one waiting product at once accepts a second one, so products
@@ -238,7 +237,7 @@ class Iss:
                 if computing is not None and computing[0] <= cycle and lane.result is None:
                     lane.result = (cycle + RESULT_CYCLES, computing[1], computing[2])
                     lane.computing = None
-                    lane.free = cycle + START_CYCLES
+                    lane.free = cycle
 
             # Grant the write port: adder, then constant, then lanes by number
             written = None
