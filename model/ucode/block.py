@@ -75,7 +75,8 @@ class Block:
                     sources.append(operand)
 
             # Release sources that die here, so a destination can take their place
-            for operand in {a, b}:
+            # Walk the sources in order, because the register taken next depends on it
+            for operand in ((a,) if a is b else (a, b)):
                 if isinstance(operand, Temp) and last[operand] == index and operand is not d:
                     free.append(where.pop(operand))
             if isinstance(d, Temp):
