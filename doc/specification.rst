@@ -235,3 +235,187 @@ a lockup latch where a chain passes from ``clk`` to ``cfg_clk`` registers. ``sca
 clock gate. In shift mode every macro's chip enable and write enable are held low.
 
 Each lane has its own clock gate, and synthesis adds gates for register groups with a common enable.
+
+Floorplan
+---------
+
+The die is sized from the first synthesis at 63% utilization and a height to width of 1.4, and it is fixed at RTL
+freeze. The data flows from the operand port on the west edge through the register file at the centre to the
+result port on the east edge, and the lanes and the adder crowd around the register file.
+
+.. figure:: figures/floorplan.png
+   :width: 300
+   :alt: floorplan of nephrite_pe to scale
+
+   The floorplan to scale, from the floorplan of the flow run ``place-04`` (commit ``2b2ad89``). North is up.
+
+=================== ==================================================================================
+Item                Derivation
+=================== ==================================================================================
+core                (15,251 um2 of cells + 8,989 um2 of macros) / 0.63 = 38,476 um2, so 165.8 um wide and
+                    232.2 um tall at 1.4
+die                 the core with 1.08 um on every side, 167.9 x 234.4 um
+register file       three facing pairs of 2 x 8.36 um macros with a 10 um pin channel, 6 um between pairs,
+                    92.2 um wide; two rows of 33.6 um with 12 um between them, 79.2 um tall
+microcode store     a facing pair of 16.72 x 84 um macros with a 10 um pin channel in each north corner,
+                    43.4 um wide
+halos               2 um around every macro
+=================== ==================================================================================
+
+The register-file macros have their pins on one edge, so each facing pair has one macro mirrored and the 10 um
+channel between the two pin edges. Copy A's six banks stand in the upper row and copy B's in the lower row, bank
+k of A above bank k of B, so that each bank's read data leaves the block in one column. The microcode macros are
+placed the same way, one pair in each north corner, with their channels open toward the control logic between
+them. The scripts find every macro by its master and instance name, and place them on the manufacturing grid.
+
+=================== ================================= ==================
+Region              Contents planned                  Density at the
+                                                      first placement
+=================== ================================= ==================
+register file       12 macros, adder, crossbar        0.664
+control, north      config port, sequencer, lane 0    0.649
+operand side, west  unpacker, lane 1                  0.650
+result side, east   packer, lane 2                    0.650
+south               lane 3, adder                     0.649
+microcode corners   4 macros                          0.658 to 0.662
+=================== ================================= ==================
+
+Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions.
+Every region starts within 0.015 of the 65% limit, and the open item in the sign-off list gives the reason.
+
+========================== ============================== =============================================
+Port group                 Edge                           Layers
+========================== ============================== =============================================
+``op_*``                   west                           M4 across the edge, M5 along it
+``res_*``                  east
+``s_axi_*``, ``irq``,      north, between the microcode
+clocks and resets          corners
+``scan_*``                 south
+========================== ============================== =============================================
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails under the rows, M5 straps at a pitch of 2.7 um, M6 straps at 5.4 um, and an M8 and
+M9 mesh of 1.6 um straps at 21.6 um, with the supply pins on M9. The M5 pitch is half the usual one because the
+twelve register-file macros draw 24 mW in 92 x 79 um. The macros join the grid through their M4 pins and M5. Static
+IR drop must stay within 2.5% a rail, with 2.0 mW for each register-file macro and 3.5 mW for the active microcode
+macro.
+
+Timing budgets
+--------------
+
+=================== ============ ================================================================
+Path                Budget       Reason
+=================== ============ ================================================================
+operand inputs      471 ps       851 ps less 380 ps outside the block, into a register at the port
+result outputs      511 ps       851 ps less 340 ps outside, from a register at the port
+AXI4-Lite           852 ps       1,702 ps less 850 ps outside, registered on both sides
+``irq``             1,022 ps     1,702 ps less 680 ps outside, from a register
+lane accumulator    851 ps       one 3:2 compression and the 32-bit shift, one cycle by design
+adder carry         851 ps       the 384-bit add in cycle 4, the correction add in cycle 5
+register-file read  851 ps       218 ps macro clock-to-output (10% derate), then the read bus to the
+                                 crossbar registers
+=================== ============ ================================================================
+
+Every budget also carries 26 ps of setup uncertainty and 5% derates on cells and nets, 10% on the macros, which
+have only a typical timing view.
+
+Reference model and microcode
+-----------------------------
+
+The reference model in ``model/`` is plain Python with no dependency beyond the standard library. It computes a job
+formula for formula as the microcode does, so the two agree bit for bit on every operand set that passes the
+checks, points off the curve included. Its tests compare it with the py_ecc package for both curves through the
+isomorphism between py_ecc's Fp12 and this tower, and through bilinearity.
+
+======================== ======================================================================================
+Step                     Formula and source
+======================== ======================================================================================
+loop                     optimal ate over \|x\| (BLS12-381, conjugated at the end) and over the NAF of 6u+2 with
+                         the lines through pi(Q) and -pi^2(Q) (BN254), after Vercauteren, "Optimal Pairings"
+doubling                 homogeneous coordinates, scaled by 4 so that no halving is needed, after Costello, Lange
+                         and Naehrig, "Faster Pairing Computations on Curves with High-Degree Twists"
+addition                 mixed addition of Aranha, Karabina, Longa, Gebotys and Lopez, "Faster Explicit Formulas
+                         for Computing Pairings over Ordinary Curves", with the line negated
+Fp6 and Fp12 products    Karatsuba at every level, after Devegili, O hEigeartaigh, Scott and Dahab,
+                         "Multiplication and Squaring on Pairing-Friendly Fields"
+cyclotomic squaring      Granger and Scott, "Faster Squaring in the Cyclotomic Subgroup of Sixth Degree
+                         Extensions"
+easy part                conj(f)^2 / N with N = f conj(f) in Fp6, inverted through its norm to Fp2 and one
+                         Fermat inversion in Fp over bit string 3
+hard part, BLS12-381     Hayashida, Hayasaka and Teruya, "Efficient Final Exponentiation via Cyclotomic Structure
+                         for Pairings over Families of Elliptic Curves"
+hard part, BN254         Scott, Benger, Charlemagne, Dominguez Perez and Kachisa, "On the Final Exponentiation for
+                         Calculating Pairings on Ordinary Elliptic Curves"
+======================== ======================================================================================
+
+The BLS12-381 result is the cube of the standard optimal-ate pairing, and the BN254 result is the pairing itself.
+Because 3 is prime to r, the is-one flag is the same either way. The organization follows the characteristic-three
+coprocessor of Beuchat et al., "Arithmetic Operators for Pairing-Based Cryptography": microcoded control over a
+shared operand memory, Karatsuba over the tower, sparse products with line values, and inversion by Fermat's
+little theorem. Its field is not used.
+
+The image holds 1,015 of its 1,024 words, 42 of them constants. A line is multiplied into f as a full Fp12 value,
+and f is squared by the same multiplication routine, because a separate sparse product and squaring do not fit.
+The figures below are the assembler's, from the ISS, whose latencies were fitted to the RTL testbench.
+
+===================== ===== ============= ============
+Routine               Words Cycles BLS    Cycles BN
+===================== ===== ============= ============
+``fp12_mul``          303   2,162         1,130
+``doubling``          104   1,082         496
+``addition``          102   1,992         926
+``miller_step``       31    9,325         5,753
+``invert_fp2``        14    96,391        27,675
+``hard_part``         81    345,595       200,902
+===================== ===== ============= ============
+
+Every test entry takes one Fp12 value a in canonical form in the 12 operand elements and emits 12 canonical
+elements. The entries are listed in this order in ``tests/cases/ucode_entries.hex``.
+
+===== ======================= ==============================================================================
+Line  Entry                   Result
+===== ======================= ==============================================================================
+0     ``job``                 the pairing product of the job
+1     ``test_fp12_mul_1``     a^2 by one call of the job's Fp12 multiplication
+2     ``test_fp12_mul_9``     a^(2^9) by nine calls back to back
+3     ``test_frobenius``      a^p
+4     ``test_cyclotomic_sqr`` the Granger-Scott formula applied to a (a^2 only when a is cyclotomic)
+5     ``test_power``          a^\|x\| (BLS12-381) or a^u (BN254)
+6     ``test_invert_fp2``     1/(a0 + a1 u) in the first two elements, the other ten unchanged
+===== ======================= ==============================================================================
+
+``make image`` writes the image and the vectors into ``tests/cases``, and CI checks that the committed files match.
+
+Verification
+------------
+
+The self-checking testbench in ``tb/`` was written from this specification and the interface document, apart
+from the RTL. The sign-off bench runs it in Verilator once for each of these runs. Each run stops at a watchdog,
+and together they take about 10 seconds.
+
+====================== =====================================================================================
+Run                    Contents
+====================== =====================================================================================
+``workload``           loads the image over AXI4-Lite and measures the Fp12 multiplication
+                       (``FIGURE fp12_mul_cycles``) from ``test_fp12_mul_1`` and ``test_fp12_mul_9``
+``registers``          register map, strobes, unmapped addresses, ``IMAGE_VALID``, refusals, interrupts
+``core_reset``         ``rst_n`` in every phase of a job and of a word write, with an access right after
+``config_reset``       ``cfg_rst_n`` in AXI traffic, after odd and even transfer counts, during a job
+``both_resets``        both resets at their minimum length from several states and both ``cfg_clk`` phases
+``framing``            jobs of 1 to 40 beats, one error result each at unchanged latency
+``operand_checks``     every operand check on both curves, and the is-one cases
+``arithmetic``         each operation at 0, 1, p-1, p and 2p-1 on both curves
+``sequencer``          nested calls with bases, loops, bit strings, predicates, constants, reserved codes
+``random_programs``    24 random programs on both curves, against the bench's own model
+``flow``               gaps on ``op_valid``, held and random ``res_ready``, back-to-back jobs
+``image_entries``      the image's other test entries against the model's vectors
+====================== =====================================================================================
+
+Full jobs on both curves (``+test=job_bls`` and ``+test=job_bn``) take about a million cycles each and run in CI
+outside the sign-off bench. Unit testbenches in ``tests/unit`` check the lane, the adder, the unpacker, the packer,
+the configuration port and the core alone. A four-state simulation (``tb/reset_x_tb.sv``) checks that no control
+output is unknown after reset.
