@@ -4,60 +4,200 @@ Nephrite-PE design review
 The plan was reviewed before design work by reading it against the requirements alone and working concrete
 cases through it. Each finding below was shown with a failing case, and the plan was changed before the RTL was
 written. A second reading of the plan added the cases marked S1 to S5. The change to interlocked issue came from
-S1 and was reviewed the same way. Coverage names the bench run (``test=NAME``), project script or flow run that
-shows the fix.
+S1, and the plan as changed during design was read again against the requirements alone, which gave T1 to T15.
+The last column names the bench run (``test=NAME``), project script or flow run that covers each fix.
 
-======= ========================================== ========== ============================================ ==========================================
-Finding Failing case                               Severity   Fix                                          Covered by
-======= ========================================== ========== ============================================ ==========================================
-R1      c0 = t0 - t1 with t0 = 0.2p, t1 = 1.6p     serious    Stored values lie in [0, 2p), the adder       model range tests, ``test=arith``
-        gives -1.4p, and one correction by p                  corrects by 2p, and a separate reduce
-        still leaves 2^384 - 0.4p                             operation gives [0, p) for output
-R2      a Karatsuba Fp12 multiplication needs      serious    Budget redrawn around a straight-line          ``test=workload`` (fp12_mul_cycles),
-        about 280 words, and the measured routine             routine; the bench measures the image's        the assembler's report
-        was not in the job image                              own routine; the assembler fails over 1,024
-R3      a call to an Fp2 routine changes base 0,   serious    ``SETBASE``, and a call saves the four bases   ``test=control``, model ISS tests
-        and after the return the caller reads the            with the return address and counter
-        wrong word
-R4      ``cfg_rst_n`` alone clears the receiver's  serious    Receivers follow the sender's toggle without   ``test=reset_cfg``, ``test=reset_core``,
-        copy, and ``irq`` fires for no job                    acting while either reset is low               config port unit test
-R5      the image-valid flag had no reset, and     serious    ``cfg_rst_n`` clears it; macro enables are     four-state reset simulation,
-        scan shifting wrote random words                      held low while ``scan_en`` is high             ``test=axi``, scan shift simulation
-R6      ``rst_n`` at beat 10 leaves beats 10 to    serious    The operand phase ends at ``op_last``;         ``test=framing``
-        18 on the port and shifts later jobs                  missing elements read as zero with an error
-R7      an element of 2^384 - 1 overflows the      serious    Failed checks give 18 zero beats with          ``test=checks``
-        accumulator                                           ``res_error`` at unchanged latency
-R8      six facing pairs need 196 um in a die      serious    Copy A's row over copy B's row, three facing   floorplan check in CI, the to-scale
-        about 160 um wide                                     pairs each, about 92 by 79 um                  floorplan in the specification
-R9      interface and scan edges were swapped      serious    AXI4-Lite, ``irq`` and clocks north, scan     floorplan check in CI (pin sides)
-                                                              south
-R10     the south half was at 72% density before   serious    Microcode pairs in the north corners, lanes   region densities at the first placement
-        scan and repair                                       around the register file
-R11     the is-one flag cannot be known on beat 1  minor      ``res_is_one`` and ``res_error`` are valid on  ``test=result``
-                                                              the last beat only
-R12     a write slot tied to the issuing word is   minor      The destination travels with the operation;    ``test=result`` (gaps and backpressure)
-        lost across a branch or stall                         issue is interlocked
-R13     the platform's SRAM models have other      minor      Own models with the Liberty pins and plain     ``test=arith``, macro pin check in sign-off
-        ports and OR their writes                             writes
-R14     ``cfg_clk`` divided by two in shift mode   minor      ``cfg_clk`` is divided by one in shift mode    shift-mode timing in sign-off
-        is timed at 20 ns
-R15     the microcode macro has no write mask      minor      Staging word, macro write on the fourth part,  ``test=axi``
-                                                              SLVERR for a partial strobe
-R16     4,000 cells budgeted between synthesis     minor      15% growth budgeted; the lane count is        synthesis and placement cell counts in
-        and placement                                         decided from real counts                       the run records
-S1      BN254 needs its own xi multiplications     serious    Predicated words share every routine between   assembler report (image size), ``test=control``
-        and its own waits, and two copies of the              curves; interlocked issue replaces assembled    (predicates), full jobs on both curves
-        schedule do not fit 1,024 words                       wait counts
-S2      a job starts on a half-reloaded image      serious    Any microcode write clears ``IMAGE_VALID``;    ``test=axi``
-                                                              ``COMMIT`` sets it; writes during a job are
-                                                              refused
-S3      ``rst_n`` during a microcode write hangs   serious    The word write's response waits for the        ``test=reset_core``, config port unit test
-        the AXI port or loses a word silently                 core's answer, which reports a refusal
-S4      a 20-beat job yields two results and       serious    ``op_last`` alone delimits jobs; extra beats   ``test=framing``
-        shifts every later result                             are dropped and one error result follows
-S5      the lane-count rule picks three lanes,     serious    ``LANES`` stays at 4 unless synthesis passes   synthesis cell count in the run records
-        which miss the 2,500-cycle limit                      the sign-off capacity of about 110,000 cells
-S1a     interlocked issue: a read in the cycle of  serious    The busy bit clears in the write cycle, so    RTL assertion, ``test=arith``
-        a write to the same register                          the earliest read comes one cycle later and
-                                                              sees the new value
-======= ========================================== ========== ============================================ ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - c0 = t0 - t1 with t0 = 0.2p, t1 = 1.6p gives -1.4p, and one correction by p still leaves 2^384 - 0.4p
+     - serious
+     - Stored values lie in [0, 2p), the adder corrects by 2p, and a separate reduce operation gives [0, p) for output
+     - model range tests, ``test=arithmetic``
+   * - R2
+     - a Karatsuba Fp12 multiplication needs about 280 words, and the measured routine was not in the job image
+     - serious
+     - Budget redrawn around a straight-line routine; the bench measures the image's own routine; the assembler fails over 1,024
+     - ``test=workload`` (fp12_mul_cycles), the assembler's report
+   * - R3
+     - a call to an Fp2 routine changes base 0, and after the return the caller reads the wrong word
+     - serious w
+     - ``SETBASE``, and a call saves the four bases ith the return address and counter
+     - ``test=sequencer``, model ISS tests
+   * - R4
+     - ``cfg_rst_n`` alone clears the receiver's copy, and ``irq`` fires for no job
+     - serious
+     - Receivers follow the sender's toggle without acting while either reset is low
+     - ``test=config_reset``, ``test=core_reset``, config port unit test
+   * - R5
+     - the image-valid flag had no reset, and scan shifting wrote random words
+     - serious
+     - ``cfg_rst_n`` clears it; macro enables are held low while ``scan_en`` is high
+     - four-state reset simulation, ``test=registers``, scan shift simulation
+   * - R6
+     - ``rst_n`` at beat 10 leaves beats 10 to 18 on the port and shifts later jobs
+     - serious
+     - The operand phase ends at ``op_last``; missing elements read as zero with an error
+     - ``test=framing``
+   * - R7
+     - an element of 2^384 - 1 overflows the accumulator
+     - serious
+     - Failed checks give 18 zero beats with ``res_error`` at unchanged latency
+     - ``test=operand_checks``
+   * - R8
+     - six facing pairs need 196 um in a die about 160 um wide
+     - serious
+     - Copy A's row over copy B's row, three facing pairs each, about 92 by 79 um
+     - floorplan check in CI, the to-scale floorplan in the specification
+   * - R9
+     - interface and scan edges were swapped
+     - serious
+     - AXI4-Lite, ``irq`` and clocks north, scan south
+     - floorplan check in CI (pin sides)
+   * - R10
+     - the south half was at 72% density before scan and repair
+     - serious
+     - Microcode pairs in the north corners, lanes around the register file
+     - region densities at the first placement
+   * - R11
+     - the is-one flag cannot be known on beat 1
+     - minor
+     - ``res_is_one`` and ``res_error`` are valid on the last beat only
+     - ``test=operand_checks`` (is-one cases)
+   * - R12
+     - a write slot tied to the issuing word is lost across a branch or stall
+     - minor
+     - The destination travels with the operation; issue is interlocked
+     - ``test=flow`` (gaps and backpressure)
+   * - R13
+     - the platform's SRAM models have other ports and OR their writes
+     - minor
+     - Own models with the Liberty pins and plain writes
+     - ``test=arithmetic``, macro pin check in sign-off
+   * - R14
+     - ``cfg_clk`` divided by two in shift mode is timed at 20 ns
+     - minor
+     - ``cfg_clk`` is divided by one in shift mode
+     - shift-mode timing in sign-off
+   * - R15
+     - the microcode macro has no write mask
+     - minor
+     - Staging word, macro write on the fourth part, SLVERR for a partial strobe
+     - ``test=registers``
+   * - R16
+     - 4,000 cells budgeted between synthesis and placement
+     - minor
+     - 15% growth budgeted; the lane count is decided from real counts
+     - synthesis and placement cell counts in the run records
+   * - S1
+     - BN254 needs its own xi multiplications and its own waits, and two copies of the schedule do not fit 1,024 words
+     - serious
+     - Predicated words share every routine between curves; interlocked issue replaces assembled wait counts
+     - assembler report (image size), ``test=sequencer`` (predicates), full jobs on both curves
+   * - S2
+     - a job starts on a half-reloaded image
+     - serious
+     - Any microcode write clears ``IMAGE_VALID``; ``COMMIT`` sets it; writes during a job are refused
+     - ``test=registers``
+   * - S3
+     - ``rst_n`` during a microcode write hangs the AXI port or loses a word silently
+     - serious
+     - The word write's response waits for the core's answer, which reports a refusal
+     - ``test=core_reset``, config port unit test
+   * - S4
+     - a 20-beat job yields two results and shifts every later result
+     - serious
+     - ``op_last`` alone delimits jobs; extra beats are dropped and one error result follows
+     - ``test=framing``
+   * - S5
+     - the lane-count rule picks three lanes, which miss the 2,500-cycle limit
+     - serious
+     - ``LANES`` stays at 4 unless synthesis passes the sign-off capacity of about 110,000 cells
+     - synthesis cell count in the run records
+   * - S1a
+     - interlocked issue: a read in the cycle of a write to the same register
+     - serious
+     - The busy bit clears in the write cycle, so the earliest read comes one cycle later and sees the new value
+     - RTL assertion, ``test=arithmetic``
+   * - T1
+     - ``rst_n`` falls between the core's answer to a word write and its arrival, so the AXI port hangs or the word is written under SLVERR
+     - serious
+     - The answer is the core's copy of the request toggle, which follows in reset too, so every request is answered and the port never hangs. A refused answer can still follow a word that reached the store
+     - ``test=core_reset`` (``rst_n`` swept across a word write), config port unit test; a write made just before ``rst_n`` falls can be answered SLVERR, listed in the README
+   * - T2
+     - a·b_i + q_i·p overflows a 384-bit accumulator (415 bits at a = b = 2p-1)
+     - serious c
+     - The accumulator is 417 bits wide in arry-save form
+     - lane unit test at 2p-1 operands
+   * - T3
+     - ``rst_n``, ``cfg_rst_n`` and the reverse handshakes have no boundary budget
+     - serious
+     - Reset inputs have budgets (340 ps on ``clk``, 680 ps on ``cfg_clk``), and ``cfg_rst_n`` enters ``clk`` through a ``cfg_clk`` register
+     - sign-off ``sdc`` and ``constrained`` checks (early run)
+   * - T4
+     - ``clk`` to ``cfg_clk`` skew at the boundary is neither stated nor timed
+     - serious
+     - The interface states the skew that the integrator must hold; hold is closed with it after the clock tree
+     - open: hold at the fast corner is timed after the clock tree
+   * - T5
+     - lines are multiplied as full Fp12 values and f is squared by the general routine, about 12% of a job
+     - serious
+     - None yet: the image has 9 free words. The requirement of sparse multiplication by line values is not met
+     - open, listed in the README
+   * - T6
+     - a flop behind a closed lane clock gate misses the synchronous reset
+     - serious
+     - The lane's gate is open while ``rst_n`` is low
+     - lane unit test (resets in flight), four-state reset simulation
+   * - T7
+     - a one-beat job starts its run 11 cycles later than a full one
+     - minor
+     - The run starts a fixed 14 cycles after the ``op_last`` handshake
+     - ``test=framing``
+   * - T8
+     - the job latency is not published, and BN254 takes 0.6 of BLS12-381
+     - minor
+     - The interface gives both latencies, and the ratio comes from the final exponentiation
+     - full-job runs
+   * - T9
+     - the curves differ in more than xi
+     - minor
+     - The specification names every curve-specific part
+     - assembler report
+   * - T10
+     - an operation with ``LDC`` in one word writes the destination twice
+     - minor
+     - Such words are not allowed, and the assembler refuses them
+     - model assembler tests
+   * - T11
+     - the lowest free lane takes a second product while others are idle
+     - minor
+     - None: costs about 0.6% of a BLS12-381 job, modeled by the ISS
+     - ISS lane model
+   * - T12
+     - a refused word write has side effects
+     - minor
+     - ``UCODE_ADDR`` moves only after a word is written; a refused write leaves ``IMAGE_VALID`` as it was
+     - ``test=registers``
+   * - T13
+     - ``ENTRY`` is sampled at an undefined time
+     - minor
+     - ``ENTRY`` is taken with the first beat
+     - ``test=config_reset``, core smoke test
+   * - T14
+     - a centred register file overlaps the microcode corners
+     - minor
+     - The register file stands 10 um below the corners
+     - floorplan check in CI
+   * - T15
+     - the BLS12-381 result is the cube of the standard pairing
+     - minor
+     - The interface states it; is-one is unchanged
+     - model tests against py_ecc

@@ -30,9 +30,9 @@ Port                          Dir   Width Clock     Edge  Description
 ``res_last``                  out   1     clk       east  high on beat 18
 ``res_is_one``                out   1     clk       east  the result is one (on the ``res_last`` beat only)
 ``res_error``                 out   1     clk       east  the job failed a check (on the ``res_last`` beat only)
-``s_axi_aw*``, ``s_axi_w*``   in/out      cfg_clk   north AXI4-Lite write channels, 16-bit address, 32-bit data
-``s_axi_b*``                  in/out      cfg_clk   north write response
-``s_axi_ar*``, ``s_axi_r*``   in/out      cfg_clk   north read channels
+``s_axi_aw*``, ``s_axi_w*``   both        cfg_clk   north AXI4-Lite write channels, 16-bit address, 32-bit data
+``s_axi_b*``                  both        cfg_clk   north write response
+``s_axi_ar*``, ``s_axi_r*``   both        cfg_clk   north read channels
 ``irq``                       out   1     cfg_clk   north level interrupt
 ``scan_en``                   in    1               south scan shift enable, also the clock gates' test enable
 ``scan_in``                   in    16              south scan chain inputs
@@ -64,7 +64,11 @@ P1 and P2 are points of the curve over Fp, and Q1 and Q2 points of its sextic tw
 and for an input that is not on the curve the result is what the reference model's formulas give.
 
 The result is the Fp12 value e(P1, Q1) * e(P2, Q2) in the tower Fp6 = Fp2[v]/(v^3 - xi), Fp12 = Fp6[w]/(w^2 - v),
-with xi = u+1 for BLS12-381 and u+9 for BN254. It leaves as 18 beats in the same packing, coefficient ``k`` in
+with xi = u+1 for BLS12-381 and u+9 for BN254. For BLS12-381 the value is the cube of the standard
+optimal-ate pairing, because the final exponentiation uses the usual hard-part chain of that curve, and for BN254
+it is the pairing itself. A checker that compares with another library's BLS12-381 pairing must cube that value.
+The is-one flag is the same either way, because 3 is prime to the group order. The result leaves as 18 beats in
+the same packing, coefficient ``k`` in
 limbs ``6k`` to ``6k+5``, in the order c0.c0.c0, c0.c0.c1, c0.c1.c0, c0.c1.c1, c0.c2.c0, c0.c2.c1, c1.c0.c0 and on
 to c1.c2.c1. Every coefficient is canonical. ``res_is_one`` is high on the last beat when the result is exactly
 one (coefficient 0 is 1 and the rest are 0) and the job had no error.
@@ -75,8 +79,11 @@ Job sequence
 1. ``op_ready`` is high while the engine is idle, ``IMAGE_VALID`` is set and ``rst_n`` is high.
 2. The first accepted beat starts the job and samples ``op_curve``. ``op_ready`` stays high until the beat with
    ``op_last`` has been accepted. Gaps in ``op_valid`` only stretch the operand phase.
-3. The microcode runs from ``ENTRY``. Its latency from the ``op_last`` handshake to the first result beat depends
-   on the image and the curve alone, never on the operand values.
+3. The microcode runs from ``ENTRY``, which is taken with the first beat, starting a fixed 14 cycles after the
+   ``op_last`` handshake. Its latency to the first result beat depends on the image and the curve alone, never on
+   the operand values or the number of beats. With the image in ``tests/cases`` a job takes 1,059,769 cycles on
+   BLS12-381 and 627,192 on BN254 from the ``op_last`` handshake to the last result beat with ``res_ready`` held
+   high.
 4. The 18 result beats leave under ``res_ready``. Holding ``res_ready`` low only stretches the result phase.
 5. When the last result beat has been taken, ``IRQ_STATUS.DONE`` is set and the next job's first beat can be
    accepted in the following cycle.
@@ -105,23 +112,23 @@ Registers
 The AXI4-Lite slave decodes a 16-bit byte address. Every access is 32 bits wide. A write whose ``WSTRB`` is not
 ``0xF`` is refused. An unmapped address returns SLVERR, with read data 0. Reserved bits read 0 and ignore writes.
 
-========= ============== ====== =====================================================================
-Address   Name           Access Fields
-========= ============== ====== =====================================================================
-``0x000`` ``ID``         RO     [31:8] ``0x4E5045``, [7:4] number of lanes, [3:0] revision 1
-``0x004`` ``STATUS``     RO     [0] ``IMAGE_VALID``, [1] ``BUSY`` (operand, run or result phase),
-                                [2] ``CORE_RESET`` (``rst_n`` is low)
-``0x008`` ``CONTROL``    WO     [0] ``COMMIT``: writing 1 sets ``IMAGE_VALID``. Reads 0.
-``0x00C`` ``ENTRY``      RW     [9:0] microcode address where the next job starts, reset 0
-``0x010`` ``IRQ_STATUS`` RW1C   [0] ``DONE``: a job's last result beat was taken.
-                                [1] ``ERROR``: that job had ``res_error``.
-``0x014`` ``IRQ_ENABLE`` RW     [1:0] enables for ``IRQ_STATUS``
-``0x100`` ``UCODE_ADDR`` RW     [9:0] store address of the next microcode word; increments after each word
-``0x104`` ``UCODE_DATA0``RW     bits 31:0 of the staged 128-bit word
-``0x108`` ``UCODE_DATA1``RW     bits 63:32
-``0x10C`` ``UCODE_DATA2``RW     bits 95:64
-``0x110`` ``UCODE_DATA3``RW     bits 127:96. Writing it writes the staged word to the store at ``UCODE_ADDR``.
-========= ============== ====== =====================================================================
+========= =============== ====== =====================================================================
+Address   Name            Access Fields
+========= =============== ====== =====================================================================
+``0x000`` ``ID``          RO     [31:8] ``0x4E5045``, [7:4] number of lanes, [3:0] revision 1
+``0x004`` ``STATUS``      RO     [0] ``IMAGE_VALID``, [1] ``BUSY`` (operand, run or result phase),
+                                 [2] ``CORE_RESET`` (``rst_n`` is low)
+``0x008`` ``CONTROL``     WO     [0] ``COMMIT``: writing 1 sets ``IMAGE_VALID``. Reads 0.
+``0x00C`` ``ENTRY``       RW     [9:0] microcode address where the next job starts, reset 0
+``0x010`` ``IRQ_STATUS``  RW1C   [0] ``DONE``: a job's last result beat was taken.
+                                 [1] ``ERROR``: that job had ``res_error``.
+``0x014`` ``IRQ_ENABLE``  RW     [1:0] enables for ``IRQ_STATUS``
+``0x100`` ``UCODE_ADDR``  RW     [9:0] store address of the next microcode word; increments after each word
+``0x104`` ``UCODE_DATA0`` RW     bits 31:0 of the staged 128-bit word
+``0x108`` ``UCODE_DATA1`` RW     bits 63:32
+``0x10C`` ``UCODE_DATA2`` RW     bits 95:64
+``0x110`` ``UCODE_DATA3`` RW     bits 127:96. Writing it writes the staged word to the store at ``UCODE_ADDR``.
+========= =============== ====== =====================================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 
@@ -129,8 +136,10 @@ Loading the microcode
 ~~~~~~~~~~~~~~~~~~~~~
 
 Write ``UCODE_ADDR`` once, then for each word ``UCODE_DATA0`` to ``UCODE_DATA3``, and finally write ``COMMIT``.
-The write response to ``UCODE_DATA3`` is given only after the word has been written into the store (OKAY) or
-refused (SLVERR), so a response always tells the truth about the store. Any accepted write to ``UCODE_ADDR`` or
+The write response to ``UCODE_DATA3`` is given only after the core has answered, with OKAY when the word was
+written into the store and SLVERR when it was refused. ``UCODE_ADDR`` moves to the next word only after OKAY, so
+software repeats a refused word at the same address. A word that reaches the store just as ``rst_n`` falls can be
+answered with SLVERR, and repeating it is harmless. Any accepted write to ``UCODE_ADDR`` or
 ``UCODE_DATA0`` to ``UCODE_DATA3`` clears ``IMAGE_VALID``, so no job can start on a half-loaded image.
 
 A write to ``CONTROL``, ``ENTRY``, ``UCODE_ADDR`` or ``UCODE_DATA0`` to ``UCODE_DATA3`` is refused with SLVERR
@@ -174,6 +183,24 @@ in the same cycle
                                                 word are cleared, so the image must be loaded and committed again.
 Both resets together                            As each alone. After both rise, no event is created or repeated.
 =============================================== ======================================================================
+
+Integration
+-----------
+
+============================ ===============================================================================
+Item                         Requirement at the block's pins
+============================ ===============================================================================
+``op_*`` inputs and outputs  380 ps outside the block, on ``clk``
+``res_*``                    340 ps outside the block, on ``clk``
+``s_axi_*``                  850 ps outside the block, on ``cfg_clk``
+``irq``                      680 ps outside the block, on ``cfg_clk``
+``rst_n``                    340 ps outside the block, on ``clk``
+``cfg_rst_n``                680 ps outside the block, on ``cfg_clk``
+hold on every port           0 ps outside the block, counted from the mean clock arrival at its registers
+``cfg_clk`` against ``clk``  ``cfg_clk`` rises with every second ``clk`` edge and must arrive at its pin in
+                             phase with ``clk``. Any skew between the two pins comes off the hold margin of
+                             the paths between the domains, which is closed after the clock tree.
+============================ ===============================================================================
 
 Resets
 ------

@@ -46,7 +46,7 @@ Units
 =========================== ===================================================================== ============
 Unit                        Contents                                                              Instances
 =========================== ===================================================================== ============
-``montgomery_lane``         64x32 digit-serial Montgomery multiplier, 384-bit carry-save          ``LANES`` (4)
+``montgomery_lane``         64x32 digit-serial Montgomery multiplier, 417-bit carry-save          ``LANES`` (4)
                             accumulator, staging and result registers, own clock gate
 ``modular_adder``           three-stage add, subtract and reduce with correction by 2p            1
 ``register_file``           two copies of six 128x64 macros, two read ports, one write port       1
@@ -72,7 +72,8 @@ A lane runs word-serial CIOS with 32-bit digits of b. For each digit b_i it spen
 a_j * b_i and one per limb on p_j * q_i, so a BLS12-381 product takes 12 digits of 6 + 6 cycles (144 cycles) and
 a BN254 product 8 digits of 4 + 4 cycles (64 cycles). The digit q_i = (t_0 * (-p^-1)) mod 2^32 comes from a
 separate 32x32 low-half multiplier on the resolved low word of the accumulator, while the a * b cycles of the
-same digit still run. Partial products stay in carry-save form. The accumulator adds one product and, at the end
+same digit still run. Partial products stay in carry-save form. The accumulator is 417 bits wide, not 384,
+because before the shift t + a*b_i + q_i*p reaches 415 bits when both operands are near 2p. It adds one product and, at the end
 of a digit, shifts right by 32 bits in the same cycle, so its loop closes in one cycle. The 32 bits shifted out
 are zero as a sum, so their carry into the upper part is the OR of their sum bits. At the end, the carry-save pair
 is resolved 64 bits a cycle into the result register, which holds the destination address until the write port
@@ -136,7 +137,8 @@ Bits      Field      Meaning
 ========= ========== ==================================================================================
 
 A register address is (base + offset) mod 128. A word whose predicate is false does nothing and takes one issue
-cycle. The operation of a word uses the bases and the counter as they were before the word, and its control
+cycle. A word with ``LDC`` must carry no operation, because both would write the destination, and the assembler
+refuses such a word. The operation of a word uses the bases and the counter as they were before the word, and its control
 action comes after.
 
 ===== ============ =============================================================================================
@@ -163,15 +165,14 @@ The counter is 16 bits wide and the call stack has four levels. At the start of 
 ``ENTRY`` with the counter and the bases at zero. The unpacker has written the 12 input elements, in canonical
 form, to registers 0 to 11.
 
-===== ============================================== ===============================================
-Bit   BLS12-381                                      BN254
-string
-===== ============================================== ===============================================
-0     bits of \|x\| (Miller loop digits)             nonzero digits of the NAF of 6u+2 (66 digits)
-1     zero (no negative digits)                      negative digits of that NAF
-2     bits of \|x\| (final exponentiation)           bits of u
-3     bits of p-2 (inversion)                        bits of p-2
-===== ============================================== ===============================================
+====== ============================================== ===============================================
+String BLS12-381                                      BN254
+====== ============================================== ===============================================
+0      bits of \|x\| (Miller loop digits)             nonzero digits of the NAF of 6u+2 (66 digits)
+1      zero (no negative digits)                      negative digits of that NAF
+2      bits of \|x\| (final exponentiation)           bits of u
+3      bits of p-2 (inversion)                        bits of p-2
+====== ============================================== ===============================================
 
 Issue and timing
 ~~~~~~~~~~~~~~~~
@@ -192,8 +193,11 @@ Microcode image and budget
 
 The reference model's assembler builds one image that holds the code for both curves and the constant table, and
 it fails when the image exceeds 1,024 words. It prints the words, products, adder operations and estimated cycles
-of every routine. Multiplication by xi is the only place where the two curves need different code: the words for
-u+1 carry the BLS12-381 predicate and those for u+9 the BN254 predicate, so every routine is shared.
+of every routine. The arithmetic routines are shared by both curves, and predicated words carry what differs: the
+extra terms of multiplication by xi = u+9, the loop counts of the Miller loop (63 and 65 digits), the
+exponentiations and the inversion, the closing conjugation of BLS12-381 and the two Frobenius lines of BN254, the
+slots of the line coefficients (M-type and D-type twists), the hard part of the final exponentiation, and the
+constants.
 
 The straight-line Fp12 multiplication is the routine that the workload measures, entered from the image's own
 test entry points, so its figure holds for real jobs. Its 54 products on four lanes take 14 rounds of about 152
@@ -262,7 +266,8 @@ microcode store     a facing pair of 16.72 x 84 um macros with a 10 um pin chann
 halos               2 um around every macro
 =================== ==================================================================================
 
-The register-file macros have their pins on one edge, so each facing pair has one macro mirrored and the 10 um
+The register file is centred east to west and stands 10 um below the microcode corners, which it would overlap
+if it were centred north to south. The register-file macros have their pins on one edge, so each facing pair has one macro mirrored and the 10 um
 channel between the two pin edges. Copy A's six banks stand in the upper row and copy B's in the lower row, bank
 k of A above bank k of B, so that each bank's read data leaves the block in one column. The microcode macros are
 placed the same way, one pair in each north corner, with their channels open toward the control logic between
@@ -355,11 +360,13 @@ hard part, BN254         Scott, Benger, Charlemagne, Dominguez Perez and Kachisa
 The BLS12-381 result is the cube of the standard optimal-ate pairing, and the BN254 result is the pairing itself.
 Because 3 is prime to r, the is-one flag is the same either way. The organization follows the characteristic-three
 coprocessor of Beuchat et al., "Arithmetic Operators for Pairing-Based Cryptography": microcoded control over a
-shared operand memory, Karatsuba over the tower, sparse products with line values, and inversion by Fermat's
-little theorem. Its field is not used.
+shared operand memory, Karatsuba over the tower and inversion by Fermat's little theorem. Its field is not used.
+The requirement to multiply by line values as sparse operands is not met yet (see below).
 
 The image holds 1,015 of its 1,024 words, 42 of them constants. A line is multiplied into f as a full Fp12 value,
 and f is squared by the same multiplication routine, because a separate sparse product and squaring do not fit.
+This costs about 12% of a job. Building the Fp12 multiplication from calls of an Fp6 routine would free the words,
+at some cost to the measured figure.
 The figures below are the assembler's, from the ISS, whose latencies were fitted to the RTL testbench.
 
 ===================== ===== ============= ============
