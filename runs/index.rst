@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run of the flow that decided something has a row here, and a record where the row names one. Slack is in
+ps at the slow corner with the functional constraints, before a clock tree (ideal clocks). Cells count every
+instance of the database, taps and macros included, and area is the placed standard-cell and macro area in um2.
+Hold, global-route overflow and router DRC are not reached before routing.
+
+============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
+Run          Commit       Stage      clk WNS  clk TNS    Hold   Overflow DRC   Area    Cells    Record
+============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
+synth-01     ``0eff4cc``  synthesis  -38      not given  n/a    n/a      n/a   24,510  108,754  ``synth-01-lane-count.rst``
+place-00     ``0eff4cc``  placement  -109.8   -10,890.7  n/a    n/a      n/a   n/r     125,205  ``place-01-setup-timing.rst``
+place-0      ``bd39d7e``  placement  -35.1    -204.6     n/a    n/a      n/a   26,139  122,296  ``place-01-setup-timing.rst``
+place-1      ``bd39d7e``  placement  +35.7    0          n/a    n/a      n/a   26,121  121,968  ``place-01-setup-timing.rst``
+place-2n     ``2eaf937``  placement  -188.3   -73,471.5  n/a    n/a      n/a   26,088  121,867  ``place-01-setup-timing.rst``
+place-2      ``2eaf937``  placement  +6.7     0          n/a    n/a      n/a   26,080  121,002  ``place-01-setup-timing.rst``
+place-3n     ``8125984``  placement  -118.5   -6,032.6   n/a    n/a      n/a   26,078  119,858  ``place-01-setup-timing.rst``
+place-3      ``8125984``  placement  +37.9    0          n/a    n/a      n/a   26,050  119,287  ``place-01-setup-timing.rst``
+place-4      ``2b2ad89``  placement  +33.9    0          n/a    n/a      n/a   26,082  119,383  ``place-01-setup-timing.rst``
+ci-057a94e   ``057a94e``  placement  +33.9    0          n/a    n/a      n/a   n/r     119,383
+============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
+
+The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
+the same commit without timing repair at placement. n/r means not recorded. The CI run on ``057a94e`` placed an
+unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly.
+
+Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
