@@ -84,7 +84,8 @@ Job sequence
    the operand values or the number of beats. With the image in ``tests/cases`` a job takes 1,059,769 cycles on
    BLS12-381 and 627,192 on BN254 from the ``op_last`` handshake to the last result beat with ``res_ready`` held
    high.
-4. The 18 result beats leave under ``res_ready``. Holding ``res_ready`` low only stretches the result phase.
+4. The 18 result beats leave under ``res_ready``, one every 4 or 5 cycles, 80 cycles for a result with
+   ``res_ready`` held high. Holding ``res_ready`` low only stretches the result phase.
 5. When the last result beat has been taken, ``IRQ_STATUS.DONE`` is set and the next job's first beat can be
    accepted in the following cycle.
 
@@ -110,7 +111,9 @@ Registers
 ---------
 
 The AXI4-Lite slave decodes a 16-bit byte address. Every access is 32 bits wide. A write whose ``WSTRB`` is not
-``0xF`` is refused. An unmapped address returns SLVERR, with read data 0. Reserved bits read 0 and ignore writes.
+``0xF`` is refused. An unmapped or unaligned address returns SLVERR, with read data 0, and so does a write to a
+read-only register. Reserved bits read 0 and ignore writes. A write response comes at least two ``cfg_clk``
+cycles after both the address and the data have been offered.
 
 ========= =============== ====== =====================================================================
 Address   Name            Access Fields
@@ -164,6 +167,9 @@ microcode registers while a job runs
 Microcode word write meeting the first beat of  The job starts on the unchanged image and the word write is refused
 a job in the same cycle                         with SLVERR.
 ``COMMIT`` while ``IMAGE_VALID`` is set         No effect, OKAY.
+``ENTRY`` write meeting the first beat of a     OKAY, and the job that starts keeps the old ``ENTRY``, which is
+job                                             taken with the first beat.
+Job offered while a word write is open          Not accepted until the word has been answered.
 Write with a partial strobe                     SLVERR, no register changes.
 Access to an unmapped address                   SLVERR, read data 0.
 ``IRQ_STATUS`` clear and a new ``DONE`` event   The new event wins, so the bit stays set.
@@ -176,7 +182,8 @@ in the same cycle
 ``rst_n`` low during a microcode word write     The write is refused with SLVERR when its answer comes back. The AXI
                                                 port never hangs.
 ``cfg_rst_n`` low while a job runs              The job continues and its result leaves normally. Its ``DONE`` event
-                                                is dropped if ``cfg_rst_n`` is still low when the job ends.
+                                                is dropped if ``cfg_rst_n`` is still low when the job ends, or rose
+                                                only in the ``clk`` cycle before.
 ``cfg_rst_n`` low during AXI traffic            Open transactions are dropped with no response, every AXI ready and
                                                 valid output is low and ``irq`` is low until ``cfg_rst_n`` rises.
                                                 ``IMAGE_VALID``, ``ENTRY``, ``IRQ_*``, ``UCODE_ADDR`` and the staged
@@ -210,8 +217,9 @@ Both resets are synchronous and active low. ``rst_n`` must be held for at least 
 sender's reset value at least once while the reset is asserted. After a reset ends, the next rising edge of its
 clock may already carry an access: a beat, an AXI address or data, or ``res_ready``.
 
-While either reset is low, no event crosses between the clock domains, and none is created or repeated when it
-ends. An event that is sent toward a domain in reset is dropped.
+Registered outputs fall at the first edge that samples the reset low. No event is created or repeated when a
+reset ends. A job-done event sent toward ``cfg_clk`` while ``cfg_rst_n`` is low is dropped, and a word write that
+reaches the core while ``rst_n`` is low is answered with SLVERR.
 
 Scan
 ----

@@ -225,8 +225,12 @@ Reset                   Effect
                         ``IMAGE_VALID`` is cleared, so the image must be loaded again.
 ======================= ======================================================================================
 
-While either reset is low, every receiver's copy follows the sender's toggle without acting, so a reset of one
-side alone never creates or repeats an event, and an event sent toward a domain in reset is dropped. Each
+A receiver's copy has no reset and follows the sender's toggle on every edge, so a reset of one side alone never
+creates or repeats an event. The receivers of the word-write request and of the job-done event do not act while
+either reset is low, so such an event is dropped. The receiver of the answer acts in every state of ``rst_n``,
+because its toggle is the core's copy of the request, and a request that met ``rst_n`` is answered as refused.
+The port therefore never waits for an answer that cannot come. ``cfg_rst_n`` reaches the ``clk`` side through a
+``cfg_clk`` register, because its 680 ps budget leaves too little of a ``clk`` cycle. Each
 receiver needs one edge of its own clock while the reset is asserted to take the sender's reset value. This gives
 the minimum lengths: ``rst_n`` at least 4 ``clk`` cycles (two ``cfg_clk`` edges), and ``cfg_rst_n`` at least 2
 ``cfg_clk`` cycles.
