@@ -82,3 +82,83 @@ reset-x:
 	else \
 	  tail -20 $(SIM_DIR)/reset_x/run.log; echo "reset-x: FAIL (exit $$code)"; exit 1; \
 	fi
+
+# Scan shift through every chain of the placed netlist, outside the sign-off list
+SCAN_DIR := build/scan
+SCAN_THREADS ?= 4
+SCAN_SEED ?= 1
+SCAN_PLACED := build/flow/place
+SCAN_BROKEN_CHAIN ?= 3
+SCAN_BROKEN_POSITION ?= 700
+SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+define scan_sim
+timeout 300 poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+  --top scan_shift_tb $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v $(SCAN_DIR)/models/*.v $(sort $(wildcard rtl/models/*.sv)) \
+  $(1) tb/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt +seed=$(SCAN_SEED)
+endef
+
+# Failing chain numbers of a run log, in order
+scan_failures = grep -oE '^scan: chain +[0-9]+ FAIL' $(1) | awk '{print $$3}' | sort -n | tr '\n' ' '
+
+.PHONY: scan-prepare scan-shift scan-shift-negative
+
+# Copy the placed netlist, which the flow may rewrite, and trace its chains
+# The kit models RVT cells only, so the LVT and SLVT cells are renamed copies of them.
+scan-prepare:
+	@mkdir -p $(SCAN_DIR)/place $(SCAN_DIR)/models
+	@echo "scan-prepare: copying the placed netlist"
+	@cp $(SCAN_PLACED)/nephrite_pe.v $(SCAN_DIR)/place/nephrite_pe.v.part
+	@mv $(SCAN_DIR)/place/nephrite_pe.v.part $(SCAN_DIR)/place/nephrite_pe.v
+	@cp $(SCAN_PLACED)/place.log $(SCAN_DIR)/place/place.log
+	@for flavour in L SL; do \
+	  for file in $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
+	      > $(SCAN_DIR)/models/$$(basename $$file .v | sed "s/RVT/$$flavour/").v; \
+	  done; \
+	done
+	@echo "scan-prepare: tracing the chains"
+	@$(PYTHON) scripts/scan_chains.py extract $(SCAN_DIR)/place/nephrite_pe.v -o $(SCAN_DIR)/chains.txt \
+	  --order $(SCAN_DIR)/chains.order --flow-log $(SCAN_DIR)/place/place.log > $(SCAN_DIR)/chains.log; \
+	echo $$? > $(SCAN_DIR)/chains.status; \
+	cat $(SCAN_DIR)/chains.log
+	@test -s $(SCAN_DIR)/chains.txt
+
+scan-shift: scan-prepare
+	@echo "scan-shift: simulating"
+	@start=$$(date +%s); \
+	$(call scan_sim,$(SCAN_DIR)/place/nephrite_pe.v) > $(SCAN_DIR)/run.log 2>&1; \
+	code=$$?; \
+	grep '^scan: chain' $(SCAN_DIR)/run.log; \
+	last=$$(grep -v '^ *$$' $(SCAN_DIR)/run.log | tail -n 1); \
+	traced=$$(cat $(SCAN_DIR)/chains.status); \
+	echo "scan-shift: $$last in $$(( $$(date +%s) - start )) s"; \
+	if [ "$$traced" = 0 ] && [ $$code -eq 0 ] && echo "$$last" | grep -qE '^[0-9]+ passed, 0 failed$$'; then \
+	  echo "scan-shift: pass"; \
+	else \
+	  echo "scan-shift: FAIL (trace exit $$traced, simulation exit $$code)"; exit 1; \
+	fi
+
+# Bypass one flop in a copy, which must fail that chain and change no other
+scan-shift-negative: scan-prepare
+	@mkdir -p $(SCAN_DIR)/broken
+	@$(PYTHON) scripts/scan_chains.py break $(SCAN_DIR)/place/nephrite_pe.v -o $(SCAN_DIR)/broken/nephrite_pe.v \
+	  --chain $(SCAN_BROKEN_CHAIN) --position $(SCAN_BROKEN_POSITION)
+	@$(PYTHON) scripts/scan_chains.py extract $(SCAN_DIR)/broken/nephrite_pe.v -o $(SCAN_DIR)/broken/chains.txt \
+	  > $(SCAN_DIR)/broken/chains.log; \
+	traced=$$?; \
+	grep -E "chain +$(SCAN_BROKEN_CHAIN) |on no chain" $(SCAN_DIR)/broken/chains.log; \
+	echo "scan-shift-negative: simulating the intact and the broken netlist"; \
+	$(call scan_sim,$(SCAN_DIR)/place/nephrite_pe.v) > $(SCAN_DIR)/broken/intact.log 2>&1; \
+	$(call scan_sim,$(SCAN_DIR)/broken/nephrite_pe.v) > $(SCAN_DIR)/broken/run.log 2>&1; \
+	code=$$?; \
+	grep -E '^scan: chain +$(SCAN_BROKEN_CHAIN) ' $(SCAN_DIR)/broken/intact.log $(SCAN_DIR)/broken/run.log; \
+	intact=$$($(call scan_failures,$(SCAN_DIR)/broken/intact.log)); \
+	broken=$$($(call scan_failures,$(SCAN_DIR)/broken/run.log)); \
+	expected=$$(echo $$intact $(SCAN_BROKEN_CHAIN) | tr ' ' '\n' | sort -n | tr '\n' ' '); \
+	echo "scan-shift-negative: failing chains intact [$$intact], broken [$$broken]"; \
+	if [ $$traced -ne 0 ] && [ $$code -ne 0 ] && [ "$$broken" = "$$expected" ] && [ "$$intact" != "$$broken" ]; then \
+	  echo "scan-shift-negative: pass, chain $(SCAN_BROKEN_CHAIN) alone turned to FAIL"; \
+	else \
+	  echo "scan-shift-negative: FAIL (trace exit $$traced, simulation exit $$code)"; exit 1; \
+	fi
