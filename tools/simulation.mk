@@ -98,9 +98,6 @@ timeout 300 poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_THREADS) -
   $(1) tb/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt +seed=$(SCAN_SEED)
 endef
 
-# Failing chain numbers of a run log, in order
-scan_failures = grep -oE '^scan: chain +[0-9]+ FAIL' $(1) | awk '{print $$3}' | sort -n | tr '\n' ' '
-
 .PHONY: scan-prepare scan-shift scan-shift-negative
 
 # Copy the placed netlist, which the flow may rewrite, and trace its chains
@@ -139,7 +136,7 @@ scan-shift: scan-prepare
 	  echo "scan-shift: FAIL (trace exit $$traced, simulation exit $$code)"; exit 1; \
 	fi
 
-# Bypass one flop in a copy, which must fail that chain and change no other
+# Bypass one flop in a copy, which must fail that chain and change no other result
 scan-shift-negative: scan-prepare
 	@mkdir -p $(SCAN_DIR)/broken
 	@$(PYTHON) scripts/scan_chains.py break $(SCAN_DIR)/place/nephrite_pe.v -o $(SCAN_DIR)/broken/nephrite_pe.v \
@@ -153,12 +150,12 @@ scan-shift-negative: scan-prepare
 	$(call scan_sim,$(SCAN_DIR)/broken/nephrite_pe.v) > $(SCAN_DIR)/broken/run.log 2>&1; \
 	code=$$?; \
 	grep -E '^scan: chain +$(SCAN_BROKEN_CHAIN) ' $(SCAN_DIR)/broken/intact.log $(SCAN_DIR)/broken/run.log; \
-	intact=$$($(call scan_failures,$(SCAN_DIR)/broken/intact.log)); \
-	broken=$$($(call scan_failures,$(SCAN_DIR)/broken/run.log)); \
-	expected=$$(echo $$intact $(SCAN_BROKEN_CHAIN) | tr ' ' '\n' | sort -n | tr '\n' ' '); \
-	echo "scan-shift-negative: failing chains intact [$$intact], broken [$$broken]"; \
-	if [ $$traced -ne 0 ] && [ $$code -ne 0 ] && [ "$$broken" = "$$expected" ] && [ "$$intact" != "$$broken" ]; then \
-	  echo "scan-shift-negative: pass, chain $(SCAN_BROKEN_CHAIN) alone turned to FAIL"; \
+	changed=$$(diff <(grep '^scan: chain' $(SCAN_DIR)/broken/intact.log) <(grep '^scan: chain' $(SCAN_DIR)/broken/run.log) | \
+	  grep '^>'); \
+	echo "scan-shift-negative: $$(echo "$$changed" | grep -c '^>') chain results changed"; \
+	if [ $$traced -ne 0 ] && [ $$code -ne 0 ] && [ $$(echo "$$changed" | grep -c '^>') -eq 1 ] && \
+	  echo "$$changed" | grep -qE '^> scan: chain +$(SCAN_BROKEN_CHAIN) FAIL'; then \
+	  echo "scan-shift-negative: pass, chain $(SCAN_BROKEN_CHAIN) alone changed and fails"; \
 	else \
 	  echo "scan-shift-negative: FAIL (trace exit $$traced, simulation exit $$code)"; exit 1; \
 	fi
