@@ -76,7 +76,15 @@ proc ports_by_x {pattern} {
   return [lmap item [lsort -integer -index 1 $found] {lindex $item 0}]
 }
 set scan_inputs [ports_by_x scan_in*]
-set scan_outputs [ports_by_x scan_out*]
+
+# Pair each chain's output with the input of the same index
+# The pin placer sets the south pins in no index order, so scan_out[i] must be
+# found by name to end the chain that starts at scan_in[i].
+set scan_outputs {}
+foreach scan_in $scan_inputs {
+  regexp {\[(\d+)\]} [$scan_in getName] -> chain_index
+  lappend scan_outputs [$block findBTerm "scan_out\[$chain_index\]"]
+}
 
 # Link the flops of each chain
 # A lockup latch, open while its clock is low, goes wherever the chain passes
