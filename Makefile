@@ -70,5 +70,5 @@ figures: $(PLACE_DIR)/nephrite_pe.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/placement.log 2>&1
 	convert build/figures/placement.png -resize 420x -colors 32 -strip doc/figures/placement.png
 
-ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix early equivalence equivalence-place
+ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place
 	@echo "ci: all steps passed"
