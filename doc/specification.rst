@@ -281,16 +281,16 @@ them. The scripts find every macro by its master and instance name, and place th
 Region              Contents planned                  Density at the
                                                       first placement
 =================== ================================= ==================
-register file       12 macros, adder, crossbar        0.664
-control, north      config port, sequencer, lane 0    0.649
-operand side, west  unpacker, lane 1                  0.650
-result side, east   packer, lane 2                    0.650
-south               lane 3, adder                     0.649
-microcode corners   4 macros                          0.658 to 0.662
+register file       12 macros, adder, crossbar        0.661
+control, north      config port, sequencer, lane 0    0.651
+operand side, west  unpacker, lane 1                  0.651
+result side, east   packer, lane 2                    0.651
+south               lane 3, adder                     0.650
+microcode corners   4 macros                          0.656 and 0.660
 =================== ================================= ==================
 
-Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions.
-Every region starts within 0.015 of the 65% limit, and the open item in the sign-off list gives the reason.
+The densities come from the first global placement of the CI run of commit ``187026c``. Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions.
+Every region starts within 0.011 of the 65% limit, and the open item in the sign-off list gives the reason.
 
 ========================== ============================== =============================================
 Port group                 Edge                           Layers

@@ -19,10 +19,12 @@ place-3n     ``8125984``  placement  -118.5   -6,032.6   n/a    n/a      n/a   2
 place-3      ``8125984``  placement  +37.9    0          n/a    n/a      n/a   26,050  119,287  ``place-01-setup-timing.rst``
 place-4      ``2b2ad89``  placement  +33.9    0          n/a    n/a      n/a   26,082  119,383  ``place-01-setup-timing.rst``
 ci-057a94e   ``057a94e``  placement  +33.9    0          n/a    n/a      n/a   n/r     119,383
+ci-187026c   ``187026c``  placement  +35.1    0          n/a    n/a      n/a   n/r     119,387
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
 the same commit without timing repair at placement. n/r means not recorded. The CI run on ``057a94e`` placed an
-unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly.
+unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly. The run on ``187026c`` ends each scan
+chain at the output of its own index, which moved the placement slightly.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
