@@ -117,6 +117,59 @@ set regfile_top [expr {($core_bottom + $core_top + $regfile_block_height) / 2}]
 set regfile_top [expr {min($regfile_top, $ucode_bottom - $regfile_clearance)}]
 set regfile_bottom [snap_down [expr {$regfile_top - $regfile_block_height}] $core_bottom $row_height]
 set row_a [snap_up [expr {$regfile_bottom + $regfile_height + $regfile_row_gap}] $core_bottom $row_height]
+
+# Put the register-file pins on M4 tracks
+# The router finds no access to a macro pin that lies between M4 tracks. The
+# pins and the tracks both sit 12 nm above multiples of the M4 pitch, so each
+# row steps a whole row at a time until the macro's origin lies on a multiple
+# of the pitch.
+set m4_pitch [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
+proc onto_tracks {y step} {
+  while {round($y * $::dbu) % $::m4_pitch != 0} {
+    set y [expr {$y + $step}]
+  }
+  return $y
+}
+set regfile_bottom [onto_tracks $regfile_bottom -$row_height]
+set row_a [onto_tracks $row_a $row_height]
+
+# Keep M5 tracks off the register-file pins
+# Where an M5 track crossed a pin column, the router left 300 to 2,200
+# violations along it, most of them M4 spacing to the macro's supply pins,
+# which start 24 nm beyond the pins. Each macro steps away from its channel a
+# site at a time until no M5 track crosses its pins.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_pitch
+set pin_low inf
+set pin_high -inf
+foreach mterm [$regfile_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_low [expr {min($pin_low, [$box xMin])}]
+      set pin_high [expr {max($pin_high, [$box xMax])}]
+    }
+  }
+}
+proc clear_of_tracks {x orientation} {
+  set step [expr {$orientation eq "MY" ? -$::site_width : $::site_width}]
+  set width [$::regfile_master getWidth]
+  while {1} {
+    set origin [expr {round($x * $::dbu)}]
+    if {$orientation eq "MY"} {
+      set low [expr {$origin + $width - $::pin_high}]
+      set high [expr {$origin + $width - $::pin_low}]
+    } else {
+      set low [expr {$origin + $::pin_low}]
+      set high [expr {$origin + $::pin_high}]
+    }
+    set track [expr {int(ceil(double($low - $::m5_origin) / $::m5_pitch))}]
+    if {$::m5_origin + $track * $::m5_pitch > $high} {
+      return $x
+    }
+    set x [expr {$x + $step}]
+  }
+}
+
 foreach inst $regfile_macros {
   set bank [bank_of $inst]
   set pair_left [snap_up [expr {$regfile_left + ($bank / 2) * ($regfile_pair_width + $regfile_pair_gap)}] $core_left $site_width]
@@ -127,6 +180,7 @@ foreach inst $regfile_macros {
     set x [snap_up [expr {$pair_left + $regfile_width + $pin_channel}] $core_left $site_width]
     set orientation R0
   }
+  set x [clear_of_tracks $x $orientation]
   set y [expr {[string match *u_copy_a* [$inst getName]] ? $row_a : $regfile_bottom}]
   place_at $inst $x $y $orientation
 }
