@@ -79,3 +79,21 @@ set region_density_limit 0.65
 
 # Timing repair
 set setup_repair_margin 0
+
+# Clock tree
+# The kit estimates clock wires at 51 ohm/um, more than M2 has, while the tree
+# is routed on M4 and above, so clock wires are estimated with M5's values
+# (19 ohm/um).
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_repair_margin 10
+set cfg_clk_chain_limit 24
+set clock_balance_step 20
+
+# Global route
+set clock_bottom M4
+set route_adjustment 0.25
+
+# Detailed route
+set detail_route_time_limit 4500

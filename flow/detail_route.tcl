@@ -1,0 +1,48 @@
+# Nephrite-PE detailed route
+
+source flow/corners.tcl
+set in_dir $flow_dir/global_route
+set out_dir $flow_dir/detail_route
+file mkdir $out_dir
+
+# Read the global routes
+read_db $in_dir/$design.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Clear the stop file of an earlier route
+file delete -force $out_dir/stop
+
+# Route in detail
+detailed_route -output_drc $out_dir/drc.rpt -bottom_routing_layer $signal_bottom \
+  -top_routing_layer $signal_top -verbose 1 {*}$route_options
+report_wire_length -summary -detailed_route
+
+# Save the routes
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+puts "detail_route: saved $out_dir/$design.odb"
+
+# Extract and report timing at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$design.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $out_dir/$design.spef
+}
+set report $out_dir/timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -max -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 3 -format summary -digits 1 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 3 -format summary -digits 1 >> $report
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/limits.rpt
+report_clock_skew -setup -digits 1 > $out_dir/tree.rpt
+report_clock_skew -hold -digits 1 >> $out_dir/tree.rpt
+report_design_area
+puts "detail_route: [llength [[ord::get_db_block] getInsts]] cells"
