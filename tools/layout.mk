@@ -43,3 +43,20 @@ place-picture: $(PLACE_DIR)/nephrite_pe.odb
 	@PICTURE_DEF=$(PLACE_DIR)/nephrite_pe.def PICTURE_PNG=$(realpath $(PLACE_DIR))/nephrite_pe.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 	@echo "place-picture: wrote $(PLACE_DIR)/nephrite_pe.png"
+
+# Final views
+# The routed database is copied first, because the route stage may write it again.
+FINAL_DIR := $(FLOW_BUILD)/final
+
+.PHONY: final
+final: $(FINAL_DIR)/nephrite_pe.odb
+
+$(FINAL_DIR)/routed.odb: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/final.tcl flow/settings.tcl
+	@echo "final: laypnr, log in $(FINAL_DIR)/final.log"
+	@$(LAYPNR) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@grep -h '^final:\|DPL-0001' $(FINAL_DIR)/final.log
