@@ -1,4 +1,4 @@
-# Layout through placement
+# Layout
 
 FLOW_BUILD ?= build/flow
 export FLOW_BUILD
@@ -6,10 +6,16 @@ LAYOUT_THREADS ?= 8
 LAYPNR := laypnr -exit -no_splash -threads $(LAYOUT_THREADS)
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
 PLACE_DIR := $(FLOW_BUILD)/place
+CTS_DIR := $(FLOW_BUILD)/cts
+GLOBAL_ROUTE_DIR := $(FLOW_BUILD)/global_route
+DETAIL_ROUTE_DIR := $(FLOW_BUILD)/detail_route
 LAYOUT_COMMON := flow/settings.tcl flow/load.tcl constraints/nephrite_pe.func.sdc
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: floorplan place floorplan-check
+ROUTE_COMMON := flow/settings.tcl flow/corners.tcl constraints/nephrite_pe.func.sdc tools/layout_options.tcl
+ROUTE_LAYPNR := LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYPNR)
+
+.PHONY: floorplan place floorplan-check cts global-route detail-route
 
 floorplan: $(FLOORPLAN_DIR)/nephrite_pe.odb
 
@@ -36,6 +42,38 @@ $(PLACE_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/nephrite_pe.odb flow/place.tcl fl
 floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DIR)/nephrite_pe.def
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def
+
+cts: $(CTS_DIR)/nephrite_pe.odb
+
+$(CTS_DIR)/nephrite_pe.odb: $(PLACE_DIR)/nephrite_pe.odb flow/cts.tcl $(ROUTE_COMMON)
+	@mkdir -p $(CTS_DIR)
+	@echo "cts: laypnr, log in $(CTS_DIR)/cts.log"
+	@$(ROUTE_LAYPNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -h '^cts: [0-9]\|^cts: slow\|^cts: fast\|CTS-0901' $(CTS_DIR)/cts.log
+	@head -4 $(CTS_DIR)/timing.rpt
+
+global-route: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb
+
+$(GLOBAL_ROUTE_DIR)/nephrite_pe.odb: $(CTS_DIR)/nephrite_pe.odb flow/global_route.tcl $(ROUTE_COMMON)
+	@mkdir -p $(GLOBAL_ROUTE_DIR)
+	@echo "global-route: laypnr, log in $(GLOBAL_ROUTE_DIR)/global_route.log"
+	@$(ROUTE_LAYPNR) -log $(GLOBAL_ROUTE_DIR)/global_route.log flow/global_route.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(GLOBAL_ROUTE_DIR)/global_route.log; exit 1; }
+	@grep -h 'GRT-9010\|GRT-9011\|GRT-0018\|^global_route: [0-9]' $(GLOBAL_ROUTE_DIR)/global_route.log
+	@head -4 $(GLOBAL_ROUTE_DIR)/timing.rpt
+
+# Touching $(DETAIL_ROUTE_DIR)/stop ends a detailed route early, with its violations left.
+detail-route: $(DETAIL_ROUTE_DIR)/nephrite_pe.odb
+
+$(DETAIL_ROUTE_DIR)/nephrite_pe.odb: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb flow/detail_route.tcl $(ROUTE_COMMON)
+	@mkdir -p $(DETAIL_ROUTE_DIR)
+	@echo "detail-route: laypnr, log in $(DETAIL_ROUTE_DIR)/detail_route.log"
+	@$(ROUTE_LAYPNR) -log $(DETAIL_ROUTE_DIR)/detail_route.log flow/detail_route.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(DETAIL_ROUTE_DIR)/detail_route.log; exit 1; }
+	@grep -h 'DRT-0199' $(DETAIL_ROUTE_DIR)/detail_route.log | tail -1
+	@grep -h '^Total wire length =\|^detail_route: [0-9]' $(DETAIL_ROUTE_DIR)/detail_route.log
+	@head -4 $(DETAIL_ROUTE_DIR)/timing.rpt
 
 # Pictures are drawn by OpenROAD from the DEF.
 .PHONY: place-picture
