@@ -64,3 +64,10 @@ equivalence-place: $(FLOW_BUILD)/place/nephrite_pe.odb
 	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput (\[15:0\]) scan_out;/wire $$1 scan_out;/' \
 	  $(FLOW_BUILD)/place/nephrite_pe.v > $(FLOW_BUILD)/place/nephrite_pe.scan_off.v
 	$(call run_equivalence,$(FLOW_BUILD)/place/nephrite_pe.scan_off.v,equivalence_place,--remove-port scan_out,echo "constants: {scan_en: 0}";)
+
+# The routed netlist carries the scan chains and the repair's buffers
+.PHONY: equivalence-route
+equivalence-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	@perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput (\[15:0\]) scan_out;/wire $$1 scan_out;/' \
+	  $(FLOW_BUILD)/detail_route/nephrite_pe.v > $(FLOW_BUILD)/detail_route/nephrite_pe.scan_off.v
+	$(call run_equivalence,$(FLOW_BUILD)/detail_route/nephrite_pe.scan_off.v,equivalence_route,--remove-port scan_out,echo "constants: {scan_en: 0}";)
