@@ -12,7 +12,7 @@ THREADS ?= 4
 # Tool recipes
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: help ci test-model test-scripts image check-image test-unit bench bench-ci full-jobs early vt-mix figures
+.PHONY: help ci test-model test-scripts image check-image test-unit bench bench-ci full-jobs early vt-mix figures check-route
 
 help:
 	@echo "make ci          everything that continuous integration runs"
@@ -20,7 +20,9 @@ help:
 	@echo "make image       rebuild the microcode image and vectors in tests/cases"
 	@echo "make test-unit   unit testbenches"
 	@echo "make bench       sign-off bench on the RTL"
-	@echo "make synth, floorplan, place   the layout flow through placement"
+	@echo "make synth, floorplan, place, cts, global-route, detail-route   the layout flow"
+	@echo "make check-route  router violations and slack of the routed design"
+	@echo "make figures     the document figures from the last flow run"
 
 # Model
 test-model:
@@ -28,7 +30,7 @@ test-model:
 
 # Project scripts on their own small cases
 test-scripts:
-	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan
+	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check
 
 image:
 	$(PYTHON) -m model.build --out tests/cases
@@ -70,5 +72,9 @@ figures: $(PLACE_DIR)/nephrite_pe.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/placement.log 2>&1
 	convert build/figures/placement.png -resize 420x -colors 32 -strip doc/figures/placement.png
 
-ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place
+# Router violations and extracted slack of the routed design, against the open items
+check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	$(PYTHON) scripts/check_route.py $(FLOW_BUILD)/detail_route
+
+ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route equivalence-route
 	@echo "ci: all steps passed"

@@ -264,7 +264,8 @@ core                (15,251 um2 of cells + 8,989 um2 of macros) / 0.63 = 38,476 
                     232.2 um tall at 1.4
 die                 the core with 1.08 um on every side, 167.9 x 234.4 um
 register file       three facing pairs of 2 x 8.36 um macros with a 10 um pin channel, 6 um between pairs,
-                    92.2 um wide; two rows of 33.6 um with 12 um between them, 79.2 um tall
+                    92.2 um wide; two rows of 33.6 um with 12 um between them, 79.2 um tall, then each row
+                    moved onto the M4 track grid, 81.1 um tall
 microcode store     a facing pair of 16.72 x 84 um macros with a 10 um pin channel in each north corner,
                     43.4 um wide
 halos               2 um around every macro
@@ -312,6 +313,14 @@ M9 mesh of 1.6 um straps at 21.6 um, with the supply pins on M9. The M5 pitch is
 twelve register-file macros draw 24 mW in 92 x 79 um. The macros join the grid through their M4 pins and M5. Static
 IR drop must stay within 2.5% a rail, with 2.0 mW for each register-file macro and 3.5 mW for the active microcode
 macro.
+
+Clock tree
+~~~~~~~~~~
+
+One tree serves ``clk`` and ``cfg_clk`` together. The 16 macro clock pins are taken off ``clk`` before the tree is
+built, then each is hung on a leaf of the register tree through a buffer of its own, moved up the tree until it
+reaches the registers' mean arrival. ``cfg_clk`` has few registers and so a shallow tree, and a chain of buffers at
+its port brings its mean arrival to that of ``clk``. Clock nets route on M4 to M7.
 
 Timing budgets
 --------------

@@ -23,6 +23,7 @@ report_wire_length -summary -detailed_route
 # The database is written ahead of extraction, which drops the router's patches.
 write_db $out_dir/$design.odb
 write_def $out_dir/$design.def
+write_verilog -remove_cells [list $tap_cell] $out_dir/$design.v
 puts "detail_route: saved $out_dir/$design.odb"
 
 # Extract and report timing at both corners
