@@ -63,14 +63,14 @@ early: $(PLACE_DIR)/nephrite_pe.odb
 vt-mix: $(PLACE_DIR)/nephrite_pe.odb
 	$(PYTHON) scripts/vt_mix.py --report-only $(PLACE_DIR)/nephrite_pe.def | tee $(PLACE_DIR)/vt_mix.rpt
 
-# Figures of the documents, from the floorplan and placement of the last flow run (needs ImageMagick)
-figures: $(PLACE_DIR)/nephrite_pe.odb
+# Figures of the documents, from the floorplan and the routed design of the last flow run (needs ImageMagick)
+figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	@mkdir -p build/figures doc/figures
 	PICTURE_DEF=$(FLOORPLAN_DIR)/nephrite_pe.def PICTURE_PNG=$(CURDIR)/doc/figures/floorplan.png PICTURE_WIDTH=360 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/floorplan.log 2>&1
-	PICTURE_DEF=$(PLACE_DIR)/nephrite_pe.def PICTURE_PNG=$(CURDIR)/build/figures/placement.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/placement.log 2>&1
-	convert build/figures/placement.png -resize 420x -colors 32 -strip doc/figures/placement.png
+	PICTURE_DEF=$(FLOW_BUILD)/detail_route/nephrite_pe.def PICTURE_PNG=$(CURDIR)/build/figures/layout.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/layout.log 2>&1
+	convert build/figures/layout.png -resize 420x -colors 32 -strip doc/figures/layout.png
 
 # Router violations and extracted slack of the routed design, against the open items
 check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb

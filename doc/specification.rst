@@ -255,7 +255,7 @@ result port on the east edge, and the lanes and the adder crowd around the regis
    :width: 300
    :alt: floorplan of nephrite_pe to scale
 
-   The floorplan to scale, from the floorplan of the flow run ``place-4`` (commit ``2b2ad89``). North is up.
+   The floorplan to scale, from the flow run of commit ``1f921db``. North is up.
 
 =================== ==================================================================================
 Item                Derivation

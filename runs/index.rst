@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run of the flow that decided something has a row here, and a record where the row names one. Slack is in
-ps at the slow corner with the functional constraints, before a clock tree (ideal clocks). Cells count every
+ps at the slow corner with the functional constraints, with ideal clocks before the clock tree and propagated
+clocks with extracted parasitics after routing, where hold is the worst of both corners. Cells count every
 instance of the database, taps and macros included, and area is the placed standard-cell and macro area in um2.
-Hold, global-route overflow and router DRC are not reached before routing.
+Hold, global-route overflow and router DRC are not reached before routing. The route runs that led to route-ci
+are in their record.
 
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 Run          Commit       Stage      clk WNS  clk TNS    Hold   Overflow DRC   Area    Cells    Record
@@ -20,6 +22,7 @@ place-3      ``8125984``  placement  +37.9    0          n/a    n/a      n/a   2
 place-4      ``2b2ad89``  placement  +33.9    0          n/a    n/a      n/a   26,082  119,383  ``place-01-setup-timing.rst``
 ci-057a94e   ``057a94e``  placement  +33.9    0          n/a    n/a      n/a   n/r     119,383
 ci-187026c   ``187026c``  placement  +35.1    0          n/a    n/a      n/a   n/r     119,387
+route-ci     ``1f921db``  route      +22.1    0          +8.2   0        0     26,934  131,003  ``route-01-first-route.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
