@@ -67,3 +67,14 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk registers to cfg_clk registers"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI4-Lite protection bits are accepted and ignored, as the interface states"
