@@ -22,6 +22,11 @@ write_def $out_dir/global.def
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 
+# Buffer every port
+# A buffer at each port gives the integrator one known load and drive, and the
+# inputs under case analysis (scan_en) already have their own buffer tree.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

@@ -520,7 +520,12 @@ def check_scan(design, masters, settings, failures):
                 break
             seen.add(inst)
             if inst.startswith("scan_out_buffer_"):
-                out = [pin for i, pin in design["nets"].get(drives.get(inst), []) if i == "PIN"]
+                # Step through the port buffer, if the flow added one, to the scan output
+                out_net = drives.get(inst)
+                out = [pin for i, pin in design["nets"].get(out_net, []) if i == "PIN"]
+                while not out and len(repeaters.get(out_net, [])) == 1:
+                    out_net = drives.get(repeaters[out_net][0])
+                    out = [pin for i, pin in design["nets"].get(out_net, []) if i == "PIN"]
                 ended = bool(out) and out[0].startswith("scan_out[")
                 break
             if inst.startswith("scan_lockup_"):
