@@ -23,6 +23,8 @@ help:
 	@echo "make synth, floorplan, place, cts, global-route, detail-route   the layout flow"
 	@echo "make check-route  router violations and slack of the routed design"
 	@echo "make figures     the document figures from the last flow run"
+	@echo "make gds         the final views and the GDS"
+	@echo "make signoff     the whole sign-off run with the project's own scripts (about an hour)"
 
 # Model
 test-model:
@@ -75,6 +77,18 @@ figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 # Router violations and extracted slack of the routed design, against the open items
 check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD)/detail_route
+
+# Final GDS, streamed by KLayout
+PYTHON_EXE ?= python3
+.PHONY: gds signoff
+gds: $(FLOW_BUILD)/final/nephrite_pe.gds
+
+$(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_BUILD)/final/nephrite_pe.def --out $@
+
+# Whole sign-off from a clean checkout, with the project's own scripts (outside CI)
+signoff: gds check-route vt-mix floorplan-check scan-shift scan-shift-negative reset-x
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
 ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route equivalence-route
 	@echo "ci: all steps passed"
