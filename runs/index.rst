@@ -23,11 +23,14 @@ place-4      ``2b2ad89``  placement  +33.9    0          n/a    n/a      n/a   2
 ci-057a94e   ``057a94e``  placement  +33.9    0          n/a    n/a      n/a   n/r     119,383
 ci-187026c   ``187026c``  placement  +35.1    0          n/a    n/a      n/a   n/r     119,387
 route-ci     ``1f921db``  route      +22.1    0          +8.2   0        0     26,934  131,003  ``route-01-first-route.rst``
+signoff-01   ``548e7c6``  sign-off   +29.4    0          -2.7   0        0     n/r     424,276  ``signoff-01-first-run.rst``
+route-bp     ``02341d1``  route      +15.1    0          +10.1  0        0     n/r     n/r      ``signoff-02-port-buffers.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
 the same commit without timing repair at placement. n/r means not recorded. The CI run on ``057a94e`` placed an
-unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly. The run on ``187026c`` ends each scan
+unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly. The sign-off row gives sign-off's own
+slack, and its cell count includes the fill. The run on ``187026c`` ends each scan
 chain at the output of its own index, which moved the placement slightly.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
