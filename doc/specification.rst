@@ -303,7 +303,8 @@ clocks and resets          corners
 ``scan_*``                 south
 ========================== ============================== =============================================
 
-Signals use M1 to M7. M8 and M9 carry power only.
+Every input and output has a buffer placed at its pin, so the integrator sees one known load and drive. Signals
+use M1 to M7. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
