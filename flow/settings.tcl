@@ -38,6 +38,9 @@ set m6_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
+set m7_strap_width 0.544
+# 32 nm cuts at 78 nm leave 46 nm between V6 cuts
+set m6_m7_cut_pitch 0.078
 set supply_pin_layer M9
 set mesh_resistance_m8 8.4e-3
 set mesh_resistance_m9 8.9e-3
