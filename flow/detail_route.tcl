@@ -43,6 +43,13 @@ foreach scene {slow fast} {
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/limits.rpt
+# Limits on the scan_en tree too, which the functional constant hides
+unset_case_analysis [get_ports scan_en]
+set limits_file [open $out_dir/limits.rpt a]
+puts $limits_file "scan_en free:"
+close $limits_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 report_clock_skew -setup -digits 1 > $out_dir/tree.rpt
 report_clock_skew -hold -digits 1 >> $out_dir/tree.rpt
 report_design_area

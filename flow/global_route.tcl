@@ -37,6 +37,14 @@ repair_timing -hold -hold_margin $hold_repair_margin
 # the lanes, so setup is repaired once more with them in place.
 repair_timing -setup -setup_margin $setup_repair_margin
 
+# Repair slew and load on the scan_en tree
+# The functional SDC holds scan_en at 0, so timing sees its tree as constant,
+# computes no slew on it and repairs none. Sign-off checks slew on every net
+# in both modes, so the tree is repaired here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize and route the changes
 global_connect
 detailed_placement
