@@ -98,3 +98,19 @@ $(FINAL_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/final.tcl flow/settin
 	@$(LAYPNR) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@grep -h '^final:\|DPL-0001' $(FINAL_DIR)/final.log
+
+# Hand-off views
+# Each corner's timing view comes from a session of its own; the slow session
+# also writes the abstract LEF, the netlist, the SDC and the parasitics.
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nephrite_pe_$(corner).lib)
+
+$(VIEWS_DIR)/nephrite_pe_%.lib: $(FINAL_DIR)/nephrite_pe.odb $(FLOW_BUILD)/detail_route/nephrite_pe.odb flow/views.tcl flow/settings.tcl constraints/nephrite_pe.func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: laypnr at the $* corner, log in $(VIEWS_DIR)/views_$*.log"
+	@VIEW_CORNER=$* $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -h '^views:' $(VIEWS_DIR)/views_$*.log

@@ -87,7 +87,8 @@ reset-x:
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 4
 SCAN_SEED ?= 1
-SCAN_PLACED := build/flow/place
+SCAN_NETLIST ?= $(FLOW_BUILD)/place/nephrite_pe.v
+SCAN_FLOW_LOG ?= $(FLOW_BUILD)/place/place.log
 SCAN_BROKEN_CHAIN ?= 3
 SCAN_BROKEN_POSITION ?= 700
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -98,16 +99,21 @@ timeout 300 poppy sim --timescale 1ns/1ps -nospecify --threads $(SCAN_THREADS) -
   $(1) tb/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.txt +seed=$(SCAN_SEED)
 endef
 
-.PHONY: scan-prepare scan-shift scan-shift-negative
+.PHONY: scan-prepare scan-shift scan-shift-negative scan-shift-routed
 
-# Copy the placed netlist, which the flow may rewrite, and trace its chains
+# The same shift through every chain of the routed netlist, with the tree and repair buffers
+scan-shift-routed: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	$(MAKE) scan-shift SCAN_DIR=build/scan-routed SCAN_NETLIST=$(FLOW_BUILD)/detail_route/nephrite_pe.v
+
+# Copy the netlist (the placed one unless SCAN_NETLIST names another), which the
+# flow may rewrite, and trace its chains against the stitching report of placement
 # The kit models RVT cells only, so the LVT and SLVT cells are renamed copies of them.
 scan-prepare:
 	@mkdir -p $(SCAN_DIR)/place $(SCAN_DIR)/models
-	@echo "scan-prepare: copying the placed netlist"
-	@cp $(SCAN_PLACED)/nephrite_pe.v $(SCAN_DIR)/place/nephrite_pe.v.part
+	@echo "scan-prepare: copying $(SCAN_NETLIST)"
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/place/nephrite_pe.v.part
 	@mv $(SCAN_DIR)/place/nephrite_pe.v.part $(SCAN_DIR)/place/nephrite_pe.v
-	@cp $(SCAN_PLACED)/place.log $(SCAN_DIR)/place/place.log
+	@cp $(SCAN_FLOW_LOG) $(SCAN_DIR)/place/place.log
 	@for flavour in L SL; do \
 	  for file in $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
