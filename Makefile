@@ -24,6 +24,8 @@ help:
 	@echo "make check-route  router violations and slack of the routed design"
 	@echo "make figures     the document figures from the last flow run"
 	@echo "make gds         the final views and the GDS"
+	@echo "make views       the hand-off views: abstract LEF, Liberty for each corner, netlist, SPEF, SDC"
+	@echo "make scan-shift-routed   the scan shift simulation on the routed netlist"
 	@echo "make signoff     the whole sign-off run with the project's own scripts (about an hour)"
 
 # Model
@@ -87,8 +89,8 @@ $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_BUILD)/final/nephrite_pe.def --out $@
 
 # Whole sign-off from a clean checkout, with the project's own scripts (outside CI)
-signoff: gds check-route vt-mix floorplan-check scan-shift scan-shift-negative reset-x
+signoff: gds views check-route vt-mix floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
-ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route equivalence-route
+ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route scan-shift-routed equivalence-route
 	@echo "ci: all steps passed"
