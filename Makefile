@@ -88,9 +88,10 @@ gds: $(FLOW_BUILD)/final/nephrite_pe.gds
 $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_BUILD)/final/nephrite_pe.def --out $@
 
-# Whole sign-off from a clean checkout, with the project's own scripts (outside CI)
+# Whole sign-off from a clean checkout, with the project's own scripts (outside CI);
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 signoff: gds views check-route vt-mix floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
 
 ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route scan-shift-routed equivalence-route
 	@echo "ci: all steps passed"

@@ -248,7 +248,14 @@ Floorplan
 ---------
 
 The die is sized from the first synthesis at 63% utilization and a height to width of 1.4, and it is fixed at RTL
-freeze. The data flows from the operand port on the west edge through the register file at the centre to the
+freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``a98a3de``, the last commit that changes ``rtl/``. At 63% utilization and a height to
+width of 1.4 it gave a core of 165.78 x 232.20 um (38,494 um2) and a die of 167.94 x 234.36 um (39,358 um2). After
+freeze an RTL change needs a reason from a report, a review or a failing test, written in its commit message. The data flows from the operand port on the west edge through the register file at the centre to the
 result port on the east edge, and the lanes and the adder crowd around the register file.
 
 .. figure:: figures/floorplan.png
@@ -438,6 +445,13 @@ Run                    Contents
 ``flow``               gaps on ``op_valid``, held and random ``res_ready``, back-to-back jobs
 ``image_entries``      the image's other test entries against the model's vectors
 ====================== =====================================================================================
+
+The ``registers`` run ends with a word write while ``scan_en`` is high. In the RTL the write is refused; in the
+stitched netlist ``scan_en`` shifts every chain, so the same stimulus has no functional meaning there. The bench
+holds ``scan_en`` high for 64 cycles first and watches the scan outputs, which the RTL ties low: only where none
+moved does it make the write and check the refusal, so that check runs on the RTL and not on a netlist. A netlist
+whose scan outputs all stayed low would take the RTL's path and fail. The port monitors rest while ``scan_en`` is
+high. Both resets then act, and on either view the store must still hold its old word.
 
 Full jobs on both curves (``+test=job_bls`` and ``+test=job_bn``) take about a million cycles each and run in CI
 outside the sign-off bench. Unit testbenches in ``tests/unit`` check the lane, the adder, the unpacker, the packer,

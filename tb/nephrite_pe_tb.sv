@@ -1399,21 +1399,7 @@ module nephrite_pe_tb;
       write_ok(ADDR_IRQ_STATUS, 32'h3);
     end
 
-    // Refuse a word write while scan_en is high
-    note("checking a word write with scan_en high");
     set_entry(PROBE_ENTRY);
-    stage_probe(1'b1);
-    step_clk();
-    scan_en <= 1'b1;
-    write_expect(ADDR_UCODE_DATA3, probe_word(1'b1) >> 96, RESP_SLVERR, "UCODE_DATA3 with scan_en high");
-    step_clk();
-    scan_en <= 1'b0;
-    wait_clk(4);
-    read_expect(ADDR_UCODE_ADDR, PROBE_ENTRY, "UCODE_ADDR after a refused word write");
-    commit();
-    probe_store(variant, "probe after the scan_en refusal");
-    if (variant != 0)
-      fail("a word write went into the store with scan_en high");
 
     // Meet the first beat of a job with a word write
     note("sweeping a word write against the first beat of a job");
@@ -1451,6 +1437,61 @@ module nephrite_pe_tb;
                        word_response, variant));
       restore_probe(1'b0);
     end
+
+    // Last, since the stitched netlist leaves no functional state behind it
+    scan_en_word_write();
+  endtask
+
+  // A word write with scan_en high
+  // In the RTL, scan_en blocks the store's write port and the word write is answered SLVERR. In the stitched
+  // netlist, scan_en shifts every scan chain instead, the AXI handshake is not defined, and the design holds no
+  // functional state until both resets have acted. The two are told apart at the scan outputs, which the RTL ties
+  // low and the netlist drives from the chains' last flops: the refusal is checked only where no scan output
+  // moved in 64 cycles of scan_en. A netlist whose outputs all stay low takes the RTL's path and fails there. The
+  // port monitors rest while scan_en is high and wake with both resets low. Both resets then act, and the store
+  // must still hold the old word at PROBE_ENTRY: no word reached it through the write or the shift.
+  task automatic scan_en_word_write();
+    int variant;
+    bit shifted;
+    note("checking a word write with scan_en high");
+    set_entry(PROBE_ENTRY);
+    stage_probe(1'b1);
+    step_clk();
+    monitor_on = 1'b0;
+    scan_en <= 1'b1;
+    shifted = 1'b0;
+    repeat (64) begin
+      @(negedge clk);
+      if (scan_out !== '0)
+        shifted = 1'b1;
+    end
+    if (!shifted) begin
+      write_expect(ADDR_UCODE_DATA3, probe_word(1'b1) >> 96, RESP_SLVERR, "UCODE_DATA3 with scan_en high");
+      step_clk();
+      scan_en <= 1'b0;
+      wait_clk(4);
+      read_expect(ADDR_UCODE_ADDR, PROBE_ENTRY, "UCODE_ADDR after a refused word write");
+    end else begin
+      note("the scan outputs moved with scan_en high, so the chains shift here; the refusal is the RTL's");
+    end
+    step_cfg();
+    rst_n <= 1'b0;
+    cfg_rst_n <= 1'b0;
+    wait_clk(2);
+    scan_en <= 1'b0;
+    wait_cfg(2);
+    wait_clk(4);
+    monitor_on = 1'b1;
+    wait_clk(8);
+    step_cfg();
+    rst_n <= 1'b1;
+    cfg_rst_n <= 1'b1;
+    wait_clk(4);
+    set_entry(PROBE_ENTRY);
+    commit();
+    probe_store(variant, "probe after the scan_en case and both resets");
+    if (variant != 0)
+      fail("a word reached the store with scan_en high");
   endtask
 
   // rst_n alone
