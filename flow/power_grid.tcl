@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap
 set m7_offset [expr {$mesh_pitch / 4 + ($mesh_width - $m7_strap_width) / 2}]
 set m7_spacing [expr {$mesh_width + $mesh_spacing - $m7_strap_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_spacing -pitch $mesh_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 
 # Vias between layers

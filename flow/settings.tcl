@@ -38,6 +38,10 @@ set m6_strap_pitch 5.4
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
+# M8 straps at half the mesh pitch, so that current on the M7 straps runs at
+# most 5.4 um to an M8 strap: with M8 at 21.6 um, static drop at the register
+# file reached 2.83% of VDD in sign-off, against 2.5%.
+set m8_strap_pitch 10.8
 set m7_strap_width 0.544
 # 32 nm cuts at 78 nm leave 46 nm between V6 cuts
 set m6_m7_cut_pitch 0.078
