@@ -24,6 +24,7 @@ help:
 	@echo "make check-route  router violations and slack of the routed design"
 	@echo "make figures     the document figures from the last flow run"
 	@echo "make gds         the final views and the GDS"
+	@echo "make vt-mix-routed   the Vt mix of the routed design, judged"
 	@echo "make views       the hand-off views: abstract LEF, Liberty for each corner, netlist, SPEF, SDC"
 	@echo "make scan-shift-routed   the scan shift simulation on the routed netlist"
 	@echo "make signoff     the whole sign-off run with the project's own scripts (about an hour)"
@@ -67,6 +68,11 @@ early: $(PLACE_DIR)/nephrite_pe.odb
 vt-mix: $(PLACE_DIR)/nephrite_pe.odb
 	$(PYTHON) scripts/vt_mix.py --report-only $(PLACE_DIR)/nephrite_pe.def | tee $(PLACE_DIR)/vt_mix.rpt
 
+# Vt mix of the routed design, judged against the product mix
+.PHONY: vt-mix-routed
+vt-mix-routed: $(FLOW_BUILD)/final/nephrite_pe.odb
+	$(PYTHON) scripts/vt_mix.py $(FLOW_BUILD)/final/nephrite_pe.def | tee $(FLOW_BUILD)/final/vt_mix.rpt
+
 # Figures of the documents, from the floorplan and the routed design of the last flow run (needs ImageMagick)
 figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	@mkdir -p build/figures doc/figures
@@ -90,7 +96,7 @@ $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts
 
 # Whole sign-off from a clean checkout, with the project's own scripts (outside CI);
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: gds views check-route vt-mix floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
+signoff: gds views check-route vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
 
 ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route scan-shift-routed equivalence-route
