@@ -145,7 +145,7 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - ``clk`` to ``cfg_clk`` skew at the boundary is neither stated nor timed
      - serious
      - The interface states the skew that the integrator must hold; hold is closed with it after the clock tree
-     - open: hold at the fast corner is timed after the clock tree
+     - sign-off ``slack`` at the fast corner on the routed layout, +8.1 ps (run record "Third whole sign-off run: SIGNOFF PASS")
    * - T5
      - lines are multiplied as full Fp12 values and f is squared by the general routine, about 12% of a job
      - serious

@@ -262,7 +262,8 @@ result port on the east edge, and the lanes and the adder crowd around the regis
    :width: 300
    :alt: floorplan of nephrite_pe to scale
 
-   The floorplan to scale, from the flow run of commit ``1f921db``. North is up.
+   The floorplan to scale, from the flow run of commit ``5d62aa8`` (the same picture as at ``1f921db``). North is
+   up.
 
 =================== ==================================================================================
 Item                Derivation
@@ -316,14 +317,15 @@ use M1 to M7. M8 and M9 carry power only.
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails under the rows, M5 straps at a pitch of 2.7 um, M6 straps at 5.4 um, and an M8 and
-M9 mesh of 1.6 um straps at 21.6 um, with the supply pins on M9. M7 straps of 0.544 um lie under the M9 straps and
-carry the current from M6 to M8, so that no via stack from M6 to M9 leaves an M7 landing wider than the 0.64 um
-maximum; they take about 6% of the M7 tracks. The vias from M6 to M7 stand at a cut pitch of 78 nm, for the 45 nm
-V6 spacing. The M5 pitch is half the usual one because the
-twelve register-file macros draw 24 mW in 92 x 79 um. The macros join the grid through their M4 pins and M5. Static
-IR drop must stay within 2.5% a rail, with 2.0 mW for each register-file macro and 3.5 mW for the active microcode
-macro.
+The grid has M1 and M2 rails under the rows, M5 straps at a pitch of 2.7 um, M6 straps at 5.4 um, M8 straps of
+1.6 um at 10.8 um and M9 straps of 1.6 um at 21.6 um, with the supply pins on M9. M7 straps of 0.544 um lie under
+the M9 straps and carry the current from M6 to M8, so that no via stack from M6 to M9 leaves an M7 landing wider
+than the 0.64 um maximum; they take about 6% of the M7 tracks. The M8 pitch is half the M9 pitch so that current
+runs at most 5.4 um along an M7 strap; at 21.6 um the static drop at the register file was 2.83% (run record "Grid
+straps on M7, the scan_en tree and the second whole run"). The vias from M6 to M7 stand at a cut pitch of 78 nm, for the 45 nm V6 spacing. The M5 pitch is half
+the usual one because the twelve register-file macros draw 24 mW in 92 x 79 um. The macros join the grid through
+their M4 pins and M5. Static IR drop must stay within 2.5% a rail, with 2.0 mW for each register-file macro and
+3.5 mW for the active microcode macro.
 
 Clock tree
 ~~~~~~~~~~

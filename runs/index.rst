@@ -25,6 +25,11 @@ ci-187026c   ``187026c``  placement  +35.1    0          n/a    n/a      n/a   n
 route-ci     ``1f921db``  route      +22.1    0          +8.2   0        0     26,934  131,003  ``route-01-first-route.rst``
 signoff-01   ``548e7c6``  sign-off   +29.4    0          -2.7   0        0     n/r     424,276  ``signoff-01-first-run.rst``
 route-bp     ``02341d1``  route      +15.1    0          +10.1  0        0     n/r     n/r      ``signoff-02-port-buffers.rst``
+route-m7     ``258c7f6``  route      +20.2    0          +4.7   0        0     n/r     133,609  ``signoff-03-grid-straps.rst``
+route-se     ``5e2a25c``  route      +21.9    0          +5.6   0        0     n/r     133,638  ``signoff-03-grid-straps.rst``
+signoff-03   ``7e57cc8``  sign-off   +28.8    0          +2.5   0        0     17,963  418,709  ``signoff-03-grid-straps.rst``
+route-m8     ``5d62aa8``  route      +25.8    0          +8.2   0        0     n/r     132,508  ``signoff-04-whole-run.rst``
+signoff-04   ``5d62aa8``  sign-off   +35.0    0          +8.1   0        0     17,891  420,278  ``signoff-04-whole-run.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -32,5 +37,9 @@ the same commit without timing repair at placement. n/r means not recorded. The 
 unchanged netlist (104,190 synthesized cells) and repeated place-4 exactly. The sign-off row gives sign-off's own
 slack, and its cell count includes the fill. The run on ``187026c`` ends each scan
 chain at the output of its own index, which moved the placement slightly.
+
+The runs route-m7, route-se and route-m8 are the flow at those commits, through detailed routing with 8 threads;
+their cell count is that of the routed database before fill. signoff-03 judged the layout of route-se, and
+signoff-04 that of route-m8.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
