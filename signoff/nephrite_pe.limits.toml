@@ -14,7 +14,8 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 
 # macro power for IR analysis: 2.0 mW per register-file macro, 3.5 mW for the active microcode macro.
-# The setting is per macro, so each of the four microcode macros carries the active one's 3.5 mW.
+# The setting applies to every instance of a macro, so all four microcode macros carry the active
+# one's 3.5 mW: a conservative bound, since the active macro can be any of the four.
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0, fakeram_256x128 = 3.5 }
 
@@ -70,3 +71,9 @@ output_ns = [0.0, 0.680]
 [[goal]]
 figure = "bench_fp12_mul_cycles"
 max = 2500
+
+# die outline fixed at RTL freeze: 167.94 x 234.36 um, from 63% starting utilization at height:width 1.4
+[[goal]]
+figure = "die_area_um2"
+min = 39350
+max = 39360
