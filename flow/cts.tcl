@@ -159,6 +159,13 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains by clock leaf
+source flow/scan_hops.tcl
+report_scan_hops $out_dir/scan_hops_stitched.tsv
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+report_scan_hops $out_dir/scan_hops.tsv
+
 # Report timing before repair
 report_worst_slack -max -digits 1 > $out_dir/before_repair.rpt
 report_worst_slack -min -digits 1 >> $out_dir/before_repair.rpt
@@ -208,6 +215,5 @@ report_design_area
 puts "cts: [llength [$block getInsts]] cells"
 
 # Save the tree
-write_db $out_dir/$design.odb
-write_def $out_dir/$design.def
-puts "cts: saved $out_dir/$design.odb"
+write_db $out_dir/tree.odb
+puts "cts: saved $out_dir/tree.odb"

@@ -12,6 +12,7 @@ set design nephrite_pe
 set flow_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist $flow_dir/synth/nephrite_pe.v
 set func_sdc constraints/nephrite_pe.func.sdc
+set shift_sdc constraints/nephrite_pe.shift.sdc
 
 # Floorplan
 set utilization 0.63
@@ -94,7 +95,9 @@ set setup_repair_margin 0
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
-set hold_repair_margin 10
+# Hold is repaired to 15 ps, so that the few scan hops and port paths that
+# need buffers keep margin after routing and extraction.
+set hold_repair_margin 15
 set cfg_clk_chain_limit 24
 set clock_balance_step 20
 
