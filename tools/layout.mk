@@ -45,13 +45,18 @@ floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb
 
 cts: $(CTS_DIR)/nephrite_pe.odb
 
-$(CTS_DIR)/nephrite_pe.odb: $(PLACE_DIR)/nephrite_pe.odb flow/cts.tcl $(ROUTE_COMMON)
+$(CTS_DIR)/nephrite_pe.odb: $(PLACE_DIR)/nephrite_pe.odb flow/cts.tcl flow/scan_hops.tcl flow/scan_restitch.tcl \
+  flow/shift_hold.tcl constraints/nephrite_pe.shift.sdc $(ROUTE_COMMON)
 	@mkdir -p $(CTS_DIR)
 	@echo "cts: laypnr, log in $(CTS_DIR)/cts.log"
 	@$(ROUTE_LAYPNR) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
-	@grep -h '^cts: [0-9]\|^cts: slow\|^cts: fast\|CTS-0901' $(CTS_DIR)/cts.log
+	@grep -h '^cts: [0-9]\|^cts: slow\|^cts: fast\|CTS-0901\|^scan' $(CTS_DIR)/cts.log
 	@head -4 $(CTS_DIR)/timing.rpt
+	@echo "cts: shift-mode hold repair, laypnr, log in $(CTS_DIR)/shift_hold.log"
+	@$(LAYPNR) -log $(CTS_DIR)/shift_hold.log flow/shift_hold.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CTS_DIR)/shift_hold.log; exit 1; }
+	@grep -h '^cts: shift\|RSZ-0032' $(CTS_DIR)/shift_hold.log
 
 global-route: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb
 
