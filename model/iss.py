@@ -168,16 +168,17 @@ class Iss:
             result.beats = pack_beats(result.elements)
         return result
 
-    def run_routine(self, curve, address, registers=None, timing=True, trace=None, profile=None):
-        """Run from an address with the given registers (zero by default) and return the Result."""
+    def run_routine(self, curve, address, registers=None, timing=True, trace=None, profile=None, bases=None):
+        """Run from an address with the given registers (zero by default) and bases (zero by default) and return
+        the Result."""
         registers = list(registers) if registers is not None else [0] * REGISTERS
-        result = self._execute(curve, address, registers, timing, True, trace, profile)
+        result = self._execute(curve, address, registers, timing, True, trace, profile, bases)
         if result.emits:
             result.elements = list(result.emits[-1])
             result.beats = pack_beats(result.elements)
         return result
 
-    def _execute(self, curve, pc, registers, timing, stop_on_return, trace, profile):
+    def _execute(self, curve, pc, registers, timing, stop_on_return, trace, profile, bases=None):
         modulus = MODULUS[curve]
         twice = 2 * modulus
         bits = MONT_BITS[curve]
@@ -190,7 +191,7 @@ class Iss:
         mul_cycles = MUL_CYCLES[curve] + RESOLVE_CYCLES[curve]
 
         counter = 0
-        bases = [0, 0, 0, 0]
+        bases = [base % REGISTERS for base in bases] if bases else [0, 0, 0, 0]
         stack = []
         calls = []
         emits = []

@@ -30,6 +30,10 @@ module nephrite_pe_tb;
   localparam int FIRST_ENTRY = 40;
   localparam int SCRATCH = 900;
 
+  // Lines of ucode_entries.hex
+  localparam int FP12_MUL_1_LINE = 1;
+  localparam int FP12_MUL_LINE_LINE = 7;
+
   // Clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -2726,6 +2730,8 @@ module nephrite_pe_tb;
     clear_latencies();
     wanted = '{1, 2};
     run_records(wanted, CURVE_BN);
+    wanted = '{FP12_MUL_1_LINE};
+    run_records(wanted, CURVE_BLS);
     wanted.delete();
     for (int index = 3; index < 16; index++)
       if (entry_lines[index] != '1)
@@ -2733,6 +2739,18 @@ module nephrite_pe_tb;
     if (wanted.size() == 0)
       fail("ucode_entries.hex lists no test entry after test_fp12_mul_9");
     run_records(wanted, -1, 20000);
+
+    // Check that the product by a line ran on both curves and beat the general product
+    for (int curve = 0; curve < 2; curve++) begin
+      if (latencies[curve][FP12_MUL_LINE_LINE] < 0 || latencies[curve][FP12_MUL_1_LINE] < 0)
+        fail($sformatf("tests.hex holds no record of test_fp12_mul_line or test_fp12_mul_1 on curve %0d", curve));
+      else if (latencies[curve][FP12_MUL_LINE_LINE] >= latencies[curve][FP12_MUL_1_LINE])
+        fail($sformatf("test_fp12_mul_line took %0d cycles on curve %0d, not fewer than the %0d of test_fp12_mul_1",
+                       latencies[curve][FP12_MUL_LINE_LINE], curve, latencies[curve][FP12_MUL_1_LINE]));
+      else
+        note($sformatf("test_fp12_mul_line: %0d cycles on curve %0d, test_fp12_mul_1 %0d",
+                       latencies[curve][FP12_MUL_LINE_LINE], curve, latencies[curve][FP12_MUL_1_LINE]));
+    end
   endtask
 
   task automatic test_job(string path);

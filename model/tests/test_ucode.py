@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model import pairing as reference  # noqa: E402
 from model.curve import CURVES  # noqa: E402
-from model.asm import CTL_CALL, CTL_JUMP, Word  # noqa: E402
+from model.asm import CTL_CALL, CTL_JUMP, OP_MUL, PRED_BLS, PRED_BN, Word  # noqa: E402
 from model.iss import Iss  # noqa: E402
 from model.ucode import program  # noqa: E402
 
@@ -93,7 +93,6 @@ class Registers:
         self.values = [0] * 128
         self.values[program.ONE] = montgomery(curve, 1)
         self.values[program.RAW_ONE] = 1
-        self.values[program.EIGHT.offset] = montgomery(curve, 8)
 
     def put(self, first, values):
         for n, value in enumerate(values):
@@ -166,6 +165,96 @@ def test_miller_steps(image, iss, index):
         expected = reference.twist_frobenius(index, Q)
         assert got == [x for pair in expected for x in pair]
         say(curve.name, "twist Frobenius matches")
+
+
+# Fp6 pieces and the product by a line
+
+
+def fp6_at(curve, registers, first):
+    values = [canonical(curve, registers[first + n]) for n in range(6)]
+    return tuple((values[2 * n], values[2 * n + 1]) for n in range(3))
+
+
+def random_fp2(curve, generator):
+    return (generator.randrange(curve.p), generator.randrange(curve.p))
+
+
+def run_pieces(iss, image, index, registers, steps):
+    """Run routines one after another on one register file, each from its own address with its own bases."""
+    values = registers.values
+    for name, bases in steps:
+        result = iss.run_routine(index, image.symbols[name], values, bases=bases)
+        say(CURVES[index].name, name, result.cycles, "cycles")
+        values = result.registers
+    return values
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_fp6_pieces(image, iss, index):
+    curve = CURVES[index]
+    t = curve.tower
+    generator = random.Random(60 + index)
+    x = tuple(random_fp2(curve, generator) for _ in range(3))
+    y = tuple(random_fp2(curve, generator) for _ in range(3))
+    raw = program.RAW[0]
+
+    # Full product
+    registers = Registers(curve)
+    registers.put(0, [v for pair in x + y for v in pair])
+    values = run_pieces(iss, image, index, registers,
+                        [("fp6_products", [0, 0, 6, raw]), ("fp6_reduce", [0, 0, 0, raw])])
+    assert fp6_at(curve, values, raw) == t.fp6_mul(x, y)
+
+    # Product by y0 + y1 v
+    values = run_pieces(iss, image, index, registers,
+                        [("fp6_line_products", [0, 0, 6, raw]), ("fp6_reduce", [0, 0, 0, raw])])
+    assert fp6_at(curve, values, raw) == t.fp6_mul_01(x, y[0], y[1])
+
+    # Product by y0 at 1 (BN254) or at v (BLS12-381)
+    target = program.RAW[1] + 2 if curve.twist == "M" else raw
+    values = run_pieces(iss, image, index, registers,
+                        [("fp6_scale_products", [0, 0, 6, target]), ("fp6_scale_reduce", [0, 0, 0, target])])
+    if curve.twist == "M":
+        assert fp6_at(curve, values, program.RAW[1]) == t.fp6_mul_1(x, y[0])
+    else:
+        assert fp6_at(curve, values, raw) == t.fp6_mul_fp2(x, y[0])
+    say(curve.name, "Fp6 pieces match")
+
+
+def issued_products(image, iss, index, name, registers, bases):
+    trace = []
+    result = iss.run_routine(index, image.symbols[name], registers, trace=trace, bases=bases)
+    skipped = PRED_BN if index == 0 else PRED_BLS
+    words = [Word.decode(image.words[address]) for _, address in trace]
+    return result, sum(1 for word in words if word.op == OP_MUL and word.pred != skipped)
+
+
+@pytest.mark.parametrize("index", [0, 1], ids=CURVE_IDS)
+def test_fp12_mul_line(image, iss, index):
+    curve = CURVES[index]
+    t = curve.tower
+    generator = random.Random(70 + index)
+    P, Q = random_pairs(curve, generator)[0]
+    T = tuple(random_fp2(curve, generator) for _ in range(3))
+    f = t.fp12_from_list([generator.randrange(curve.p) for _ in range(12)])
+    for step in (reference.doubling_step(index, T, P), reference.addition_step(index, T, Q, P)):
+        line = reference.line_to_fp12(index, step[1])
+        registers = Registers(curve)
+        registers.put_fp12(program.F, f)
+        registers.put_fp12(program.LINE, line)
+        result, products = issued_products(image, iss, index, "fp12_mul_line", registers.values,
+                                           [0, program.F, program.LINE, 0])
+        assert fp12_at(curve, result.registers, program.F) == t.fp12_mul(f, line)
+        assert products == 39
+        say(curve.name, "product by a line matches:", products, "products,", result.cycles, "cycles")
+
+    # The general product, for comparison
+    registers = Registers(curve)
+    registers.put_fp12(program.F, f)
+    result, products = issued_products(image, iss, index, "fp12_mul", registers.values, [0, program.F, program.F, 0])
+    assert fp12_at(curve, result.registers, program.F) == t.fp12_mul(f, f)
+    assert products == 54
+    say(curve.name, "general product:", products, "products,", result.cycles, "cycles")
 
 
 # Test entries

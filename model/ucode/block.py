@@ -2,9 +2,7 @@
 
 from collections import deque
 
-from model.asm import B0, PRED_BN
-
-EIGHT = B0[71]
+from model.asm import PRED_BN
 
 
 class Temp:
@@ -31,7 +29,6 @@ class Block:
         self.ops = []
         self.count = 0
         self.pred = None
-        self.deferred = []
 
     def temp(self):
         self.count += 1
@@ -52,11 +49,6 @@ class Block:
         return self._op("sub", a, b, into, pred)
 
     def flush(self):
-        if self.deferred:
-            for result, x in self.deferred:
-                eight = self.mul(x, EIGHT, pred=PRED_BN)
-                self.add(result, eight, into=result, pred=PRED_BN)
-            self.deferred = []
         last = {}
         for index, (kind, d, a, b, pred) in enumerate(self.ops):
             for operand in (d, a, b):
@@ -128,6 +120,25 @@ def mul2(k, x, y, into=None, conjugate=False):
     return (r0, r1)
 
 
+def mul2_products(k, x, y, into, y_sum=None):
+    """The three Karatsuba products x0 y0, x1 y1 and (x0 + x1)(y0 + y1) into three registers."""
+    sx = k.add(x[0], x[1])
+    sy = y_sum if y_sum is not None else k.add(y[0], y[1])
+    k.mul(x[0], y[0], into[0])
+    k.mul(x[1], y[1], into[1])
+    k.mul(sx, sy, into[2])
+
+
+def mul2_sums(k, products, into=None):
+    """The Fp2 product from the three registers of mul2_products."""
+    into = into or (None, None)
+    m0, m1, m2 = products
+    r0 = k.sub(m0, m1, into[0])
+    t = k.sub(m2, m0)
+    r1 = k.sub(t, m1, into[1])
+    return (r0, r1)
+
+
 def mul2_schoolbook(k, x, y, into=None, conjugate=False):
     """Four products, two words shorter than Karatsuba, for code off the hot path."""
     into = into or (None, None)
@@ -178,17 +189,21 @@ def xi2(k, x, into=None):
 
 
 def add_xi2(k, y, x, into):
-    """into = y + x xi for a final result of the block.
+    """into = y + x xi.
 
-    The BN254 term 8 x is added at the end of the block as a product with the constant 8, which
-    costs two BN254 words instead of eight additions, and which the scheduler places late.
+    The BN254 term 8 x comes from three doublings and not from a product with the constant 8. The
+    routines that use it run while the lanes are full, where a product would wait for a lane and
+    hold up every word after it.
     """
     r0 = k.sub(x[0], x[1])
     r1 = k.add(x[0], x[1])
     k.add(y[0], r0, into[0])
     k.add(y[1], r1, into[1])
-    k.deferred.append((into[0], x[0]))
-    k.deferred.append((into[1], x[1]))
+    for part, result in ((0, into[0]), (1, into[1])):
+        e = k.add(x[part], x[part], pred=PRED_BN)
+        k.add(e, e, into=e, pred=PRED_BN)
+        k.add(e, e, into=e, pred=PRED_BN)
+        k.add(result, e, into=result, pred=PRED_BN)
 
 
 # Fp6 on triples of pairs
@@ -196,18 +211,3 @@ def add_xi2(k, y, x, into):
 
 def fp6(regs):
     return [(regs[0], regs[1]), (regs[2], regs[3]), (regs[4], regs[5])]
-
-
-def fp6_parts(k, a, b):
-    """Karatsuba product left open as (P, Q, C, A, B) = (P + xi A, Q + xi B, C), so that a caller
-    adding several products applies xi once to the sum."""
-    v0 = mul2(k, a[0], b[0])
-    v1 = mul2(k, a[1], b[1])
-    v2 = mul2(k, a[2], b[2])
-    s12 = mul2(k, add2(k, a[1], a[2]), add2(k, b[1], b[2]))
-    s01 = mul2(k, add2(k, a[0], a[1]), add2(k, b[0], b[1]))
-    s02 = mul2(k, add2(k, a[0], a[2]), add2(k, b[0], b[2]))
-    A = sub2(k, sub2(k, s12, v1), v2)
-    Q = sub2(k, sub2(k, s01, v0), v1)
-    C = sub2(k, add2(k, sub2(k, s02, v0), v1), v2)
-    return v0, Q, C, A, v2

@@ -3,8 +3,8 @@
 from model.asm import B0, B1, B2, B3, BLS, BN, PRED_BLS, PRED_BN, Assembler
 from model.curve import CURVES
 from model.pairing import cyclotomic_power
-from model.ucode.block import (EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2, mul2_schoolbook, mulfp2, sqr2,
-                               sqr2_open, sub2, xi2)
+from model.ucode.block import (Block, add2, add_xi2, fp6, mul2, mul2_products, mul2_schoolbook, mul2_sums,
+                               mulfp2, sqr2, sqr2_open, sub2, xi2)
 
 # Register plan (absolute addresses; base 0 is never moved, so B0[n] is register n)
 #
@@ -14,7 +14,7 @@ from model.ucode.block import (EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2
 # | 6..11     | pair 2, same order                         | block X0                                 |
 # | 12..23    | f                                          | block F                                  |
 # | 24..35    | line, as an Fp12 with zeros                | block X1                                 |
-# | 36..51    | Fp12 multiplication scratch                | Fp12 multiplication scratch              |
+# | 36..51    | Fp12 multiplication sums and scratch       | Fp12 multiplication sums and scratch     |
 # | 52..57    | pair 1: T = (X, Y, Z)                      | block X3, where every step works         |
 # | 58..63    | pair 2: T                                  | block X3                                 |
 # | 64, 70    | 3 P.x of pair 1 and pair 2                 |                                          |
@@ -22,9 +22,9 @@ from model.ucode.block import (EIGHT, Block, add2, add_xi2, fp6, fp6_parts, mul2
 # | 66        | zero                                       | zero                                     |
 # | 67, 68    | 3 b' of the twist                          | running power of xi^((p-1)/6)            |
 # | 69        | raw 1, for the conversion out              | raw 1                                    |
-# | 71        | 8 R mod p, for xi = u + 9 on BN254         | 8 R mod p                                |
 # | 72..127   | scratch of every routine                   | 72..95 Fp4 squares of X3, then scratch   |
 #
+# An Fp12 multiplication keeps the raw products of its three Fp6 products in 72..89, 90..107 and 108..125.
 # Pair k has its base at 6k: P at +0, Q at +2, T at +52, 3 P.x at +64.
 # Values stay in Montgomery form below 2p from the conversion in to the conversion out.
 
@@ -42,6 +42,10 @@ SCRATCH = list(range(72, 128))
 WIDE_SCRATCH = SCRATCH + list(range(36, 52))
 GAMMA = 67
 FP4_SCRATCH = list(range(92, 128))
+RAW = (72, 90, 108)
+PRODUCT_SCRATCH = [126, 127] + list(range(36, 52))
+LINE_SUMS = 36
+LINE_SCRATCH = [126, 127] + list(range(46, 52))
 
 
 def montgomery(curve, value):
@@ -77,40 +81,191 @@ def regs(base, first, count):
 
 
 # Fp12 multiplication
+#
+# Products and sums run in separate routines. A routine that only issues products returns at once, so the
+# products of consecutive calls stream through the lanes, and the sums of one call are issued while the
+# products of the next are still running.
+
+
+def fp6_products(asm):
+    """Raw Karatsuba products of x at B1 and y at B2 into 18 registers at B3: for v0, v1, v2, s01, s02 and
+    s12 in turn, the three products x0 y0, x1 y1 and (x0 + x1)(y0 + y1) of their Fp2 operands."""
+    r = asm.routine("fp6_products", disjoint=True)
+    k = Block(r, [B0[n] for n in PRODUCT_SCRATCH])
+    x = fp6(regs(B1, 0, 6))
+    y = fp6(regs(B2, 0, 6))
+    pairs = [(x[0], y[0]), (x[1], y[1]), (x[2], y[2]),
+             (add2(k, x[0], x[1]), add2(k, y[0], y[1])),
+             (add2(k, x[0], x[2]), add2(k, y[0], y[2])),
+             (add2(k, x[1], x[2]), add2(k, y[1], y[2]))]
+    for slot, (xs, ys) in enumerate(pairs):
+        mul2_products(k, xs, ys, regs(B3, 3 * slot, 3))
+    k.flush()
+    r.ret()
+
+
+def fp6_reduce(asm):
+    """The Fp6 product from the raw products at B3, written over the first six of them."""
+    r = asm.routine("fp6_reduce", disjoint=True)
+    k = Block(r, [B0[n] for n in PRODUCT_SCRATCH])
+    v0, v1, v2, s01, s02, s12 = [mul2_sums(k, regs(B3, 3 * slot, 3)) for slot in range(6)]
+    A = sub2(k, sub2(k, s12, v1), v2)
+    Q = sub2(k, sub2(k, s01, v0), v1)
+    sub2(k, add2(k, sub2(k, s02, v0), v1), v2, into=(B3[4], B3[5]))
+    add_xi2(k, v0, A, into=(B3[0], B3[1]))
+    add_xi2(k, Q, v2, into=(B3[2], B3[3]))
+    k.flush()
+    r.ret()
+
+
+def fp12_combine(k, t0, t1, t2, a):
+    """a = t0 + v t1 + (t2 - t0 - t1) w for Fp6 values given as triples of pairs."""
+    for n in range(3):
+        sub2(k, sub2(k, t2[n], t0[n]), t1[n], into=(a[6 + 2 * n], a[7 + 2 * n]))
+    add_xi2(k, t0[0], t1[2], into=(a[0], a[1]))
+    add2(k, t0[1], t1[0], into=(a[2], a[3]))
+    add2(k, t0[2], t1[1], into=(a[4], a[5]))
 
 
 def fp12_mul(asm):
-    """a = a b for a at B1 and b at B2 (b may be a). Every write to a follows the last read."""
+    """a = a b for a at B1 and b at B2 (b may be a), by Karatsuba over three Fp6 products."""
+    for name, first, second, raw in (("fp6_products_high", (1, 6, 1), (2, 6, 2), RAW[1]),
+                                     ("fp6_products_sums", (1, RAW[0] + 6, None), (2, RAW[0] + 12, None), RAW[2])):
+        stub = asm.routine(name)
+        stub.setbase(first[0], first[1], source=first[2])
+        stub.setbase(second[0], second[1], source=second[2])
+        stub.setbase(3, raw)
+        stub.jump("fp6_products")
+
     r = asm.routine("fp12_mul", disjoint=[(0, 1), (0, 2)])
-    k = Block(r, [B0[n] for n in WIDE_SCRATCH])
     a = regs(B1, 0, 12)
     b = regs(B2, 0, 12)
-    a0, a1, b0, b1 = fp6(a[:6]), fp6(a[6:]), fp6(b[:6]), fp6(b[6:])
+    r.setbase(3, RAW[0])
+    r.call("fp6_products")
+    r.call("fp6_products_high")
+    r.call("fp6_reduce")
 
-    # Three Fp6 products, left open
-    P0, Q0, C0, A0, B0_ = fp6_parts(k, a0, b0)
-    P1, Q1, C1, A1, B1_ = fp6_parts(k, a1, b1)
-    sa = [add2(k, x, y) for x, y in zip(a0, a1)]
-    sb = [add2(k, x, y) for x, y in zip(b0, b1)]
-    P2, Q2, C2, A2, B2_ = fp6_parts(k, sa, sb)
+    # a0 + a1 and b0 + b1 over the reduced raw products of t0
+    for n in range(6):
+        r.add(B0[RAW[0] + 6 + n], a[n], a[6 + n])
+        r.add(B0[RAW[0] + 12 + n], b[n], b[6 + n])
+    r.call("fp6_products_sums")
+    r.setbase(3, RAW[1])
+    r.call("fp6_reduce")
+    r.setbase(3, RAW[2])
+    r.call("fp6_reduce")
 
-    # c1 = t2 - t0 - t1
-    p = sub2(k, sub2(k, P2, P0), P1)
-    q = sub2(k, sub2(k, Q2, Q0), Q1)
-    x = sub2(k, sub2(k, A2, A0), A1)
-    y = sub2(k, sub2(k, B2_, B0_), B1_)
+    k = Block(r, [B0[n] for n in PRODUCT_SCRATCH])
+    t0, t1, t2 = [fp6(regs(B0, raw, 6)) for raw in RAW]
+    fp12_combine(k, t0, t1, t2, a)
+    k.flush()
+    r.ret()
 
-    # c0 = t0 + v t1, with xi applied once per coefficient
-    e0 = add2(k, A0, C1)
-    e1 = add2(k, B0_, A1)
-    d1 = add2(k, Q0, P1)
-    d2 = add2(k, C0, Q1)
-    add_xi2(k, P0, e0, into=(a[0], a[1]))
-    add_xi2(k, d1, e1, into=(a[2], a[3]))
-    add_xi2(k, d2, B1_, into=(a[4], a[5]))
-    add_xi2(k, p, x, into=(a[6], a[7]))
-    add_xi2(k, q, y, into=(a[8], a[9]))
-    sub2(k, C2, add2(k, C0, C1), into=(a[10], a[11]))
+
+# Multiplication by a line
+#
+# The line block holds three nonzero coefficients: c0.c0, c0.c1 and c1.c1 on BLS12-381 (M-type twist), c0.c0,
+# c1.c0 and c1.c1 on BN254 (D-type). Of the Karatsuba halves, the one with two coefficients is an Fp6 product by
+# y0 + y1 v, the one with one coefficient is a product by an Fp2 value, at v on BLS12-381 and at 1 on BN254.
+
+
+def fp6_line_products(asm):
+    """Raw products of x at B1 by y0 + y1 v (y0, y1 at B2) into the layout of fp6_products, v2 set to zero."""
+    r = asm.routine("fp6_line_products", disjoint=True)
+    k = Block(r, [B0[n] for n in LINE_SCRATCH])
+    x = fp6(regs(B1, 0, 6))
+    y0, y1 = (B2[0], B2[1]), (B2[2], B2[3])
+    y01 = add2(k, y0, y1)
+    sums = {}
+    for slot, first, second, ys in ((0, 0, None, y0), (1, 1, None, y1), (3, 0, 1, y01), (4, 0, 2, y0),
+                                    (5, 1, 2, y1)):
+        xs = x[first] if second is None else add2(k, x[first], x[second])
+        if ys not in sums:
+            sums[ys] = k.add(ys[0], ys[1])
+        mul2_products(k, xs, ys, regs(B3, 3 * slot, 3), y_sum=sums[ys])
+    for n in range(6, 9):
+        k.add(B0[ZERO], B0[ZERO], into=B3[n])
+    k.flush()
+    r.ret()
+
+
+def fp6_scale_products(asm):
+    """Raw products x0 l, x1 l, x2 l of x at B1 by the Fp2 value l at B2, into B3 + 6 and up."""
+    r = asm.routine("fp6_scale_products", disjoint=True)
+    k = Block(r, [B0[n] for n in LINE_SCRATCH])
+    x = fp6(regs(B1, 0, 6))
+    scalar = (B2[0], B2[1])
+    scalar_sum = k.add(scalar[0], scalar[1])
+    for n in range(3):
+        mul2_products(k, x[n], scalar, regs(B3, 6 + 3 * n, 3), y_sum=scalar_sum)
+    k.flush()
+    r.ret()
+
+
+def fp6_scale_reduce(asm):
+    """x l from the raw products of fp6_scale_products at B3, into B3 and up. On BLS12-381 the result is x l v
+    for B3 two words into its block, whose first pair takes xi x2 l."""
+    r = asm.routine("fp6_scale_reduce", disjoint=True)
+    k = Block(r, [B0[n] for n in PRODUCT_SCRATCH])
+    for n in range(3):
+        mul2_sums(k, regs(B3, 6 + 3 * n, 3), into=(B3[2 * n], B3[2 * n + 1]))
+    k.sub(B3[4], B3[5], into=B3[126], pred=PRED_BLS)
+    k.add(B3[4], B3[5], into=B3[127], pred=PRED_BLS)
+    k.flush()
+    r.ret()
+
+
+def fp12_mul_line(asm):
+    """a = a b for a at B1 and the line block b at B2."""
+    stub = asm.routine("line_products_pair")
+    stub.setbase(1, 6, source=1, pred=PRED_BN)
+    stub.setbase(2, 6, source=2, pred=PRED_BN)
+    stub.jump("fp6_line_products")
+
+    stub = asm.routine("line_products_sums")
+    stub.setbase(1, LINE_SUMS)
+    stub.setbase(2, LINE_SUMS + 6)
+    stub.setbase(3, RAW[2])
+    stub.jump("fp6_line_products")
+
+    stub = asm.routine("line_products_single")
+    stub.setbase(1, 6, source=1, pred=PRED_BLS)
+    stub.setbase(2, 8, source=2, pred=PRED_BLS)
+    stub.jump("fp6_scale_products")
+
+    stub = asm.routine("line_reduce_sums")
+    stub.setbase(3, RAW[2])
+    stub.jump("fp6_reduce")
+
+    r = asm.routine("fp12_mul_line", disjoint=[(0, 1), (0, 2)])
+    a = regs(B1, 0, 12)
+    b = regs(B2, 0, 12)
+
+    # a0 + a1, and b0 + b1 without its third coefficient
+    # b6 and b7 are zero on BLS12-381 and b2 and b3 on BN254, so one sum serves both twists. This relies on
+    # the zeros that the Miller loop clears and that place_line never writes.
+    for n in range(6):
+        r.add(B0[LINE_SUMS + n], a[n], a[6 + n])
+    for n in range(4):
+        r.add(B0[LINE_SUMS + 6 + n], b[n], b[6 + n])
+
+    # Two-coefficient half into t0 (BLS12-381) or t1 (BN254), then the sums into t2
+    r.setbase(3, RAW[0], pred=PRED_BLS)
+    r.setbase(3, RAW[1], pred=PRED_BN)
+    r.call("line_products_pair")
+    r.call("line_products_sums")
+    r.call("fp6_reduce")
+
+    # One-coefficient half, a1 l2 v into t1 (BLS12-381) or a0 l2 into t0 (BN254)
+    r.setbase(3, RAW[1] + 2, pred=PRED_BLS)
+    r.setbase(3, RAW[0], pred=PRED_BN)
+    r.call("line_products_single")
+    r.call("line_reduce_sums")
+    r.call("fp6_scale_reduce")
+
+    k = Block(r, [B0[n] for n in PRODUCT_SCRATCH])
+    t0, t1, t2 = [fp6(regs(B0, raw, 6)) for raw in RAW]
+    fp12_combine(k, t0, t1, t2, a)
     k.flush()
     r.ret()
 
@@ -209,7 +364,7 @@ def miller_step(asm):
         r.setbase(2, pair)
         r.call("doubling")
         r.setbase(2, LINE)
-        r.call("fp12_mul")
+        r.call("fp12_mul_line")
     r.bclr(0, "done")
 
     # A negative digit adds -Q
@@ -221,7 +376,7 @@ def miller_step(asm):
         r.setbase(2, pair)
         r.call("addition")
         r.setbase(2, LINE)
-        r.call("fp12_mul")
+        r.call("fp12_mul_line")
     r.bclr(1, "done")
     for n in (4, 5, 10, 11):
         r.sub(B0[n], B0[ZERO], B0[n])
@@ -289,7 +444,7 @@ def miller_loop(r):
                     r.sub(B0[pair + 5], B0[ZERO], B0[pair + 5])
                 r.call("addition")
                 r.setbase(2, LINE)
-                r.call("fp12_mul")
+                r.call("fp12_mul_line")
 
 
 # Final exponentiation pieces, working on block X3
@@ -540,9 +695,6 @@ def to_montgomery(asm):
     r.loop("next")
     r.mul(B0[ONE], B0[72], B0[RAW_ONE])
     r.sub(B0[ZERO], B0[RAW_ONE], B0[RAW_ONE])
-    r.add(EIGHT, B0[ONE], B0[ONE])
-    r.add(EIGHT, EIGHT, EIGHT)
-    r.add(EIGHT, EIGHT, EIGHT)
     r.ret()
 
 
@@ -582,6 +734,22 @@ def test_entries(asm):
     r.emit(B0[X0])
     r.end()
 
+    # a by a with every coefficient outside the line's slots zero
+    r = asm.routine("test_fp12_mul_line", entry=True)
+    r.call("to_montgomery")
+    r.setbase(2, LINE)
+    r.setloop(12)
+    r.label("clear")
+    r.add(B2[0], B0[ZERO], B0[ZERO])
+    r.setbase(2, 1, source=2)
+    r.loop("clear")
+    for offsets, pred in (((2, 3), PRED_BLS), ((6, 7), PRED_BN), ((0, 1, 8, 9), None)):
+        for n in offsets:
+            r.add(B0[LINE + n], B0[n], B0[ZERO], pred=pred)
+    r.setbase(2, LINE)
+    r.call("fp12_mul_line")
+    r.jump("emit_x0")
+
     for name, steps, tail in (("test_frobenius", ["frobenius"], "emit_x0"),
                               ("test_cyclotomic_sqr", ["load_X0", "cyclotomic_sqr"], "emit_x3"),
                               ("test_power", ["pow_X0"], "emit_x3"),
@@ -610,13 +778,26 @@ def fp12_reference(operation):
     return reference
 
 
+def line_slots(curve):
+    """Register offsets of the line's three coefficients in an Fp12 value."""
+    return (0, 1, 2, 3, 8, 9) if CURVES[curve].twist == "M" else (0, 1, 6, 7, 8, 9)
+
+
+def mul_line_reference(curve, operands):
+    tower = CURVES[curve].tower
+    line = [value if n in line_slots(curve) else 0 for n, value in enumerate(operands)]
+    product = tower.fp12_mul(tower.fp12_from_list(operands), tower.fp12_from_list(line))
+    return tower.fp12_to_list(product)
+
+
 TESTS = ["test_fp12_mul_1", "test_fp12_mul_9", "test_frobenius", "test_cyclotomic_sqr", "test_power",
-         "test_invert_fp2"]
+         "test_invert_fp2", "test_fp12_mul_line"]
 TEST_REFERENCE = {
     "test_frobenius": fp12_reference(lambda curve, a: CURVES[curve].tower.fp12_frobenius(a)),
     "test_cyclotomic_sqr": fp12_reference(lambda curve, a: CURVES[curve].tower.fp12_cyclotomic_sqr(a)),
     "test_power": fp12_reference(lambda curve, a: cyclotomic_power(curve, a, CURVES[curve].hard_parameter)),
     "test_invert_fp2": invert_fp2_reference,
+    "test_fp12_mul_line": mul_line_reference,
 }
 
 
@@ -624,10 +805,12 @@ def build(job_routine=None):
     asm = Assembler()
     define_constants(asm)
     fp12_mul(asm)
+    fp12_mul_line(asm)
     to_montgomery(asm)
     from_montgomery(asm)
     test_entries(asm)
-    for define in (doubling, addition, miller_step, twist_frobenius, fp4_sqr, cyclotomic_sqr, frobenius,
+    for define in (fp6_products, fp6_reduce, fp6_line_products, fp6_scale_products, fp6_scale_reduce, doubling,
+                   addition, miller_step, twist_frobenius, fp4_sqr, cyclotomic_sqr, frobenius,
                    copy_routines, power, invert_fp2, final_exponentiation):
         define(asm)
     job = asm.routine("job", entry=True)
