@@ -81,6 +81,8 @@ figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	PICTURE_DEF=$(FLOW_BUILD)/detail_route/nephrite_pe.def PICTURE_PNG=$(CURDIR)/build/figures/layout.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/figures/layout.log 2>&1
 	convert build/figures/layout.png -resize 420x -colors 32 -strip doc/figures/layout.png
+	$(PYTHON) scripts/units.py --netlist $(FLOW_BUILD)/synth/nephrite_pe.v --def $(PLACE_DIR)/nephrite_pe.def \
+	  --def $(FLOW_BUILD)/detail_route/nephrite_pe.def --png doc/figures/units.png
 
 # Router violations and extracted slack of the routed design, against the open items
 check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb

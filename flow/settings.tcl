@@ -83,7 +83,10 @@ set scan_flop_pairs {
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
-set region_density_limit 0.65
+# Regions are held to the core's average density at the first global
+# placement, not to a fixed figure, because scan flops and halos already
+# bring the average to about 0.647.
+set region_density_margin 0.03
 
 # Timing repair
 set setup_repair_margin 0

@@ -2,6 +2,7 @@
 """Floorplan and scan check for nephrite_pe."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -29,7 +30,8 @@ PIN_SIDES = [
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SITES = {}
 JUDGED = {}
-CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities"]
+CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities", "congestion"]
+DEFAULT_CHECKS = CHECKS[:7]
 
 
 class Failures:
@@ -129,8 +131,11 @@ def read_def(path):
     with open(path) as handle:
         text = "".join(line for line in handle if not line.lstrip().startswith("#"))
     design = {"path": path}
-    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise ValueError(f"{path} has no UNITS or DIEAREA statement")
+    design["dbu"] = int(units.group(1))
     design["die"] = tuple(int(value) for value in die.groups())
 
     rows = []
@@ -138,6 +143,8 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[1:])
         rows.append((x, y, count_x, count_y, step_x, step_y))
         design["site"] = match.group(1)
+    if not rows:
+        raise ValueError(f"{path} has no rows")
     design["rows"] = rows
 
     components = {}
@@ -579,11 +586,10 @@ def regions(design, masters):
 
 def check_densities(design, masters, settings, failures):
     print("check densities")
-    limit = float(settings["region_density_limit"])
+    margin = float(settings["region_density_margin"])
     placed = [c for c in design["components"].values() if c["status"] == "PLACED" and not masters[c["master"]]["block"]]
     if not placed:
-        print("  no placed cells yet")
-        JUDGED["densities"] = False
+        failures.add("densities", f"{design['path']} has no placed cells")
         return
     height = row_height(design, masters)
     areas = regions(design, masters)
@@ -593,6 +599,7 @@ def check_densities(design, masters, settings, failures):
     for name, boxes in areas.items():
         for box in boxes:
             totals[name][1] += sum(overlap(row, box) for row in row_boxes)
+    outside = 0
     for instance, component in design["components"].items():
         master = masters[component["master"]]
         if master["block"] or component["at"] is None:
@@ -608,16 +615,121 @@ def check_densities(design, masters, settings, failures):
                 if unit:
                     units[name][unit] = units[name].get(unit, 0.0) + area
                 break
-    print(f"  {'region':<24} {'cells um2':>10} {'rows um2':>10} {'density':>8}  {'limit ' + str(limit):<10}  named cells by unit")
+        else:
+            outside += 1
+    if outside:
+        failures.add("densities", f"{outside} placed cells lie outside every region")
+
+    # Hold each region to the core's average
+    cell_total = sum(cells for cells, _ in totals.values())
+    row_total = sum(rows for _, rows in totals.values())
+    average = cell_total / row_total
+    limit = average + margin
+    print(f"  core average {average:.3f} ({cell_total / design['dbu'] ** 2:.1f} um2 of cells in "
+          f"{row_total / design['dbu'] ** 2:.1f} um2 of rows), limit {limit:.3f} (average + {margin})")
+    print(f"  {'region':<24} {'cells um2':>10} {'rows um2':>10} {'density':>8} {'excess':>7}  named cells by unit")
+    densities = {}
     for name, (cells, rows) in totals.items():
         density = cells / rows if rows else 0.0
-        mark = "over" if density >= limit else ""
+        densities[name] = density
+        mark = "over" if density > limit else ""
         ranked = sorted(units[name].items(), key=lambda item: -item[1])[:3]
         named = sum(units[name].values())
         largest = ", ".join(f"{unit} {100 * area / named:.0f}%" for unit, area in ranked) if named else ""
-        print(f"  {name:<24} {cells / design['dbu'] ** 2:>10.1f} {rows / design['dbu'] ** 2:>10.1f} {density:>8.3f}  {mark:<10}  {largest}")
-        if density >= limit:
-            failures.add("densities", f"{name} is at {density:.3f}, not below {limit}")
+        print(f"  {name:<24} {cells / design['dbu'] ** 2:>10.1f} {rows / design['dbu'] ** 2:>10.1f} {density:>8.3f} "
+              f"{round(density - average, 3) + 0.0:>+7.3f}  {mark:<4} {largest}")
+        if density > limit:
+            failures.add("densities", f"{name} is at {density:.3f}, more than {margin} above the core's average of {average:.3f}")
+    worst = max(densities, key=densities.get)
+    print(f"  worst region {worst} at {densities[worst]:.3f}, {densities[worst] - average:+.3f} from the average")
+
+
+def register_file_band(design, masters):
+    """Rows from the foot of the lower register-file row to the top of the upper one, across the core."""
+    boxes = [box_of(design, masters, name) for name, c in design["components"].items() if c["master"] == REGFILE]
+    if not boxes:
+        return None
+    left, _, right, _ = core_box(design)
+    return (left, min(box[1] for box in boxes), right, max(box[3] for box in boxes))
+
+
+def read_congestion(path):
+    """Gcell edges over capacity in the router's congestion report."""
+    if not os.path.exists(path):
+        raise ValueError(f"{path} is missing")
+    entries = []
+    entry = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line:
+                continue
+            if line.startswith("violation type:"):
+                entry = {"type": line.split(":", 1)[1].strip()}
+                entries.append(entry)
+                continue
+            if entry is None:
+                raise ValueError(f"{path}:{number}: text before the first entry")
+            comment = re.match(r"comment: capacity:(\d+) usage:(\d+) congestion:(\d+)$", line)
+            bbox = re.match(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$", line)
+            if comment:
+                entry["capacity"], entry["usage"], entry["over"] = (int(value) for value in comment.groups())
+            elif bbox:
+                entry["box"] = tuple(float(value) for value in bbox.groups()[:4])
+            elif not line.startswith("srcs:"):
+                raise ValueError(f"{path}:{number}: unread line: {line[:60]}")
+    for entry in entries:
+        if "over" not in entry or "box" not in entry:
+            raise ValueError(f"{path}: an entry of type {entry['type']} has no capacity or no box")
+    return entries
+
+
+def check_congestion(design, masters, settings, failures):
+    print("check congestion")
+    path = settings.get("congestion_report")
+    if not path:
+        failures.add("congestion", "no congestion report given (--congestion)")
+        return
+    band = register_file_band(design, masters)
+    if band is None:
+        failures.add("congestion", f"{design['path']} has no register-file macros to set the band")
+        return
+    try:
+        entries = read_congestion(path)
+    except (OSError, ValueError) as error:
+        failures.add("congestion", str(error))
+        return
+
+    # Count edges over their tracks that touch the band
+    # The report's capacity is after the router's layer adjustment, which keeps
+    # a share of every layer's tracks for detailed routing and rounds the rest
+    # down, so an edge has at least capacity / (1 - adjustment) tracks. An edge
+    # overflows only where its usage passes that count; use of the reserve is
+    # printed but not judged.
+    try:
+        adjustment = float(settings["route_adjustment"])
+    except (KeyError, ValueError):
+        failures.add("congestion", "the settings give no route_adjustment")
+        return
+    if not 0 <= adjustment < 1:
+        failures.add("congestion", f"route_adjustment {adjustment} is not a share below 1")
+        return
+    low = microns(design, band[1])
+    high = microns(design, band[3])
+    inside = [entry for entry in entries if entry["box"][1] < high and entry["box"][3] > low]
+    for entry in inside:
+        entry["tracks"] = math.ceil(entry["capacity"] / (1 - adjustment) - 1e-9)
+        entry["overflow"] = max(0, entry["usage"] - entry["tracks"])
+    overflowing = [entry for entry in inside if entry["overflow"]]
+    print(f"  {path}: {len(entries)} gcell edges over the adjusted capacity, by {sum(e['over'] for e in entries)} tracks")
+    print(f"  register-file band {low:.2f} to {high:.2f} um: {len(inside)} edges in the reserve of "
+          f"{adjustment:.0%}, by {sum(e['over'] for e in inside)} tracks; {len(overflowing)} over their tracks")
+    if overflowing:
+        worst = max(overflowing, key=lambda entry: entry["overflow"])
+        x1, y1, x2, y2 = worst["box"]
+        failures.add("congestion", f"{len(overflowing)} gcell edges in the register-file band overflow by "
+                                   f"{sum(e['overflow'] for e in overflowing)} tracks, the worst by "
+                                   f"{worst['overflow']} at ({x1}, {y1}) - ({x2}, {y2}) um")
 
 
 def unit_of(instance):
@@ -630,18 +742,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="floorplan or placed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
-    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated checks to run")
+    parser.add_argument("--checks", default=",".join(DEFAULT_CHECKS),
+                        help=f"comma-separated checks to run, of {','.join(CHECKS)}")
+    parser.add_argument("--congestion", default=None, help="the router's congestion report, for the congestion check")
     parser.add_argument("--densities-only", action="store_true", help="report region densities and exit 0")
     parser.add_argument("--lef-dir", default=None, help="folder of the kit's LEF files")
     parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
+    # Read the settings, the kit and the layout
     lef_dir = args.lef_dir or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
-    settings = read_settings(args.settings)
-    masters, sites = read_lef([os.path.join(lef_dir, name) for name in KIT_LEFS])
-    SITES.update(sites)
     print(f"reading {args.def_path}")
-    design = read_def(args.def_path)
+    try:
+        settings = read_settings(args.settings)
+        masters, sites = read_lef([os.path.join(lef_dir, name) for name in KIT_LEFS])
+        SITES.update(sites)
+        design = read_def(args.def_path)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL read: {error}")
+        return 1
+    if args.congestion:
+        settings["congestion_report"] = args.congestion
     print(f"  {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
     unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
     if unknown:

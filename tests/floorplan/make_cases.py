@@ -18,6 +18,10 @@ UCODE = [
 ]
 REGFILE_X = [38718, 57078, 71442, 89802, 104166, 122526]
 REGFILE_Y = {"a": 107730, "b": 62100}
+REGFILE_SIZE = (8360, 33600)
+UCODE_SIZE = (16720, 84000)
+HALO = 2000
+CELL = ("DFFHQNx1_ASAP7_75t_R", 1080)
 PINS = [
     ("op_data[0]", "INPUT", "M4", "west", 80000),
     ("op_ready", "OUTPUT", "M4", "west", 81000),
@@ -30,6 +34,40 @@ PINS = [
     ("scan_in[0]", "INPUT", "M5", "south", 80000),
     ("scan_out[0]", "OUTPUT", "M5", "south", 81000),
 ]
+
+
+def macro_boxes(macros):
+    sizes = {"fakeram_256x128": UCODE_SIZE, "fakeregfile_128x64": REGFILE_SIZE}
+    return [(x, y, x + sizes[master][0], y + sizes[master][1]) for _, master, x, y, _ in macros]
+
+
+def sparse_rows(macros):
+    """Every tenth row, cut at the macro halos, as (x, y, sites) triples."""
+    kept_out = [(box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO) for box in macro_boxes(macros)]
+    rows = []
+    for y in range(CORE[1], CORE[3], 10 * ROW_HEIGHT):
+        start = CORE[0]
+        cuts = sorted((box[0], box[2]) for box in kept_out if box[1] < y + ROW_HEIGHT and box[3] > y)
+        for left, right in cuts + [(CORE[2], CORE[2])]:
+            left = CORE[0] + (left - CORE[0]) // SITE * SITE
+            if left - start >= CELL[1]:
+                rows.append((start, y, (left - start) // SITE))
+            start = max(start, CORE[0] + -(-(right - CORE[0]) // SITE) * SITE)
+    return rows
+
+
+def spread_cells(rows, density, crowded=None, crowded_density=None):
+    """Cells spaced evenly along the rows, denser inside the crowded box."""
+    cells = []
+    budget = 0.0
+    for x, y, sites in rows:
+        inside = crowded and crowded[0] <= x and x + sites * SITE <= crowded[2] and crowded[1] <= y < crowded[3]
+        budget += sites * SITE * (crowded_density if inside else density)
+        count = min(int(budget // CELL[1]), sites * SITE // CELL[1])
+        budget -= count * CELL[1]
+        for index in range(count):
+            cells.append((x + index * sites // count * SITE, y))
+    return cells
 
 
 def pin_lines(name, direction, layer, side, offset):
@@ -49,16 +87,18 @@ def pin_lines(name, direction, layer, side, offset):
     ]
 
 
-def write_case(path, pins, macros):
-    rows = [
+def write_case(path, pins, macros, rows=None, cells=()):
+    rows = rows or [
         f"ROW ROW_0 asap7sc7p5t {CORE[0]} {CORE[1]} N DO {(CORE[2] - CORE[0]) // SITE} BY 1 STEP {SITE} 0 ;",
         f"ROW ROW_TOP asap7sc7p5t 46656 {CORE[3] - ROW_HEIGHT} N DO {(122922 - 46656) // SITE} BY 1 STEP {SITE} 0 ;",
     ]
     lines = [HEADER, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN nephrite_pe ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"] + rows
-    lines.append(f"COMPONENTS {len(macros)} ;")
+    lines.append(f"COMPONENTS {len(macros) + len(cells)} ;")
     for name, master, x, y, orientation in macros:
         lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;")
+    for index, (x, y) in enumerate(cells):
+        lines.append(f"    - cell_{index} {CELL[0]} + PLACED ( {x} {y} ) N ;")
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(pins)} ;")
     for pin in pins:
@@ -67,6 +107,17 @@ def write_case(path, pins, macros):
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     print(f"wrote {path}")
+
+
+def write_congestion(path, edges):
+    lines = []
+    for x, y, over in edges:
+        lines += ["violation type: Horizontal congestion",
+                  "\tsrcs: net:_000001_ net:_000002_",
+                  f"\tcomment: capacity:15 usage:{15 + over} congestion:{over}",
+                  f"\tbbox = ({x:.4f}, {y:.4f}) - ({x + 0.57:.4f}, {y + 0.57:.4f}) on Layer -"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -100,6 +151,24 @@ def main():
     # Put one result pin on M8, which carries power only
     raised = [("res_data[0]", "OUTPUT", "M8", "east", 80000) if pin[0] == "res_data[0]" else pin for pin in PINS]
     write_case(os.path.join(args.out, "bad_pin_layer.def"), raised, macros)
+
+    # Spread cells evenly over every tenth row
+    rows = sparse_rows(macros)
+    row_lines = [f"ROW ROW_{index} asap7sc7p5t {x} {y} N DO {sites} BY 1 STEP {SITE} 0 ;"
+                 for index, (x, y, sites) in enumerate(rows)]
+    write_case(os.path.join(args.out, "even_density.def"), PINS, macros, row_lines, spread_cells(rows, 0.1))
+
+    # Crowd the operand side, west of the register file
+    west = (CORE[0], REGFILE_Y["b"], REGFILE_X[0], REGFILE_Y["a"] + REGFILE_SIZE[1])
+    write_case(os.path.join(args.out, "crowded_density.def"), PINS, macros, row_lines,
+               spread_cells(rows, 0.1, west, 0.3))
+
+    # Write congestion reports north of the band and in it
+    write_congestion(os.path.join(args.out, "congestion_clear.rpt"), [(60.48, 150.48, 2)])
+    write_congestion(os.path.join(args.out, "congestion_band.rpt"), [(60.48, 150.48, 2), (125.4, 100.32, 6), (120.4, 110.32, 4)])
+    with open(os.path.join(args.out, "congestion_bad_line.rpt"), "w") as handle:
+        handle.write("violation type: Horizontal congestion\n\tcapacity 15, usage 17\n")
+    print(f"wrote {args.out}/congestion_*.rpt")
 
 
 if __name__ == "__main__":

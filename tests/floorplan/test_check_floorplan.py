@@ -12,10 +12,14 @@ CASES = os.path.join(ROOT, "tests/cases/floorplan")
 CHECKS = "macros,halos,pins,layers"
 
 
-def run_check(case):
+def run_check(case, checks=CHECKS, congestion=None):
     command = [sys.executable, os.path.join(ROOT, "scripts/check_floorplan.py"), "--def", os.path.join(CASES, case),
-               "--settings", os.path.join(ROOT, "flow/settings.tcl"), "--checks", CHECKS]
-    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+               "--settings", os.path.join(ROOT, "flow/settings.tcl"), "--checks", checks, "--pending", os.devnull]
+    if congestion:
+        command += ["--congestion", os.path.join(CASES, congestion)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    print(f"  {case} with {checks}: exit {result.returncode}")
+    return result
 
 
 def test_cases_match_generator():
@@ -53,6 +57,56 @@ def test_pin_on_power_layer_fails():
     result = run_check("bad_pin_layer.def")
     assert result.returncode == 1
     assert "FAIL layers: pin res_data[0] is on M8, above M7" in result.stdout
+
+
+def test_even_density_passes():
+    result = run_check("even_density.def", "densities,congestion", "congestion_clear.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "core average 0.100" in result.stdout
+
+
+def test_crowded_region_fails():
+    result = run_check("crowded_density.def", "densities")
+    assert result.returncode == 1
+    assert "FAIL densities: operand side, west is at 0.279, more than 0.03 above the core's average of 0.119" \
+        in result.stdout
+
+
+def test_unplaced_layout_fails_densities():
+    result = run_check("good.def", "densities")
+    assert result.returncode == 1
+    assert "has no placed cells" in result.stdout
+
+
+def test_overflow_in_band_fails():
+    result = run_check("even_density.def", "congestion", "congestion_band.rpt")
+    assert result.returncode == 1
+    assert "FAIL congestion: 1 gcell edges in the register-file band overflow by 1 tracks" in result.stdout
+    assert "2 edges in the reserve of 25%, by 10 tracks; 1 over their tracks" in result.stdout
+
+
+def test_missing_congestion_report_fails():
+    result = run_check("even_density.def", "congestion", "no_such_report.rpt")
+    assert result.returncode == 1
+    assert "no_such_report.rpt is missing" in result.stdout
+
+
+def test_unread_congestion_line_fails():
+    result = run_check("even_density.def", "congestion", "congestion_bad_line.rpt")
+    assert result.returncode == 1
+    assert "unread line: capacity 15, usage 17" in result.stdout
+
+
+def test_congestion_without_report_fails():
+    result = run_check("even_density.def", "congestion")
+    assert result.returncode == 1
+    assert "no congestion report given" in result.stdout
+
+
+def test_missing_layout_fails():
+    result = run_check("no_such_case.def", "densities")
+    assert result.returncode == 1
+    assert "FAIL read:" in result.stdout
 
 
 def main():
