@@ -39,9 +39,13 @@ $(PLACE_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/nephrite_pe.odb flow/place.tcl fl
 	   echo "detailed placement"; $(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def --densities-only; } \
 	  | tee $(PLACE_DIR)/region_density.rpt
 
-floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb
+# Region densities are judged at the first global placement, and overflow in
+# the register-file band on the final global route.
+floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DIR)/nephrite_pe.def
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def
+	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/global.def --checks densities,congestion \
+	  --congestion $(GLOBAL_ROUTE_DIR)/congestion.rpt
 
 cts: $(CTS_DIR)/nephrite_pe.odb
 
