@@ -28,8 +28,8 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - ``test=workload`` (fp12_mul_cycles), the assembler's report
    * - R3
      - a call to an Fp2 routine changes base 0, and after the return the caller reads the wrong word
-     - serious w
-     - ``SETBASE``, and a call saves the four bases ith the return address and counter
+     - serious
+     - ``SETBASE``, and a call saves the four bases with the return address and counter
      - ``test=sequencer``, model ISS tests
    * - R4
      - ``cfg_rst_n`` alone clears the receiver's copy, and ``irq`` fires for no job
@@ -65,7 +65,7 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - the south half was at 72% density before scan and repair
      - serious
      - Microcode pairs in the north corners, lanes around the register file
-     - region densities at the first placement
+     - ``make floorplan-check``, which holds every region to at most 0.03 above the core's average density at the first global placement and allows no overflow in the register-file band at global routing. In the flow run of ``9042a17`` the average is 0.652 and the densest region 0.663, and no gcell edge of the band has more wires than tracks (97 edges reach into the router's 25% reserve)
    * - R11
      - the is-one flag cannot be known on beat 1
      - minor
@@ -130,11 +130,11 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - ``rst_n`` falls between the core's answer to a word write and its arrival, so the AXI port hangs or the word is written under SLVERR
      - serious
      - The answer is the core's copy of the request toggle, which follows in reset too, so every request is answered and the port never hangs. A refused answer can still follow a word that reached the store
-     - ``test=core_reset`` (``rst_n`` swept across a word write), config port unit test; a write made just before ``rst_n`` falls can be answered SLVERR, listed in the README
+     - ``test=core_reset`` (``rst_n`` swept across a word write), config port unit test. A word that reaches the store as ``rst_n`` falls is answered SLVERR; the interface gives the outcome (old or new word, ``UCODE_ADDR`` kept) and the rewrite that restores the intended image
    * - T2
      - a·b_i + q_i·p overflows a 384-bit accumulator (415 bits at a = b = 2p-1)
-     - serious c
-     - The accumulator is 417 bits wide in arry-save form
+     - serious
+     - The accumulator is 417 bits wide in carry-save form
      - lane unit test at 2p-1 operands
    * - T3
      - ``rst_n``, ``cfg_rst_n`` and the reverse handshakes have no boundary budget
@@ -149,8 +149,8 @@ The last column names the bench run (``test=NAME``), project script or flow run 
    * - T5
      - lines are multiplied as full Fp12 values and f is squared by the general routine, about 12% of a job
      - serious
-     - None yet: the image has 9 free words. The requirement of sparse multiplication by line values is not met
-     - open, listed in the README
+     - Lines are multiplied by ``fp12_mul_line``, which leaves out the line's zero coefficients and takes 13 Fp2 products in place of 18. Both Fp12 multiplications are built from calls of Fp6 routines, which frees the words. f is still squared by the general routine
+     - model tests, ``test_fp12_mul_line`` in ``test=image_entries`` (against the model, and faster than ``test_fp12_mul_1``), full-job runs
    * - T6
      - a flop behind a closed lane clock gate misses the synchronous reset
      - serious

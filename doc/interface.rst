@@ -141,9 +141,15 @@ Loading the microcode
 Write ``UCODE_ADDR`` once, then for each word ``UCODE_DATA0`` to ``UCODE_DATA3``, and finally write ``COMMIT``.
 The write response to ``UCODE_DATA3`` is given only after the core has answered, with OKAY when the word was
 written into the store and SLVERR when it was refused. ``UCODE_ADDR`` moves to the next word only after OKAY, so
-software repeats a refused word at the same address. A word that reaches the store just as ``rst_n`` falls can be
-answered with SLVERR, and repeating it is harmless. Any accepted write to ``UCODE_ADDR`` or
+software repeats a refused word at the same address. Any accepted write to ``UCODE_ADDR`` or
 ``UCODE_DATA0`` to ``UCODE_DATA3`` clears ``IMAGE_VALID``, so no job can start on a half-loaded image.
+
+A word that reaches the store in the ``clk`` cycle in which ``rst_n`` falls is written, but the reset clears the
+core's record of it, so the answer is SLVERR. After any SLVERR to ``UCODE_DATA3`` the store word at ``UCODE_ADDR``
+holds either its old value or the new word, ``UCODE_ADDR`` is unchanged and ``IMAGE_VALID`` stays clear. The
+staged word is kept, so software writes ``UCODE_DATA3`` again once ``rst_n`` is high (or all four data registers,
+which gives the same word) and continues with the next word. Writing the same word twice leaves the store as one
+write would, so the image after ``COMMIT`` is the intended one in every case.
 
 A write to ``CONTROL``, ``ENTRY``, ``UCODE_ADDR`` or ``UCODE_DATA0`` to ``UCODE_DATA3`` is refused with SLVERR
 and has no effect while ``BUSY`` is set or ``rst_n`` is low. A ``UCODE_DATA3`` word write is also refused when the
@@ -179,8 +185,9 @@ in the same cycle
                                                 which ends at the next ``op_last`` and fails its checks.
 ``rst_n`` low while a job runs or results leave The job is abandoned, ``res_valid`` goes low, no ``DONE`` event is
                                                 sent. ``IMAGE_VALID`` and the image are kept.
-``rst_n`` low during a microcode word write     The write is refused with SLVERR when its answer comes back. The AXI
-                                                port never hangs.
+``rst_n`` low during a microcode word write     The write is answered with SLVERR when its answer comes back, and the
+                                                store word holds its old value or the new word (see Loading the
+                                                microcode). The AXI port never hangs.
 ``cfg_rst_n`` low while a job runs              The job continues and its result leaves normally. Its ``DONE`` event
                                                 is dropped if ``cfg_rst_n`` is still low when the job ends, or rose
                                                 only in the ``clk`` cycle before.

@@ -199,9 +199,12 @@ exponentiations and the inversion, the closing conjugation of BLS12-381 and the 
 slots of the line coefficients (M-type and D-type twists), the hard part of the final exponentiation, and the
 constants.
 
-The straight-line Fp12 multiplication is the routine that the workload measures, entered from the image's own
-test entry points, so its figure holds for real jobs. Its 54 products on four lanes take 14 rounds of about 152
-cycles, about 2,200 cycles, with the adder operations overlapped.
+The Fp12 multiplication is the routine that the workload measures, entered from the image's own test entry
+points, so its figure holds for real jobs. It is built from calls of two Fp6 routines. The first only issues the 18
+products of one Karatsuba Fp6 product and returns, and the second reduces them to the Fp6 result. Because a routine
+of products never waits for a result, the products of the three Fp6 calls reach the lanes without a break, and the
+reduction of one call is issued while the products of a later call run. The 54 products on four lanes take 14
+rounds of about 150 cycles, about 2,200 cycles, and the last reduction and the Fp12 sums add about 100.
 
 Clocks and resets
 -----------------
@@ -241,6 +244,16 @@ Scan and clock gating
 The design has full scan in 16 chains that differ by at most one flop, stitched by location after placement, with
 a lockup latch where a chain passes from ``clk`` to ``cfg_clk`` registers. ``scan_en`` is the test enable of every
 clock gate. In shift mode every macro's chip enable and write enable are held low.
+
+Each chain takes the flops of one band of the die, west to east. Once the clock tree is built, each run of flops
+between a port and a latch, or between two latches, is ordered again so that the flops of one clock-tree leaf
+follow each other, and the leaves keep the order in which the chain first met them. A hop between flops on
+different leaves carries the skew and the derated, unshared part of both leaf branches, and such hops took almost
+all of the hold buffers: of 21,614 hops, 8,808 crossed leaves in the order by location, and 1,380 do now.
+
+The flow repairs hold in functional mode and then in shift mode, in a session of its own with the shift
+constraints, because shift times the AXI4-Lite inputs against the test clock and not against ``cfg_clk``. Both
+repairs aim at 15 ps of hold slack.
 
 Each lane has its own clock gate, and synthesis adds gates for register groups with a common enable.
 
@@ -286,20 +299,34 @@ k of A above bank k of B, so that each bank's read data leaves the block in one 
 placed the same way, one pair in each north corner, with their channels open toward the control logic between
 them. The scripts find every macro by its master and instance name, and place them on the manufacturing grid.
 
-=================== ================================= ==================
-Region              Contents planned                  Density at the
-                                                      first placement
-=================== ================================= ==================
-register file       12 macros, adder, crossbar        0.661
-control, north      config port, sequencer, lane 0    0.651
-operand side, west  unpacker, lane 1                  0.651
-result side, east   packer, lane 2                    0.651
-south               lane 3, adder                     0.650
-microcode corners   4 macros                          0.656 and 0.660
-=================== ================================= ==================
+At the first global placement no region may stand more than 0.03 above the core's average density, and the
+global route must leave no gcell edge in the register-file band with more wires than tracks. The band takes the rows from the
+foot of copy B to the top of copy A (58.32 to 139.44 um) across the whole core. A fixed bound of 0.65 in every
+region cannot hold, because 63% utilization with scan flops and the 2 um halos already gives an average of about
+0.647. ``make floorplan-check`` judges both bounds with ``scripts/check_floorplan.py``, the densities on
+``place/global.def`` and the band on the congestion report of the final global route.
 
-The densities come from the first global placement of the CI run of commit ``187026c``. Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions.
-Every region starts within 0.011 of the 65% limit, and the open item in the sign-off list gives the reason.
+=================== ================================= ================== ==============
+Region              Contents planned                  Density at the     Above the
+                                                      first placement    average
+=================== ================================= ================== ==============
+register file       12 macros, adder, crossbar        0.662              +0.010
+control, north      config port, sequencer, lane 0    0.650              -0.002
+operand side, west  unpacker, lane 1                  0.652              0.000
+result side, east   packer, lane 2                    0.651              -0.001
+south               lane 3, adder                     0.650              -0.002
+microcode corners   4 macros                          0.663 and 0.657    +0.011 and +0.005
+whole core                                            0.652
+=================== ================================= ================== ==============
+
+The figures come from the flow run of commit ``9042a17``. Every region stands within 0.011 of the average, so
+the density bound is met, and so is the band bound. The router keeps 25% of every layer's tracks in reserve for
+detailed routing, and its congestion report lists each gcell edge whose wires reach into that reserve. In the
+band the final global route uses the reserve on 97 edges, by 98 tracks in all and by at most 2 on one edge, and
+no edge has more wires than tracks. Of those 98 tracks, 52 lie over bank 5 and in the gap between the two rows
+beside it, and 23 along the pin edge of bank 1. The detailed route ends with no violations.
+Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions
+(see "Placement by unit").
 
 ========================== ============================== =============================================
 Port group                 Edge                           Layers
@@ -314,6 +341,83 @@ clocks and resets          corners
 Every input and output has a buffer placed at its pin, so the integrator sees one known load and drive. Signals
 use M1 to M7. M8 and M9 carry power only.
 
+Size by unit
+~~~~~~~~~~~~
+
+At LANES = 4 the planned size is about 104,000 synthesized and 125,000 placed cells, in place of the first
+estimate of about 80,000 placed cells. The placed figure counts the routed design, which also holds the buffers of
+the clock tree and of the repairs at routing. A lane came to about 20,000 synthesized cells against the 13,000
+planned, and the adder to about 8,900 against 5,000. The routed design of commit ``9042a17`` holds 115,624 cells,
+fewer than the 124,733 of the layout of ``5d62aa8``, which came before the scan chains were ordered by clock leaf
+after the clock tree (commit ``ff1ef1c``).
+
+============================ ======== ======== ============ ================ ========
+Unit                         Planned  Named    Synthesized  After placement  Routed
+============================ ======== ======== ============ ================ ========
+lane 0                       13,000   3,542    20,353       21,195           21,541
+lane 1                       13,000   3,542    19,525       20,419           20,748
+lane 2                       13,000   3,542    20,158       21,020           21,404
+lane 3                       13,000   3,542    19,149       19,759           20,221
+modular adder                5,000    1,971    8,883        9,219            9,414
+operand crossbar             5,500    2,308    2,431        2,316            2,563
+sequencer                    3,500    1,034    5,106        5,205            5,313
+config port                  2,500    264      1,017        1,211            1,322
+operand unpacker             2,500    1,314    5,272        4,910            5,264
+result packer                2,500    559      2,239        2,575            2,592
+register-file write logic             0        6            2,606            2,983
+microcode store logic                 2        35           1,058            1,412
+clock root, scan, ports                        0            1,273            847
+total                        73,500   21,620   104,174      112,766          115,624
+============================ ======== ======== ============ ================ ========
+
+Synthesis keeps a unit's instance prefix (``g_lane[1].u_lane.``, ``u_sequencer.`` and so on) only on registers and
+clock gates, which the Named column counts. The other cells are given to the unit whose named cells they feed,
+nearest first and by majority, and logic that feeds no named cell goes to the unit that drives it. Logic shared
+by several units therefore goes to one of them, with ties to the first in name order, so the four lanes differ by
+up to 1,200 cells although their RTL is the same. Macros, tap cells and fill are not counted. The counts come from
+``synth/nephrite_pe.v``, ``place/nephrite_pe.def`` and ``detail_route/nephrite_pe.def`` of the flow run of commit
+``9042a17``. You can count them again with::
+
+    python3 scripts/units.py --netlist build/flow/synth/nephrite_pe.v \
+      --def build/flow/place/nephrite_pe.def --def build/flow/detail_route/nephrite_pe.def
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+.. figure:: figures/units.png
+   :width: 420
+   :alt: placed cells of nephrite_pe coloured by unit
+
+   The placed cells of each unit in their own colour, drawn by ``make figures`` with ``scripts/units.py`` from
+   ``place/nephrite_pe.def`` of the flow run of commit ``9042a17``. North is up.
+
+The adder stands around the register file, the unpacker in the north-west and the packer on the east side, each in
+one piece. Every lane is split. Its multiplier stands in one piece (lane 0 south-west, lane 1 south-east, lane 2
+west, lane 3 north centre), while the operand registers of all four lanes gather around the crossbar registers
+that drive them. Operand a lies east of the register file and operand b south of it. The
+result registers of every lane stand along the north side of the register file. Lane 1 also has its whole
+accumulator in the north, partly between the north-east microcode macros, more than 100 um from its multiplier. The
+crossbar is spread along the south and east sides of the register file with the operand registers that it drives.
+
+================ =============================== =================================================================
+Unit             Worst path in its own piece     Worst path between its pieces
+================ =============================== =================================================================
+lane 0           +29.2 ps                        +95.3 ps, ``limb_operand`` to ``product_row0``, 106 um apart
+lane 1           +35.0 ps                        +73.4 ps, ``acc_sum`` to ``low_next``, 147 um apart
+lane 2           +47.9 ps                        +87.7 ps, ``limb_operand`` to ``product_row0``, 114 um apart
+lane 3           +38.7 ps                        +71.9 ps, ``limb_operand`` to ``product_row1``, 103 um apart
+crossbar                                         +244 ps at worst, on every register path to or from it
+================ =============================== =================================================================
+
+The slacks are setup slacks from register to register at the slow corner, taken with OpenROAD's timer from the
+routed DEF and its SPEF of the same run. On the paths that both report, they agree with the flow's timing report
+within 1 ps. A path counts as one between pieces when its ends stand more than 80 um apart. The split costs wire
+and power, but the worst path between the pieces of a lane has +71.9 ps, against +29.1 ps for the worst register
+path of the block, which lies inside lane 0's own piece. A placement region for each lane would not help. It would pull the operand registers away from
+the crossbar registers, whose outputs feed the same operand of all four lanes, so those nets would stretch across
+the die instead. It would also have to hold a lane of about 21,000 cells within 0.03 of the average density.
+Regions have not been tried in a flow run.
+
 Power grid
 ~~~~~~~~~~
 
@@ -325,7 +429,9 @@ runs at most 5.4 um along an M7 strap; at 21.6 um the static drop at the registe
 straps on M7, the scan_en tree and the second whole run"). The vias from M6 to M7 stand at a cut pitch of 78 nm, for the 45 nm V6 spacing. The M5 pitch is half
 the usual one because the twelve register-file macros draw 24 mW in 92 x 79 um. The macros join the grid through
 their M4 pins and M5. Static IR drop must stay within 2.5% a rail, with 2.0 mW for each register-file macro and
-3.5 mW for the active microcode macro.
+3.5 mW for the active microcode macro. The sign-off setting applies to every instance of a macro, so the analysis
+gives all four microcode macros 3.5 mW. This is a conservative bound, since the active macro can be any of the
+four.
 
 Clock tree
 ~~~~~~~~~~
@@ -387,24 +493,40 @@ The BLS12-381 result is the cube of the standard optimal-ate pairing, and the BN
 Because 3 is prime to r, the is-one flag is the same either way. The organization follows the characteristic-three
 coprocessor of Beuchat et al., "Arithmetic Operators for Pairing-Based Cryptography": microcoded control over a
 shared operand memory, Karatsuba over the tower and inversion by Fermat's little theorem. Its field is not used.
-The requirement to multiply by line values as sparse operands is not met yet (see below).
 
-The image holds 1,015 of its 1,024 words, 42 of them constants. A line is multiplied into f as a full Fp12 value,
-and f is squared by the same multiplication routine, because a separate sparse product and squaring do not fit.
-This costs about 12% of a job. Building the Fp12 multiplication from calls of an Fp6 routine would free the words,
-at some cost to the measured figure.
-The figures below are the assembler's, from the ISS, whose latencies were fitted to the RTL testbench.
+A line has three nonzero Fp2 coefficients of the six in Fp12. They are c0.c0, c0.c1 and c1.c1 on BLS12-381, whose
+twist is of M-type, and c0.c0, c1.c0 and c1.c1 on BN254, whose twist is of D-type. The Miller loop multiplies f by
+each line with ``fp12_mul_line``, which uses the same Karatsuba split over Fp6 as the general multiplication and
+leaves out the zero coefficients. The half of the line with two coefficients takes 5 Fp2 products
+(``fp6_line_products``), the half with one coefficient takes 3 (``fp6_scale_products``), and their sum, which again
+has two coefficients, takes 5. A line therefore costs 13 Fp2 products (39 in Fp) in place of 18 (54). The routine
+reads the line block's zero coefficient c1.c0 (BLS12-381) or c0.c1 (BN254) in one of its sums, so these registers
+must hold zero. The Miller loop clears the line block before the first step, and the line steps never write there.
+f is squared by the general multiplication.
 
-===================== ===== ============= ============
-Routine               Words Cycles BLS    Cycles BN
-===================== ===== ============= ============
-``fp12_mul``          303   2,162         1,130
-``doubling``          104   1,082         496
-``addition``          102   1,992         926
-``miller_step``       31    9,325         5,753
-``invert_fp2``        14    96,391        27,675
-``hard_part``         81    345,595       200,902
-===================== ===== ============= ============
+The image holds 998 of its 1,024 words, 42 of them constants, which leaves 26 free. The figures below are the
+assembler's, from the ISS, whose latencies were fitted to the RTL testbench. The cycles of a routine run from its
+call to its return, with the routines that it calls. A routine of products returns as soon as its products are
+issued, so its own time depends on what the lanes still hold and is not listed. The product routines are reached
+through stubs of two to four words (20 words in all), which set the bases and jump, and the stubs are counted with
+the routine that calls them.
+
+======================== ===== ============= ============
+Routine                  Words Cycles BLS    Cycles BN
+======================== ===== ============= ============
+``fp12_mul``             56    2,208         1,058
+``fp12_mul_line``        60    1,589         790
+``fp6_products``         42    \-            \-
+``fp6_reduce``           57    119           81
+``fp6_line_products``    34    \-            \-
+``fp6_scale_products``   13    \-            \-
+``fp6_scale_reduce``     12    256           89
+``doubling``             104   1,082         496
+``addition``             102   1,992         926
+``miller_step``          31    8,131         4,759
+``invert_fp2``           14    96,370        27,654
+``hard_part``            81    346,971       195,202
+======================== ===== ============= ============
 
 Every test entry takes one Fp12 value a in canonical form in the 12 operand elements and emits 12 canonical
 elements. The entries are listed in this order in ``tests/cases/ucode_entries.hex``.
@@ -419,6 +541,8 @@ Line  Entry                   Result
 4     ``test_cyclotomic_sqr`` the Granger-Scott formula applied to a (a^2 only when a is cyclotomic)
 5     ``test_power``          a^\|x\| (BLS12-381) or a^u (BN254)
 6     ``test_invert_fp2``     1/(a0 + a1 u) in the first two elements, the other ten unchanged
+7     ``test_fp12_mul_line``  a b by ``fp12_mul_line``, where the line value b is a with every coefficient
+                              outside the three line coefficients of the job's curve set to zero
 ===== ======================= ==============================================================================
 
 ``make image`` writes the image and the vectors into ``tests/cases``, and CI checks that the committed files match.
