@@ -30,6 +30,7 @@ route-se     ``5e2a25c``  route      +21.9    0          +5.6   0        0     n
 signoff-03   ``7e57cc8``  sign-off   +28.8    0          +2.5   0        0     17,963  418,709  ``signoff-03-grid-straps.rst``
 route-m8     ``5d62aa8``  route      +25.8    0          +8.2   0        0     n/r     132,508  ``signoff-04-whole-run.rst``
 signoff-04   ``5d62aa8``  sign-off   +35.0    0          +8.1   0        0     17,891  420,278  ``signoff-04-whole-run.rst``
+route-so     ``9042a17``  route      +29.1    0          +10.9  0        0     n/r     123,399  ``route-02-scan-order.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -40,6 +41,6 @@ chain at the output of its own index, which moved the placement slightly.
 
 The runs route-m7, route-se and route-m8 are the flow at those commits, through detailed routing with 8 threads;
 their cell count is that of the routed database before fill. signoff-03 judged the layout of route-se, and
-signoff-04 that of route-m8.
+signoff-04 that of route-m8. route-so orders the scan chains by clock leaf and repairs hold in shift mode too.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
