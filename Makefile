@@ -25,9 +25,12 @@ help:
 	@echo "make figures     the document figures from the last flow run"
 	@echo "make gds         the final views and the GDS"
 	@echo "make vt-mix-routed   the Vt mix of the routed design, judged"
-	@echo "make views       the hand-off views: abstract LEF, Liberty for each corner, netlist, SPEF, SDC"
+	@echo "make eco         the leakage-recovery ECO on the routed design, with its GDS and Vt-mix report"
+	@echo "make views       the hand-off views of the ECO's design: GDS, abstract LEF, Liberty for each corner,"
+	@echo "                 netlist, SPEF, the SDC of each mode and the Vt-mix report"
+	@echo "make port-timing the port budgets timed on the Liberty views at the slow and fast corners"
 	@echo "make scan-shift-routed   the scan shift simulation on the routed netlist"
-	@echo "make signoff     the whole sign-off run with the project's own scripts (about an hour)"
+	@echo "make signoff     the whole sign-off of the frozen design and of the ECO, with the project's own scripts"
 
 # Model
 test-model:
@@ -58,8 +61,10 @@ test-unit:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
-bench-ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/bench
+# The goals include the die area, which the placement check measures on the final DEF
+bench-ci: $(FLOW_BUILD)/final/nephrite_pe.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,placement,goals \
+	  --out build/signoff/bench
 
 early: $(PLACE_DIR)/nephrite_pe.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/nephrite_pe.def --out build/signoff/early
@@ -71,7 +76,7 @@ vt-mix: $(PLACE_DIR)/nephrite_pe.odb
 # Vt mix of the routed design, judged against the product mix
 .PHONY: vt-mix-routed
 vt-mix-routed: $(FLOW_BUILD)/final/nephrite_pe.odb
-	$(PYTHON) scripts/vt_mix.py $(FLOW_BUILD)/final/nephrite_pe.def | tee $(FLOW_BUILD)/final/vt_mix.rpt
+	set -o pipefail; $(PYTHON) scripts/vt_mix.py $(FLOW_BUILD)/final/nephrite_pe.def | tee $(FLOW_BUILD)/final/vt_mix.rpt
 
 # Figures of the documents, from the floorplan and the routed design of the last flow run (needs ImageMagick)
 figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
@@ -96,10 +101,33 @@ gds: $(FLOW_BUILD)/final/nephrite_pe.gds
 $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_BUILD)/final/nephrite_pe.def --out $@
 
-# Whole sign-off from a clean checkout, with the project's own scripts (outside CI);
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
-signoff: gds views check-route vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
+# Whole sign-off from a clean checkout, with the project's own scripts (outside CI):
+# the frozen design, then the leakage-recovery ECO with its hand-off views. The
+# ECO's leakage goal is judged at TT in its whole run and at SS in a run of the
+# power check alone. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
+# SIGNOFF_ARGS=--release runs the release bars.
+LEAKAGE_CONFIG := signoff/nephrite_pe_leakage.toml
+.PHONY: signoff-frozen signoff-leakage
+signoff: signoff-frozen signoff-leakage
+
+signoff-frozen: gds check-route vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
 
-ci: test-model test-scripts check-image test-unit bench-ci full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route scan-shift-routed equivalence-route
+signoff-leakage: signoff-frozen eco port-timing
+	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/leakage
+	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
+	  --only lock,bench,placement,power,goals --out build/signoff/leakage-ss
+
+ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route bench-ci scan-shift-routed equivalence-route eco
 	@echo "ci: all steps passed"
+
+# Port budgets timed on the block's Liberty views: setup at the slow corner, hold at the fast one
+.PHONY: port-timing
+port-timing: views
+	@rm -f $(VIEWS_DIR)/port_timing.rpt
+	@status=0; for corner in slow fast; do \
+	  echo "port-timing: sta at the $$corner corner, log in $(VIEWS_DIR)/port_timing_$$corner.log"; \
+	  PORT_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/port_timing.tcl \
+	    > $(VIEWS_DIR)/port_timing_$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning\|^read ' $(VIEWS_DIR)/port_timing_$$corner.log; \
+	done; exit $$status
