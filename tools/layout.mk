@@ -109,17 +109,72 @@ $(FINAL_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/final.tcl flow/settin
 	@grep -h '^final:\|DPL-0001' $(FINAL_DIR)/final.log
 
 # Hand-off views
-# Each corner's timing view comes from a session of its own; the slow session
-# also writes the abstract LEF, the netlist, the SDC and the parasitics.
-VIEWS_DIR := $(FLOW_BUILD)/views
+# They are written from the leakage ECO's database unless VIEW_SOURCE names
+# another. The slow session extracts the parasitics and writes the physical
+# views and the functional SDC; the other corners and the shift SDC follow it.
+VIEW_SOURCE ?= $(FLOW_BUILD)/eco
+VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_INPUTS := $(VIEW_SOURCE)/nephrite_pe.odb $(VIEWS_DIR)/view_source flow/views.tcl flow/settings.tcl constraints/nephrite_pe.func.sdc
+VIEW_LAYPNR := VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR)
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nephrite_pe_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/nephrite_pe_$(corner).lib) \
+  $(VIEWS_DIR)/nephrite_pe.shift.sdc $(VIEWS_DIR)/nephrite_pe.gds $(VIEWS_DIR)/vt_mix.rpt
 
-$(VIEWS_DIR)/nephrite_pe_%.lib: $(FINAL_DIR)/nephrite_pe.odb $(FLOW_BUILD)/detail_route/nephrite_pe.odb flow/views.tcl flow/settings.tcl constraints/nephrite_pe.func.sdc
+# The views are written again when VIEW_SOURCE names another database, even an older one.
+.PHONY: view-source-name
+$(VIEWS_DIR)/view_source: view-source-name
 	@mkdir -p $(VIEWS_DIR)
+	@echo '$(VIEW_SOURCE)' | cmp -s - $@ || echo '$(VIEW_SOURCE)' > $@
+
+$(addprefix $(VIEWS_DIR)/nephrite_pe,_slow.lib .spef .lef .v .func.sdc) &: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: laypnr at the slow corner, log in $(VIEWS_DIR)/views_slow.log"
+	@VIEW_CORNER=slow $(VIEW_LAYPNR) -log $(VIEWS_DIR)/views_slow.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_slow.log; exit 1; }
+	@grep -h '^views:' $(VIEWS_DIR)/views_slow.log
+
+$(VIEWS_DIR)/nephrite_pe_typical.lib $(VIEWS_DIR)/nephrite_pe_fast.lib: $(VIEWS_DIR)/nephrite_pe_%.lib: $(VIEWS_DIR)/nephrite_pe.spef $(VIEW_INPUTS)
 	@echo "views: laypnr at the $* corner, log in $(VIEWS_DIR)/views_$*.log"
-	@VIEW_CORNER=$* $(LAYPNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	@VIEW_CORNER=$* $(VIEW_LAYPNR) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -h '^views:' $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/nephrite_pe.shift.sdc: $(VIEWS_DIR)/nephrite_pe.spef $(VIEW_INPUTS) constraints/nephrite_pe.shift.sdc
+	@echo "views: laypnr for the shift SDC, log in $(VIEWS_DIR)/views_shift.log"
+	@VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_LAYPNR) -log $(VIEWS_DIR)/views_shift.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_shift.log; exit 1; }
+	@grep -h '^views:' $(VIEWS_DIR)/views_shift.log
+
+$(VIEWS_DIR)/nephrite_pe.gds: $(VIEW_SOURCE)/nephrite_pe.gds $(VIEWS_DIR)/view_source
+	cp $< $@
+
+# The Vt mix is judged, so views of a database off the product mix are not handed off.
+$(VIEWS_DIR)/vt_mix.rpt: $(VIEW_SOURCE)/nephrite_pe.odb $(VIEWS_DIR)/view_source scripts/vt_mix.py
+	@mkdir -p $(VIEWS_DIR)
+	@$(PYTHON) scripts/vt_mix.py $(VIEW_SOURCE)/nephrite_pe.def > $@ || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
+# Leakage-recovery ECO
+# The ECO reads the routed copy of the final stage, before fill, and writes
+# the swapped and filled database, its DEF, netlist and parasitics and the GDS.
+ECO_DIR ?= $(FLOW_BUILD)/eco
+
+.PHONY: eco
+eco: $(ECO_DIR)/nephrite_pe.gds $(ECO_DIR)/vt_mix.rpt
+
+$(ECO_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/eco.tcl constraints/nephrite_pe.shift.sdc $(ROUTE_COMMON)
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: laypnr, log in $(ECO_DIR)/eco.log"
+	@ECO_DIR=$(ECO_DIR) $(ROUTE_LAYPNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -h '^eco:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/nephrite_pe.gds: $(ECO_DIR)/nephrite_pe.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/nephrite_pe.def --out $@
+
+$(ECO_DIR)/vt_mix.rpt: $(ECO_DIR)/nephrite_pe.odb scripts/vt_mix.py
+	set -o pipefail; $(PYTHON) scripts/vt_mix.py --leakage --before $(DETAIL_ROUTE_DIR)/nephrite_pe.def \
+	  $(ECO_DIR)/nephrite_pe.def | tee $@.new
+	mv $@.new $@
