@@ -1,14 +1,14 @@
 name,figure,value
-nephrite_pe,bench_fp12_mul_cycles,2164
-nephrite_pe,cell_area_um2,17890.6
+nephrite_pe,bench_fp12_mul_cycles,2208
+nephrite_pe,cell_area_um2,17351.5
 nephrite_pe,core_area_um2,38494.1
 nephrite_pe,die_area_um2,39358.4
 nephrite_pe,excepted_endpoints,0
 nephrite_pe,exceptions,2
-nephrite_pe,hold_slack_ns,0.008101
+nephrite_pe,hold_slack_ns,0.011507
 nephrite_pe,period_ns,0.851
-nephrite_pe,power_mw,162.62
-nephrite_pe,setup_slack_ns,0.034977
+nephrite_pe,power_mw,162.73
+nephrite_pe,setup_slack_ns,0.034359
 nephrite_pe,synth_cells,104174
 nephrite_pe,timed_endpoints,89293
-nephrite_pe,wire_length_um,823357
+nephrite_pe,wire_length_um,844103
