@@ -12,3 +12,16 @@ nephrite_pe,setup_slack_ns,0.034359
 nephrite_pe,synth_cells,104174
 nephrite_pe,timed_endpoints,89293
 nephrite_pe,wire_length_um,844103
+nephrite_pe_leakage,bench_fp12_mul_cycles,2208
+nephrite_pe_leakage,cell_area_um2,17351.5
+nephrite_pe_leakage,core_area_um2,38494.1
+nephrite_pe_leakage,die_area_um2,39358.4
+nephrite_pe_leakage,excepted_endpoints,0
+nephrite_pe_leakage,exceptions,2
+nephrite_pe_leakage,hold_slack_ns,0.011275
+nephrite_pe_leakage,period_ns,0.851
+nephrite_pe_leakage,power_mw,162.061
+nephrite_pe_leakage,setup_slack_ns,0.023084
+nephrite_pe_leakage,synth_cells,104174
+nephrite_pe_leakage,timed_endpoints,89293
+nephrite_pe_leakage,wire_length_um,844103
