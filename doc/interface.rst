@@ -81,8 +81,8 @@ Job sequence
    ``op_last`` has been accepted. Gaps in ``op_valid`` only stretch the operand phase.
 3. The microcode runs from ``ENTRY``, which is taken with the first beat, starting a fixed 14 cycles after the
    ``op_last`` handshake. Its latency to the first result beat depends on the image and the curve alone, never on
-   the operand values or the number of beats. With the image in ``tests/cases`` a job takes 1,059,769 cycles on
-   BLS12-381 and 627,192 on BN254 from the ``op_last`` handshake to the last result beat with ``res_ready`` held
+   the operand values or the number of beats. With the image in ``tests/cases`` a job takes 986,467 cycles on
+   BLS12-381 and 555,087 on BN254 from the ``op_last`` handshake to the last result beat with ``res_ready`` held
    high.
 4. The 18 result beats leave under ``res_ready``, one every 4 or 5 cycles, 80 cycles for a result with
    ``res_ready`` held high. Holding ``res_ready`` low only stretches the result phase.

@@ -441,6 +441,18 @@ built, then each is hung on a leaf of the register tree through a buffer of its 
 reaches the registers' mean arrival. ``cfg_clk`` has few registers and so a shallow tree, and a chain of buffers at
 its port brings its mean arrival to that of ``clk``. Clock nets route on M4 to M7.
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The flow closes timing with SLVT, LVT and RVT cells mixed by its repairs. After routing, an ECO moves cells
+outside the clock and ``scan_en`` trees up in Vt in place (SLVT to LVT or RVT, LVT to RVT), in rounds ranked by
+the worst setup slack through each cell in both modes. It keeps 20 ps of setup at the slow corner in the flow's
+timing and the routed design's worst hold at the fast corner, takes back any swap that breaks a slew, load or
+fanout limit, and fills the rows again. No cell moves and no wire changes, which the ECO's sign-off holds with a
+frozen check against the routed design. Its goal is 40% of the cells' leakage back, at most 2.17 mW at the
+typical corner and 2.84 mW at the slow one with the macros' 2.06 mW. The hand-off views are written from the
+ECO's design.
+
 Timing budgets
 --------------
 

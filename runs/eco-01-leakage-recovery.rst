@@ -48,7 +48,9 @@ Before and after
 
 Cells and Liberty leakage come from ``scripts/vt_mix.py`` on the routed DEF before fill and on the ECO's DEF.
 Sign-off figures come from ``signoff run --only slack,electrical,frozen,clocks`` on both layouts, and the power
-figures from its power check at TT (the frozen design in its record run, the ECO in its own).
+figures from its power check at TT (the frozen design in its record run, the ECO in its own) and at SS for the
+ECO alone (``-D power_corner=SS``, run signoff-06-ss; the frozen configuration has no such setting). The ECO's
+leakage goals are 2.17 mW at TT and 2.84 mW at SS, 40% of the cells' own leakage back; both are met.
 
 =============================================== ============== ==============
 Figure                                          route-so       eco-so
@@ -60,6 +62,7 @@ cell leakage at TT, Liberty                     294.6 uW       113.8 uW
 cell leakage at SS, Liberty                     1,981 uW       884 uW
 leakage at SS, the router's report              3.291 mW       2.642 mW
 leakage at TT, sign-off (macros 2.06 mW)        2.274 mW       2.148 mW
+leakage at SS, sign-off (macros 2.06 mW)        not run        2.729 mW
 setup, func, SS / TT / FF                       +34.4 / +153.9 +23.1 / +151.2
                                                 / +218.5 ps    / +215.5 ps
 hold, func, SS / TT / FF                        +27.5 / +18.8  +31.3 / +20.4
