@@ -31,6 +31,9 @@ signoff-03   ``7e57cc8``  sign-off   +28.8    0          +2.5   0        0     1
 route-m8     ``5d62aa8``  route      +25.8    0          +8.2   0        0     n/r     132,508  ``signoff-04-whole-run.rst``
 signoff-04   ``5d62aa8``  sign-off   +35.0    0          +8.1   0        0     17,891  420,278  ``signoff-04-whole-run.rst``
 route-so     ``9042a17``  route      +29.1    0          +10.9  0        0     n/r     123,399  ``route-02-scan-order.rst``
+eco-so       ``ca09c71``  ECO        +20.0    0          +10.9  0        0     n/r     123,399  ``eco-01-leakage-recovery.rst``
+signoff-05   ``7195e0f``  sign-off   +34.4    0          +11.5  0        0     17,352  115,624  ``signoff-05-release.rst``
+signoff-06   ``7195e0f``  sign-off   +23.1    0          +11.3  0        0     17,352  115,624  ``signoff-05-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -41,6 +44,10 @@ chain at the output of its own index, which moved the placement slightly.
 
 The runs route-m7, route-se and route-m8 are the flow at those commits, through detailed routing with 8 threads;
 their cell count is that of the routed database before fill. signoff-03 judged the layout of route-se, and
-signoff-04 that of route-m8. route-so orders the scan chains by clock leaf and repairs hold in shift mode too.
+signoff-04 that of route-m8. route-so orders the scan chains by clock leaf and repairs hold in shift mode too. eco-so is the leakage ECO on
+route-so's routed database; its cell count is that of the database before fill. signoff-05 and signoff-06 are the
+release runs of the frozen design and of the ECO's design, and their cell count is sign-off's placed cells
+without taps and fill. The record runs that wrote ``runs/signoff.csv`` before them, the failed first attempt and
+the ECO's power check at the slow corner (signoff-06-ss) are in ``signoff-05-release.rst``.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.

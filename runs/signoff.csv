@@ -19,6 +19,7 @@ nephrite_pe_leakage,die_area_um2,39358.4
 nephrite_pe_leakage,excepted_endpoints,0
 nephrite_pe_leakage,exceptions,2
 nephrite_pe_leakage,hold_slack_ns,0.011275
+nephrite_pe_leakage,leakage_over_ceiling_mw,-0.0222522
 nephrite_pe_leakage,period_ns,0.851
 nephrite_pe_leakage,power_mw,162.061
 nephrite_pe_leakage,setup_slack_ns,0.023084
