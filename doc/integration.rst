@@ -10,8 +10,8 @@ judged. A leakage-recovery ECO (flow run ``eco-so``, ``make eco``) then moves ce
 in place on the routed database, where their slack allows, and fills the rows again. It changes no wire, pin,
 placement, clock tree cell or logic, so everything below except power and timing holds for both databases. The
 hand-off views that ``make views`` writes to ``build/flow/views/`` come from the ECO's database, which the whole
-sign-off run ``signoff-06`` judged at the typical corner and ``signoff-06-ss`` judged for power at the slow
-corner. Runs are named as in the run table (``runs/index.rst``), and every figure below names the run that made
+sign-off run ``signoff-06`` judged, with its power at the typical corner, and ``signoff-06-ss`` judged for power
+at the slow corner. Runs are named as in the run table (``runs/index.rst``), and every figure below names the run that made
 it.
 
 See also: ``doc/interface.rst`` (the interface document), ``doc/specification.rst`` and
