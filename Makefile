@@ -22,6 +22,9 @@ help:
 	@echo "make bench       sign-off bench on the RTL"
 	@echo "make synth, floorplan, place, cts, global-route, detail-route   the layout flow"
 	@echo "make check-route  router violations and slack of the routed design"
+	@echo "make pin-plan    write flow/pin_plan.tsv from the floorplan's edge spans; check-pin-plan compares it"
+	@echo "make check-pins  the routed pins against the pin plan (check-pins-eco: the ECO's)"
+	@echo "make lane-spread each lane's spread and pieces, placed and routed"
 	@echo "make figures     the document figures from the last flow run"
 	@echo "make gds         the final views and the GDS"
 	@echo "make vt-mix-routed   the Vt mix of the routed design, judged"
@@ -38,7 +41,7 @@ test-model:
 
 # Project scripts on their own small cases
 test-scripts:
-	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check
+	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows
 
 image:
 	$(PYTHON) -m model.build --out tests/cases
@@ -93,6 +96,37 @@ figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD)/detail_route
 
+# Lane groups and pins
+# The floorplan reads each lane's cells, labelled from the synthesized netlist,
+# and the pin plan; placement and the later steps join added cells to the
+# lanes' groups where the arrangement gives the lanes regions.
+$(FLOORPLAN_DIR)/lane_groups.tsv: $(FLOW_BUILD)/synth/nephrite_pe.v scripts/units.py
+	@mkdir -p $(FLOORPLAN_DIR)
+	$(PYTHON) scripts/units.py --netlist $< --groups $@ > $(FLOORPLAN_DIR)/lane_groups.log
+
+$(FLOORPLAN_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/lane_groups.tsv flow/lane_regions.tcl flow/pins.tcl flow/pin_plan.tsv
+$(PLACE_DIR)/nephrite_pe.odb $(CTS_DIR)/nephrite_pe.odb $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb: flow/lane_groups.tcl
+
+# Pin plan from the floorplan's edge spans, and the routed pins against it
+.PHONY: pin-plan check-pin-plan check-pins check-pins-eco
+pin-plan:
+	$(PYTHON) scripts/pin_plan.py --def $(FLOW_BUILD)/floorplan/nephrite_pe.def --plan flow/pin_plan.tsv
+
+check-pin-plan:
+	$(PYTHON) scripts/pin_plan.py --def $(FLOW_BUILD)/floorplan/nephrite_pe.def --plan flow/pin_plan.tsv --check
+
+check-pins: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	$(PYTHON) scripts/check_pins.py --plan flow/pin_plan.tsv $(FLOW_BUILD)/detail_route/nephrite_pe.def
+
+check-pins-eco: $(ECO_DIR)/nephrite_pe.odb
+	$(PYTHON) scripts/check_pins.py --plan flow/pin_plan.tsv $(ECO_DIR)/nephrite_pe.def
+
+# Each lane's spread and the pieces that it falls into, placed and routed
+.PHONY: lane-spread
+lane-spread: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	$(PYTHON) scripts/units.py --def $(PLACE_DIR)/nephrite_pe.def --def $(FLOW_BUILD)/detail_route/nephrite_pe.def \
+	  --spread --pieces | tee $(FLOW_BUILD)/detail_route/lane_spread.rpt
+
 # Final GDS, streamed by KLayout
 PYTHON_EXE ?= python3
 .PHONY: gds signoff
@@ -110,15 +144,15 @@ LEAKAGE_CONFIG := signoff/nephrite_pe_leakage.toml
 .PHONY: signoff-frozen signoff-leakage
 signoff: signoff-frozen signoff-leakage
 
-signoff-frozen: gds check-route vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
+signoff-frozen: gds check-route check-pin-plan check-pins lane-spread vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
 
-signoff-leakage: signoff-frozen eco port-timing
+signoff-leakage: signoff-frozen eco check-pins-eco port-timing
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/leakage
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  --only lock,bench,placement,power,goals --out build/signoff/leakage-ss
 
-ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route bench-ci scan-shift-routed equivalence-route eco
+ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins bench-ci scan-shift-routed equivalence-route eco check-pins-eco
 	@echo "ci: all steps passed"
 
 # Port budgets timed on the block's Liberty views: setup at the slow corner, hold at the fast one

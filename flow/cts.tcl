@@ -1,6 +1,7 @@
 # Nephrite-PE clock tree
 
 source flow/corners.tcl
+source flow/lane_groups.tcl
 set in_dir $flow_dir/place
 set out_dir $flow_dir/cts
 file mkdir $out_dir
@@ -185,6 +186,7 @@ repair_design
 repair_timing -hold -hold_margin $hold_repair_margin
 
 # Legalize
+join_lane_groups "cts"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -191,18 +191,11 @@ puts [format "floorplan: register file %.2f x %.2f um at (%.2f, %.2f)" \
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Give each lane its region
+source flow/lane_regions.tcl
+
 # Assign pins to their edges
-# West and east pins stop short of the microcode corners, and north pins stay
-# between the two corner pairs.
-set side_top [expr {$ucode_bottom - $pin_corner_clearance}]
-set north_left [expr {$core_left + $ucode_pair_width + $pin_corner_clearance}]
-set north_right [expr {$core_right - $ucode_pair_width - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names [get_ports op_*] -region left:[format %.3f $core_bottom]-[format %.3f $side_top]
-set_io_pin_constraint -pin_names [get_ports res_*] -region right:[format %.3f $core_bottom]-[format %.3f $side_top]
-set_io_pin_constraint -pin_names [get_ports {s_axi_* irq clk cfg_clk rst_n cfg_rst_n}] \
-  -region top:[format %.3f $north_left]-[format %.3f $north_right]
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:*
-place_pins -hor_layers $pin_layer_across -ver_layers $pin_layer_along -corner_avoidance $pin_corner_clearance
+source flow/pins.tcl
 
 # Build the power grid
 source flow/power_grid.tcl

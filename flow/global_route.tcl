@@ -1,6 +1,7 @@
 # Nephrite-PE global route
 
 source flow/corners.tcl
+source flow/lane_groups.tcl
 set in_dir $flow_dir/cts
 set out_dir $flow_dir/global_route
 file mkdir $out_dir
@@ -46,6 +47,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize and route the changes
+join_lane_groups "global route"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Nephrite-PE placement
 
 source flow/load.tcl
+source flow/lane_groups.tcl
 set in_dir $flow_dir/floorplan
 set out_dir $flow_dir/place
 file mkdir $out_dir
@@ -15,6 +16,12 @@ source flow/scan_swap.tcl
 global_connect
 
 # Place globally
+if {[info exists ::env(LANE_ARRANGEMENT)]} {
+  set lane_arrangement $::env(LANE_ARRANGEMENT)
+}
+if {$lane_arrangement eq "weighted"} {
+  weight_lane_nets $lane_net_weight
+}
 global_placement -timing_driven -density $place_density
 write_db $out_dir/global.odb
 write_def $out_dir/global.def
@@ -36,6 +43,7 @@ repair_timing -setup -setup_margin $setup_repair_margin
 
 # Legalize
 # Cells added since the floorplan, scan flops included, join the supplies here.
+join_lane_groups "place"
 global_connect
 detailed_placement
 improve_placement

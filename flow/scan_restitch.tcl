@@ -23,11 +23,26 @@ proc scan_input {inst} {
   return [$inst findITerm A]
 }
 
-# Find the element in front of each flop, latch and scan output buffer
+# The cell that drives a scan_out port ends its chain: the scan output
+# buffer, or the port's buffer where repair has taken out the one in front.
+proc scan_port_driver {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the element in front of each flop, latch and chain end
 # Buffers that repair put on a scan net are passed through.
 set previous [dict create]
 foreach inst [$block getInsts] {
-  if {![scan_element $inst] && ![string match scan_out_buffer_* [$inst getName]]} continue
+  if {![scan_element $inst] && ![scan_port_driver $inst]} continue
   set net [[scan_input $inst] getNet]
   set driver port
   while {$net ne "NULL"} {
@@ -75,7 +90,7 @@ foreach start $starts {
     set inst [dict get $next $inst]
   }
   if {[llength $run]} {
-    error "scan: the chain from [$start getName] ends at a flop, not at a scan output buffer"
+    error "scan: the chain from [$start getName] ends at a flop, not at a scan output"
   }
 }
 

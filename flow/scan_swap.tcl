@@ -15,8 +15,12 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set nets [lmap pin {CLK D QN} {[$inst findITerm $pin] getNet}]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_pairs $master_name]] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   foreach pin {CLK D QN} net $nets {
     [$scan_inst findITerm $pin] connect $net
   }

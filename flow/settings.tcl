@@ -24,6 +24,19 @@ set regfile_pair_gap 6.0
 set regfile_row_gap 12.0
 set regfile_clearance 10.0
 
+# Lanes: an arrangement of flow/lane_regions.tcl. "weighted" gives the lanes
+# no region, and weighs each lane's own nets three times in global
+# placement; the record of the lane arrangements gives the others' figures.
+# LANE_ARRANGEMENT and LANE_NET_WEIGHT in the environment override these for
+# trials.
+set lane_arrangement weighted
+# Release 1.0's routed lane holds about 21,500 cells in 3,100 um2, which at
+# the routed average density of 0.673 take about 4,650 um2 of free rows;
+# taps bring that to 4,800 um2 of region.
+set lane_region_area 4800
+set lane_ring_depth 8.5
+set lane_net_weight [expr {[info exists ::env(LANE_NET_WEIGHT)] ? $::env(LANE_NET_WEIGHT) : 3}]
+
 # Pins
 set pin_layer_across M4
 set pin_layer_along M5

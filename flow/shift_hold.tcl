@@ -1,6 +1,7 @@
 # Nephrite-PE hold repair in shift mode
 
 source flow/corners.tcl
+source flow/lane_groups.tcl
 set out_dir $flow_dir/cts
 
 # Read the repaired tree with the shift constraints
@@ -18,6 +19,7 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format summary -
 
 # Repair hold in shift mode
 repair_timing -hold -hold_margin $hold_repair_margin
+join_lane_groups "shift hold"
 global_connect
 detailed_placement
 check_placement -verbose

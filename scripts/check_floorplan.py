@@ -30,7 +30,8 @@ PIN_SIDES = [
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SITES = {}
 JUDGED = {}
-CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities", "congestion"]
+CHECKS = ["utilization", "macros", "halos", "pins", "layers", "supplies", "scan", "densities", "congestion",
+          "regions"]
 DEFAULT_CHECKS = CHECKS[:7]
 
 
@@ -187,7 +188,8 @@ def read_def(path):
         if words[0] != "-":
             continue
         name = words[1]
-        connections = re.findall(r"\( (\S+) (\S+) \)", statement)
+        # Take pins from the head only, because routing points such as ( * 1431 ) look alike
+        connections = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, maxsplit=1)[0])
         nets[name] = [(inst, pin) for inst, pin in connections if not inst.lstrip("-").isdigit()]
         layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", statement))
         if layers:
@@ -203,6 +205,39 @@ def read_def(path):
         head = statement.split("+", 1)[0]
         supplies[words[1]] = {inst for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head) if inst != "PIN"}
     design["supplies"] = supplies
+
+    regions = {}
+    for statement in statements(section(text, "REGIONS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        head, _, tail = statement.partition("+")
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", head)]
+        if not points or len(points) % 2:
+            raise ValueError(f"{path}: region {words[1]} has no whole rectangles")
+        rects = []
+        for (x1, y1), (x2, y2) in zip(points[0::2], points[1::2]):
+            rects.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        kind = re.search(r"\bTYPE\s+(\w+)", tail)
+        regions[words[1]] = {"rects": rects, "type": kind.group(1) if kind else "-"}
+    design["regions"] = regions
+
+    groups = {}
+    for statement in statements(section(text, "GROUPS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        head, _, tail = statement.partition("+")
+        region = None
+        attributes = tail.split("+") if tail else []
+        for attribute in attributes:
+            parts = attribute.split()
+            if parts and parts[0] == "REGION":
+                if len(parts) != 2:
+                    raise ValueError(f"{path}: group {words[1]} gives its region as a rectangle, which is not read")
+                region = parts[1]
+        groups[words[1]] = {"members": head.split()[2:], "region": region}
+    design["groups"] = groups
     return design
 
 
@@ -642,6 +677,169 @@ def check_densities(design, masters, settings, failures):
             failures.add("densities", f"{name} is at {density:.3f}, more than {margin} above the core's average of {average:.3f}")
     worst = max(densities, key=densities.get)
     print(f"  worst region {worst} at {densities[worst]:.3f}, {densities[worst] - average:+.3f} from the average")
+
+
+def clip(a, b):
+    box = (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def group_members(design, group):
+    """Components of a group, and the members that name none; a member may use the * wildcard."""
+    found = []
+    missing = []
+    for member in group["members"]:
+        if "*" in member:
+            pattern = re.compile(".*".join(re.escape(part) for part in member.split("*")))
+            matched = [name for name in design["components"] if pattern.fullmatch(name)]
+        else:
+            matched = [member] if member in design["components"] else []
+        found += matched
+        if not matched:
+            missing.append(member)
+    return found, missing
+
+
+# Lane arrangements that give the lanes no region
+UNFENCED = ("flat", "weighted")
+
+
+def check_regions(design, masters, settings, failures):
+    print("check regions")
+    regions = design["regions"]
+    groups = design["groups"]
+    arrangement = settings.get("lane_arrangement")
+    if not regions:
+        if groups:
+            failures.add("regions", f"{design['path']} has GROUPS but no REGIONS")
+        elif arrangement in UNFENCED:
+            print(f"  lane_arrangement is {arrangement}: no lane regions are set")
+            JUDGED["regions"] = False
+        else:
+            failures.add("regions", f"{design['path']} has no REGIONS, and lane_arrangement is "
+                                    f"{arrangement or 'not set'}, which sets regions")
+        return
+    if arrangement in UNFENCED:
+        print(f"  note that lane_arrangement is {arrangement}, but the DEF has {len(regions)} regions")
+
+    # Refuse overlapping rectangles, which the area sums would count twice
+    rects = [(name, rect) for name, region in regions.items() for rect in region["rects"]]
+    for first in range(len(rects)):
+        for second in range(first + 1, len(rects)):
+            if overlap(rects[first][1], rects[second][1]):
+                failures.add("regions", f"rectangles of {rects[first][0]} and {rects[second][0]} overlap")
+                return
+    placed = [name for name, c in design["components"].items()
+              if c["status"] == "PLACED" and not masters[c["master"]]["block"]]
+    if not placed:
+        failures.add("regions", f"{design['path']} has no placed cells")
+        return
+
+    # Count free sites, the rows less macros with their halos and less fixed cells
+    height = row_height(design, masters)
+    halo = round(float(settings["macro_halo"]) * design["dbu"])
+    row_boxes = [(x, y, x + count_x * step_x, y + height) for x, y, count_x, count_y, step_x, _ in design["rows"]]
+    kept_out = []
+    fixed = []
+    for name, component in design["components"].items():
+        if component["at"] is None:
+            continue
+        box = box_of(design, masters, name)
+        if masters[component["master"]]["block"]:
+            kept_out.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+        elif component["status"] != "PLACED":
+            fixed.append(box)
+
+    def free_area(area):
+        sites = sum(overlap(row, area) for row in row_boxes)
+        for box in kept_out:
+            inside = clip(box, area)
+            if inside:
+                sites -= sum(overlap(row, inside) for row in row_boxes)
+        return sites - sum(overlap(box, area) for box in fixed)
+
+    core = core_box(design)
+    core_free = free_area((core[0], core[1], core[2], core[3] + height))
+    free = {name: sum(free_area(rect) for rect in region["rects"]) for name, region in regions.items()}
+
+    # Sum movable cell area by the region that holds each centre
+    grouped = {}
+    for group_name, group in groups.items():
+        members, missing = group_members(design, group)
+        if missing:
+            failures.add("regions", f"group {group_name} names {len(missing)} cells that the DEF lacks, "
+                                    f"such as {missing[0]}")
+        for member in members:
+            grouped[member] = group_name
+    used = {name: 0.0 for name in regions}
+    others = {name: 0 for name in regions}
+    outside_area = 0.0
+    for name in placed:
+        box = box_of(design, masters, name)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        for region, rect in rects:
+            if rect[0] <= x < rect[2] and rect[1] <= y < rect[3]:
+                used[region] += area
+                others[region] += name not in grouped
+                break
+        else:
+            outside_area += area
+
+    # Find group cells that stand out of their region
+    stray = {}
+    for group_name, group in groups.items():
+        region = group["region"]
+        if region is None:
+            failures.add("regions", f"group {group_name} names no region")
+            continue
+        if region not in regions:
+            failures.add("regions", f"group {group_name} names region {region}, which the DEF does not define")
+            continue
+        members, _ = group_members(design, group)
+        out = []
+        for member in members:
+            if design["components"][member]["at"] is None:
+                out.append(member)
+                continue
+            box = box_of(design, masters, member)
+            inside = sum(overlap(box, rect) for rect in regions[region]["rects"])
+            if inside < (box[2] - box[0]) * (box[3] - box[1]):
+                out.append(member)
+        stray[region] = stray.get(region, []) + out
+        if out:
+            failures.add("regions", f"{len(out)} of {len(members)} cells of group {group_name} are not wholly "
+                                    f"inside region {region}, such as {out[0]}")
+
+    # Hold each region to the core's average
+    margin = float(settings["region_density_margin"])
+    average = sum(used.values(), outside_area) / core_free
+    limit = average + margin
+    square = design["dbu"] ** 2
+    print(f"  core average {average:.3f} ({(sum(used.values()) + outside_area) / square:.1f} um2 of movable cells in "
+          f"{core_free / square:.1f} um2 of free sites), limit {limit:.3f} (average + {margin})")
+    members_of = {}
+    for member, group_name in grouped.items():
+        region = groups[group_name]["region"]
+        members_of[region] = members_of.get(region, 0) + 1
+    print(f"  {'region':<16} {'type':<6} {'cells um2':>10} {'free um2':>10} {'density':>8} {'excess':>7} "
+          f"{'grouped':>8} {'outside':>7} {'others':>7}")
+    crowded = []
+    for name, region in regions.items():
+        density = used[name] / free[name] if free[name] > 0 else math.inf if used[name] else 0.0
+        print(f"  {name:<16} {region['type']:<6} {used[name] / square:>10.1f} {free[name] / square:>10.1f} "
+              f"{density:>8.3f} {round(density - average, 3) + 0.0:>+7.3f} {members_of.get(name, 0):>8} "
+              f"{len(stray.get(name, [])):>7} {others[name]:>7}")
+        if density > limit:
+            crowded.append((name, density))
+    rest = core_free - sum(free.values())
+    density = outside_area / rest if rest > 0 else 0.0
+    print(f"  {'outside regions':<16} {'':<6} {outside_area / square:>10.1f} {rest / square:>10.1f} {density:>8.3f} "
+          f"{round(density - average, 3) + 0.0:>+7.3f}")
+    for name, density in crowded:
+        failures.add("regions", f"region {name} is at {density:.3f}, more than {margin} above the core's "
+                                f"average of {average:.3f}")
 
 
 def register_file_band(design, masters):

@@ -87,13 +87,19 @@ def pin_lines(name, direction, layer, side, offset):
     ]
 
 
-def write_case(path, pins, macros, rows=None, cells=()):
+def write_case(path, pins, macros, rows=None, cells=(), regions=None, groups=None):
     rows = rows or [
         f"ROW ROW_0 asap7sc7p5t {CORE[0]} {CORE[1]} N DO {(CORE[2] - CORE[0]) // SITE} BY 1 STEP {SITE} 0 ;",
         f"ROW ROW_TOP asap7sc7p5t 46656 {CORE[3] - ROW_HEIGHT} N DO {(122922 - 46656) // SITE} BY 1 STEP {SITE} 0 ;",
     ]
     lines = [HEADER, "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN nephrite_pe ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"] + rows
+    if regions is not None:
+        lines.append(f"REGIONS {len(regions)} ;")
+        for name, rects in regions.items():
+            points = " ".join(f"( {x1} {y1} ) ( {x2} {y2} )" for x1, y1, x2, y2 in rects)
+            lines.append(f"    - {name} {points} + TYPE FENCE ;")
+        lines.append("END REGIONS")
     lines.append(f"COMPONENTS {len(macros) + len(cells)} ;")
     for name, master, x, y, orientation in macros:
         lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;")
@@ -103,10 +109,30 @@ def write_case(path, pins, macros, rows=None, cells=()):
     lines.append(f"PINS {len(pins)} ;")
     for pin in pins:
         lines += pin_lines(*pin)
-    lines += ["END PINS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
+    lines += ["END PINS", "NETS 0 ;", "END NETS"]
+    if groups is not None:
+        lines.append(f"GROUPS {len(groups)} ;")
+        for name, (region, members) in groups.items():
+            lines.append(f"    - {name}")
+            for start in range(0, len(members), 8):
+                lines.append("        " + " ".join(f"cell_{index}" for index in members[start:start + 8]))
+            lines.append(f"        + REGION {region} ;")
+        lines.append("END GROUPS")
+    lines += ["END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     print(f"wrote {path}")
+
+
+def lane_groups(cells, regions):
+    """Each region's group: the cells whose box lies wholly inside one of its rectangles."""
+    groups = {name: (name, []) for name in regions}
+    for index, (x, y) in enumerate(cells):
+        for name, rects in regions.items():
+            if any(x1 <= x and x + CELL[1] <= x2 and y1 <= y and y + ROW_HEIGHT <= y2 for x1, y1, x2, y2 in rects):
+                groups[name][1].append(index)
+                break
+    return groups
 
 
 def write_congestion(path, edges):
@@ -162,6 +188,34 @@ def main():
     west = (CORE[0], REGFILE_Y["b"], REGFILE_X[0], REGFILE_Y["a"] + REGFILE_SIZE[1])
     write_case(os.path.join(args.out, "crowded_density.def"), PINS, macros, row_lines,
                spread_cells(rows, 0.1, west, 0.3))
+
+    # Fence a lane in each side of the register file and in the north centre
+    lanes = {
+        "lane_0": [(46500, 149400, 123100, CORE[3])],
+        "lane_1": [(CORE[0], REGFILE_Y["b"], REGFILE_X[0], west[3]), (CORE[0], west[3], 30000, 149400)],
+        "lane_2": [(REGFILE_X[5] + REGFILE_SIZE[0], REGFILE_Y["b"], CORE[2], west[3])],
+        "lane_3": [(CORE[0], CORE[1], CORE[2], 57780)],
+    }
+    cells = spread_cells(rows, 0.1)
+    groups = lane_groups(cells, lanes)
+    write_case(os.path.join(args.out, "regions_good.def"), PINS, macros, row_lines, cells, lanes, groups)
+
+    # Move one south cell into the north lane's group
+    strayed = {name: (region, list(members)) for name, (region, members) in groups.items()}
+    strayed["lane_0"][1].append(strayed["lane_3"][1].pop())
+    write_case(os.path.join(args.out, "regions_cell_outside.def"), PINS, macros, row_lines, cells, lanes, strayed)
+
+    # Crowd the west lane
+    crowded = spread_cells(rows, 0.1, lanes["lane_1"][0], 0.3)
+    write_case(os.path.join(args.out, "regions_overfull.def"), PINS, macros, row_lines, crowded, lanes,
+               lane_groups(crowded, lanes))
+
+    # Drop the east lane's region but keep its group
+    kept = {name: rects for name, rects in lanes.items() if name != "lane_2"}
+    write_case(os.path.join(args.out, "regions_missing.def"), PINS, macros, row_lines, cells, kept, groups)
+
+    # Keep the groups without any region
+    write_case(os.path.join(args.out, "regions_none.def"), PINS, macros, row_lines, cells, None, groups)
 
     # Write congestion reports north of the band and in it
     write_congestion(os.path.join(args.out, "congestion_clear.rpt"), [(60.48, 150.48, 2)])

@@ -12,9 +12,10 @@ CASES = os.path.join(ROOT, "tests/cases/floorplan")
 CHECKS = "macros,halos,pins,layers"
 
 
-def run_check(case, checks=CHECKS, congestion=None):
+def run_check(case, checks=CHECKS, congestion=None, settings=None):
+    settings = settings or os.path.join(ROOT, "flow/settings.tcl")
     command = [sys.executable, os.path.join(ROOT, "scripts/check_floorplan.py"), "--def", os.path.join(CASES, case),
-               "--settings", os.path.join(ROOT, "flow/settings.tcl"), "--checks", checks, "--pending", os.devnull]
+               "--settings", settings, "--checks", checks, "--pending", os.devnull]
     if congestion:
         command += ["--congestion", os.path.join(CASES, congestion)]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -101,6 +102,58 @@ def test_congestion_without_report_fails():
     result = run_check("even_density.def", "congestion")
     assert result.returncode == 1
     assert "no congestion report given" in result.stdout
+
+
+def test_lane_regions_pass():
+    result = run_check("regions_good.def", "regions")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "core average 0.100" in result.stdout
+    assert "  lane_1           FENCE        32.1      303.7    0.106  +0.006      110       0       0" in result.stdout
+
+
+def test_cell_outside_its_region_fails():
+    result = run_check("regions_cell_outside.def", "regions")
+    assert result.returncode == 1
+    assert "FAIL regions: 1 of 227 cells of group lane_0 are not wholly inside region lane_0, such as cell_324" \
+        in result.stdout
+
+
+def test_overfull_region_fails():
+    result = run_check("regions_overfull.def", "regions")
+    assert result.returncode == 1
+    assert "FAIL regions: region lane_1 is at 0.266, more than 0.03 above the core's average of 0.119" \
+        in result.stdout
+
+
+def test_group_without_its_region_fails():
+    result = run_check("regions_missing.def", "regions")
+    assert result.returncode == 1
+    assert "FAIL regions: group lane_2 names region lane_2, which the DEF does not define" in result.stdout
+
+
+def test_groups_without_regions_fail():
+    result = run_check("regions_none.def", "regions")
+    assert result.returncode == 1
+    assert "has GROUPS but no REGIONS" in result.stdout
+
+
+def test_flat_lanes_need_no_regions():
+    result = run_check("even_density.def", "regions")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "lane_arrangement is flat: no lane regions are set" in result.stdout
+
+
+def test_missing_regions_fail_unless_flat():
+    with tempfile.TemporaryDirectory() as folder:
+        settings = os.path.join(folder, "settings.tcl")
+        with open(os.path.join(ROOT, "flow/settings.tcl")) as handle:
+            text = handle.read()
+        assert "set lane_arrangement flat\n" in text
+        with open(settings, "w") as handle:
+            handle.write(text.replace("set lane_arrangement flat\n", "set lane_arrangement sides\n"))
+        result = run_check("even_density.def", "regions", settings=settings)
+    assert result.returncode == 1
+    assert "has no REGIONS, and lane_arrangement is sides, which sets regions" in result.stdout
 
 
 def test_missing_layout_fails():
