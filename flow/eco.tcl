@@ -10,8 +10,10 @@ file mkdir $out_dir
 # +35.0 ps on the frozen layout), so a floor of 20 ps here keeps the swapped
 # paths near 29 ps in sign-off.
 set setup_margin 20.0
-set round_limit 12
-set round_least 20
+# Rounds go on until no cell is left whose setup slack over the floor covers
+# the delay that its swap adds and which has not failed twice; the round
+# limit only bounds the run time.
+set round_limit 200
 set tries_limit 2
 # A swap adds this share of the cell's own delay at the slow corner: the kit's
 # SS tables give 18 to 23% from SLVT to LVT and 24 to 32% from LVT to RVT.
@@ -246,8 +248,14 @@ puts "eco: [llength $candidates] SLVT and LVT cells can go up in Vt; $kept_cells
 # modes at the slow corner against the delay that the swap adds, swaps a
 # batch, times it again and takes back the swaps that broke a floor.
 set round 0
-while {$round < $round_limit && [llength $candidates]} {
+set stop_reason "no cell is left below RVT"
+while {[llength $candidates]} {
+  if {$round >= $round_limit} {
+    set stop_reason "the round limit of $round_limit was reached with [llength $candidates] candidates left"
+    break
+  }
   incr round
+  set eligible 0
   set batch {}
   set remaining {}
   foreach name $candidates {
@@ -260,6 +268,7 @@ while {$round < $round_limit && [llength $candidates]} {
       lappend remaining $name
       continue
     }
+    incr eligible
     if {$setup < inf} {
       set path_delay [expr {max($clock_period - $setup, $delay, 1.0)}]
       set share [expr {$budget / ($step_growth($vt) * $path_delay)}]
@@ -271,7 +280,14 @@ while {$round < $round_limit && [llength $candidates]} {
     set setup_before($name) $setup
     lappend batch $name
   }
-  if {![llength $batch]} break
+  if {!$eligible} {
+    set stop_reason "no cell below RVT has setup slack over the floor for its swap"
+    break
+  }
+  if {![llength $batch]} {
+    set candidates $remaining
+    continue
+  }
 
   # Swap the batch
   foreach name $batch {
@@ -329,8 +345,8 @@ while {$round < $round_limit && [llength $candidates]} {
   puts [format "eco: round %d swapped %d of %d, took back %d; setup %+.1f ps, hold %+.1f ps (%d s)" \
     $round [llength $kept] [llength $batch] $undone [worst_slack $slow_scenes max] \
     [worst_slack $all_scenes min] [expr {[clock seconds] - $start_time}]]
-  if {[llength $kept] < $round_least} break
 }
+puts "eco: stopped after $round rounds: $stop_reason"
 
 # Count the swaps by kind
 array set kinds {}
