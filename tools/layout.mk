@@ -40,12 +40,15 @@ $(PLACE_DIR)/nephrite_pe.odb: $(FLOORPLAN_DIR)/nephrite_pe.odb flow/place.tcl fl
 	  | tee $(PLACE_DIR)/region_density.rpt
 
 # Region densities are judged at the first global placement, and overflow in
-# the register-file band on the final global route.
+# the register-file band on the final global route. Where lanes have regions,
+# their densities are judged at the first global placement, and the cells
+# outside their region on the global route, before detailed routing.
 floorplan-check: $(FLOORPLAN_DIR)/nephrite_pe.odb $(PLACE_DIR)/nephrite_pe.odb $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb
 	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DIR)/nephrite_pe.def
 	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/nephrite_pe.def
-	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/global.def --checks densities,congestion \
+	$(CHECK_FLOORPLAN) --def $(PLACE_DIR)/global.def --checks densities,congestion,regions \
 	  --congestion $(GLOBAL_ROUTE_DIR)/congestion.rpt
+	$(CHECK_FLOORPLAN) --def $(GLOBAL_ROUTE_DIR)/nephrite_pe.def --checks regions
 
 cts: $(CTS_DIR)/nephrite_pe.odb
 
