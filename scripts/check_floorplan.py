@@ -539,6 +539,13 @@ def check_scan(design, masters, settings, failures):
             pending += repeaters.get(out, [])
         return found
 
+    def reaches_scan_output(net, port, depth=4):
+        """The net, or a chain of repeaters from it, drives the port."""
+        if any(inst == "PIN" and pin == port for inst, pin in design["nets"].get(net, [])):
+            return True
+        return depth > 0 and any(reaches_scan_output(drives.get(inst), port, depth - 1)
+                                 for inst in repeaters.get(net, []))
+
     port_net = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -553,6 +560,11 @@ def check_scan(design, masters, settings, failures):
         ended = False
         while net is not None:
             found = followers(net)
+            if not found and length and reaches_scan_output(net, f"scan_out[{index}]"):
+                # Repair took out the scan output buffer, and the port's own
+                # buffer ends the chain
+                ended = True
+                break
             if len(found) != 1:
                 failures.add("scan", f"chain {index} forks or stops at net {net}")
                 break
@@ -568,7 +580,7 @@ def check_scan(design, masters, settings, failures):
                 while not out and len(repeaters.get(out_net, [])) == 1:
                     out_net = drives.get(repeaters[out_net][0])
                     out = [pin for i, pin in design["nets"].get(out_net, []) if i == "PIN"]
-                ended = bool(out) and out[0].startswith("scan_out[")
+                ended = bool(out) and out[0] == f"scan_out[{index}]"
                 break
             if inst.startswith("scan_lockup_"):
                 latches += 1

@@ -34,6 +34,16 @@ PINS = [
     ("scan_in[0]", "INPUT", "M5", "south", 80000),
     ("scan_out[0]", "OUTPUT", "M5", "south", 81000),
 ]
+SCAN_PINS = PINS + [
+    ("scan_in[1]", "INPUT", "M5", "south", 82000),
+    ("scan_out[1]", "OUTPUT", "M5", "south", 83000),
+    ("scan_en", "INPUT", "M5", "south", 84000),
+]
+FLOP = "SDFHx1_ASAP7_75t_R"
+LATCH = "DLLx1_ASAP7_75t_R"
+BUFFER = "BUFx2_ASAP7_75t_R"
+PORT_BUFFER = "HB1xp67_ASAP7_75t_R"
+CHAIN_PINS = {FLOP: ("SI", "QN"), LATCH: ("D", "Q"), BUFFER: ("A", "Y"), PORT_BUFFER: ("A", "Y")}
 
 
 def macro_boxes(macros):
@@ -87,7 +97,7 @@ def pin_lines(name, direction, layer, side, offset):
     ]
 
 
-def write_case(path, pins, macros, rows=None, cells=(), regions=None, groups=None):
+def write_case(path, pins, macros, rows=None, cells=(), regions=None, groups=None, parts=(), nets=None):
     rows = rows or [
         f"ROW ROW_0 asap7sc7p5t {CORE[0]} {CORE[1]} N DO {(CORE[2] - CORE[0]) // SITE} BY 1 STEP {SITE} 0 ;",
         f"ROW ROW_TOP asap7sc7p5t 46656 {CORE[3] - ROW_HEIGHT} N DO {(122922 - 46656) // SITE} BY 1 STEP {SITE} 0 ;",
@@ -100,16 +110,22 @@ def write_case(path, pins, macros, rows=None, cells=(), regions=None, groups=Non
             points = " ".join(f"( {x1} {y1} ) ( {x2} {y2} )" for x1, y1, x2, y2 in rects)
             lines.append(f"    - {name} {points} + TYPE FENCE ;")
         lines.append("END REGIONS")
-    lines.append(f"COMPONENTS {len(macros) + len(cells)} ;")
+    lines.append(f"COMPONENTS {len(macros) + len(cells) + len(parts)} ;")
     for name, master, x, y, orientation in macros:
         lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orientation} ;")
     for index, (x, y) in enumerate(cells):
         lines.append(f"    - cell_{index} {CELL[0]} + PLACED ( {x} {y} ) N ;")
+    for name, master, x, y in parts:
+        lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
     lines.append("END COMPONENTS")
     lines.append(f"PINS {len(pins)} ;")
     for pin in pins:
         lines += pin_lines(*pin)
-    lines += ["END PINS", "NETS 0 ;", "END NETS"]
+    nets = nets or {}
+    lines += ["END PINS", f"NETS {len(nets)} ;"]
+    for name, connections in nets.items():
+        lines.append(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in connections) + " ;")
+    lines.append("END NETS")
     if groups is not None:
         lines.append(f"GROUPS {len(groups)} ;")
         for name, (region, members) in groups.items():
@@ -133,6 +149,32 @@ def lane_groups(cells, regions):
                 groups[name][1].append(index)
                 break
     return groups
+
+
+def scan_chain(index, cells, port=True):
+    """Parts and nets of one chain from scan_in[index] through the cells in order, and to scan_out[index] if port."""
+    parts = []
+    net = f"scan_in[{index}]"
+    nets = {net: [("PIN", net)]}
+    for position, (name, master) in enumerate(cells):
+        in_pin, out_pin = CHAIN_PINS[master]
+        parts.append((name, master, CORE[0] + (20 * index + position) * 2160, CORE[1]))
+        nets[net].append((name, in_pin))
+        net = f"scan_out[{index}]" if port and position == len(cells) - 1 else f"chain_{index}_{position}"
+        nets[net] = [(name, out_pin)]
+    if port:
+        nets[net].append(("PIN", net))
+    return parts, nets
+
+
+def write_scan_case(path, chains, extra_parts=()):
+    """Join the chains, add extra parts, and tie every flop's SE to scan_en."""
+    parts = [part for chain_parts, _ in chains for part in chain_parts] + list(extra_parts)
+    nets = {}
+    for _, chain_nets in chains:
+        nets.update(chain_nets)
+    nets["scan_en"] = [("PIN", "scan_en")] + [(name, "SE") for name, master, _, _ in parts if master == FLOP]
+    write_case(path, SCAN_PINS, [], parts=parts, nets=nets)
 
 
 def write_congestion(path, edges):
@@ -216,6 +258,33 @@ def main():
 
     # Keep the groups without any region
     write_case(os.path.join(args.out, "regions_none.def"), PINS, macros, row_lines, cells, None, groups)
+
+    # Stitch two chains, one with a repair buffer and a lockup latch, to scan output buffers
+    first = [("reg_0_0", FLOP), ("hold41", BUFFER), ("reg_0_1", FLOP), ("scan_lockup_0", LATCH), ("reg_0_2", FLOP),
+             ("scan_out_buffer_0", BUFFER)]
+    second = [("reg_1_0", FLOP), ("reg_1_1", FLOP), ("reg_1_2", FLOP), ("scan_out_buffer_1", BUFFER)]
+    write_scan_case(os.path.join(args.out, "scan_good.def"), [scan_chain(0, first), scan_chain(1, second)])
+
+    # End one chain straight at its port and the other at the port's own buffer
+    write_scan_case(os.path.join(args.out, "scan_port_buffer.def"),
+                    [scan_chain(0, first[:-1]), scan_chain(1, second[:-1] + [("output9388", PORT_BUFFER)])])
+
+    # Fork a hop of chain 0 to a spare flop and leave an SI of chain 1 open
+    forked = scan_chain(0, first)
+    forked[1]["chain_0_0"].append(("reg_spare", "SI"))
+    spare = [("reg_spare", FLOP, CORE[0] + 60 * 2160, CORE[1])]
+    opened = scan_chain(1, second)
+    opened[1]["chain_1_0"].remove(("reg_1_1", "SI"))
+    write_scan_case(os.path.join(args.out, "scan_broken.def"), [forked, opened], spare)
+
+    # Lead chain 0 through a buffer to a result port and leave the last QN of chain 1 open
+    astray = scan_chain(0, first[:-1], port=False)
+    astray[1]["chain_0_4"].append(("hold57", "A"))
+    astray[0].append(("hold57", BUFFER, CORE[0] + 10 * 2160, CORE[1]))
+    astray[1]["res_data[0]"] = [("hold57", "Y"), ("PIN", "res_data[0]")]
+    loose = scan_chain(1, second[:-1], port=False)
+    del loose[1]["chain_1_2"]
+    write_scan_case(os.path.join(args.out, "scan_no_end.def"), [astray, loose])
 
     # Write congestion reports north of the band and in it
     write_congestion(os.path.join(args.out, "congestion_clear.rpt"), [(60.48, 150.48, 2)])

@@ -3,6 +3,7 @@
 
 import filecmp
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -21,6 +22,24 @@ def run_check(case, checks=CHECKS, congestion=None, settings=None):
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     print(f"  {case} with {checks}: exit {result.returncode}")
     return result
+
+
+def settings_with(folder, **values):
+    """Copy of the flow settings with the given values set."""
+    with open(os.path.join(ROOT, "flow/settings.tcl")) as handle:
+        text = handle.read()
+    for name, value in values.items():
+        text, count = re.subn(rf"^set {name} .*$", f"set {name} {value}", text, flags=re.M)
+        assert count == 1, f"flow settings set {name} {count} times"
+    path = os.path.join(folder, "settings.tcl")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def run_scan(case):
+    with tempfile.TemporaryDirectory() as folder:
+        return run_check(case, "scan", settings=settings_with(folder, scan_chain_count=2))
 
 
 def test_cases_match_generator():
@@ -138,22 +157,43 @@ def test_groups_without_regions_fail():
 
 
 def test_flat_lanes_need_no_regions():
-    result = run_check("even_density.def", "regions")
+    with tempfile.TemporaryDirectory() as folder:
+        result = run_check("even_density.def", "regions", settings=settings_with(folder, lane_arrangement="flat"))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "lane_arrangement is flat: no lane regions are set" in result.stdout
 
 
 def test_missing_regions_fail_unless_flat():
     with tempfile.TemporaryDirectory() as folder:
-        settings = os.path.join(folder, "settings.tcl")
-        with open(os.path.join(ROOT, "flow/settings.tcl")) as handle:
-            text = handle.read()
-        assert "set lane_arrangement flat\n" in text
-        with open(settings, "w") as handle:
-            handle.write(text.replace("set lane_arrangement flat\n", "set lane_arrangement sides\n"))
-        result = run_check("even_density.def", "regions", settings=settings)
+        result = run_check("even_density.def", "regions", settings=settings_with(folder, lane_arrangement="sides"))
     assert result.returncode == 1
     assert "has no REGIONS, and lane_arrangement is sides, which sets regions" in result.stdout
+
+
+def test_scan_chains_pass():
+    result = run_scan("scan_good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 chains of 3 to 3 flops, 1 lockup latches, 6 scan flops" in result.stdout
+
+
+def test_scan_chains_end_at_port_buffer():
+    result = run_scan("scan_port_buffer.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 chains of 3 to 3 flops, 1 lockup latches, 6 scan flops" in result.stdout
+
+
+def test_broken_scan_chains_fail():
+    result = run_scan("scan_broken.def")
+    assert result.returncode == 1
+    assert "FAIL scan: chain 0 forks or stops at net chain_0_0" in result.stdout
+    assert "FAIL scan: chain 1 forks or stops at net chain_1_0" in result.stdout
+
+
+def test_scan_chains_without_output_fail():
+    result = run_scan("scan_no_end.def")
+    assert result.returncode == 1
+    assert "FAIL scan: chain 0 does not reach a scan output" in result.stdout
+    assert "FAIL scan: chain 1 does not reach a scan output" in result.stdout
 
 
 def test_missing_layout_fails():
