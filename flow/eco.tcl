@@ -20,8 +20,10 @@ set tries_limit 2
 array set step_growth {SL 0.25 L 0.35}
 array set next_vt {SL L L R}
 # Only this share of a path's slack is handed out in one round, because the
-# cells of a path are chosen apart from each other.
+# cells of a path are chosen apart from each other. Once this few cells are
+# left, all of them are tried.
 set round_share 0.7
+set sample_least 100
 expr {srand(7)}
 
 # Count cells of a master pattern
@@ -255,7 +257,7 @@ while {[llength $candidates]} {
     break
   }
   incr round
-  set eligible 0
+  set eligible {}
   set batch {}
   set remaining {}
   foreach name $candidates {
@@ -268,19 +270,24 @@ while {[llength $candidates]} {
       lappend remaining $name
       continue
     }
-    incr eligible
+    set share 1.0
     if {$setup < inf} {
       set path_delay [expr {max($clock_period - $setup, $delay, 1.0)}]
       set share [expr {$budget / ($step_growth($vt) * $path_delay)}]
-      if {$share < 1 && rand() >= $round_share * $share} {
-        lappend remaining $name
-        continue
-      }
+    }
+    lappend eligible [list $name $setup $share]
+  }
+  set sample [expr {[llength $eligible] > $sample_least}]
+  foreach item $eligible {
+    lassign $item name setup share
+    if {$sample && $share < 1 && rand() >= $round_share * $share} {
+      lappend remaining $name
+      continue
     }
     set setup_before($name) $setup
     lappend batch $name
   }
-  if {!$eligible} {
+  if {![llength $eligible]} {
     set stop_reason "no cell below RVT has setup slack over the floor for its swap"
     break
   }
