@@ -6,9 +6,10 @@ set out_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$flow_dir/e
 file mkdir $out_dir
 
 # Swap limits
-# The flow's extraction reads setup about 9 ps below sign-off's (+25.8 against
-# +35.0 ps on the frozen layout), so a floor of 20 ps here keeps the swapped
-# paths near 29 ps in sign-off.
+# The flow's timing and sign-off's differ by path. On release 1.0's layout
+# sign-off read the swapped paths 3 ps above this floor of 20 ps; on the
+# layout with weighted lane nets it reads a lane's q_row2 to digit_double path
+# 8 ps below it (+12.0 ps).
 set setup_margin 20.0
 # Rounds go on until no cell is left whose setup slack over the floor covers
 # the delay that its swap adds and which has not failed twice; the round
