@@ -5,6 +5,8 @@ The plan was reviewed before design work by reading it against the requirements 
 cases through it. Each finding below was shown with a failing case, and the plan was changed before the RTL was
 written. A second reading of the plan added the cases marked S1 to S5. The change to interlocked issue came from
 S1, and the plan as changed during design was read again against the requirements alone, which gave T1 to T15.
+The plan for release 1.1 (lanes placed as units, pins by plan) was reviewed in the same way, which gave R17 to
+R20, and the reading of release 1.0's layout against the region table gave L1 to L3.
 The last column names the bench run (``test=NAME``), project script or flow run that covers each fix.
 
 .. list-table::
@@ -201,3 +203,49 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - minor
      - The interface states it; is-one is unchanged
      - model tests against py_ecc
+   * - R17
+     - an exclusive fence sized from a lane's cells at the first placement shuts out the 2,200 to 3,500 cells that
+       repair, hold fixing and the clock tree add for it, and crowds the rest of the core to 0.74 to 0.79
+     - serious
+     - The layout tool closes a region of any type to cells of no group, so there is no soft region. Where an
+       arrangement gives lanes regions, each is sized for release 1.0's routed lane (4,800 um2), and before every
+       legalization each added cell joins the group of the cells that it drives. The released layout weighs the
+       lanes' nets and has no region
+     - floorplan check ``regions`` (region densities, cells outside their region) at the first global placement
+       and the global route, run on the fenced trials of the run record "Lanes placed as units"
+   * - R18
+     - ``op_valid`` at the far end of a 25 um run from its registers adds 8 to 15 ps to the worst setup path
+     - minor
+     - The pin plan puts the single-bit ``op_`` and ``res_`` pins at the north end of their runs, and the port groups
+       were timed at the first placement before the plan was committed
+     - port-group slack at the first placement and sign-off's port timing (run record "Release 1.1"), ``make
+       port-timing``
+   * - R19
+     - lanes touching the band leave the adder, crossbar and write logic only the pin channels, and send the
+       adder's read and write-back 50 to 60 um beyond the band
+     - minor
+     - Every arrangement with regions keeps a ring of 8.5 um round the band outside them
+     - unit placement pictures and worst paths of the run record "Lanes placed as units"
+   * - R20
+     - release 1.0's power figures come from two runs, and a 10% wire saving is worth under 1 mW
+     - minor
+     - Release 1.0's routed databases measured again by the power run of release 1.1, and compared by group
+     - power table of the run record "Release 1.1"
+   * - L1
+     - the flat placement splits every lane: lane 1's accumulator stands over 100 um from its multiplier
+     - serious
+     - Three arrangements with the lanes held together were judged at placement and global route against the
+       flat one. Fences cost 10 to 22% of wire; weighing each lane's own nets three times keeps the wire and puts
+       lanes 0, 2 and 3 in one piece, and the flow does that. Lane 1 stays in five pieces
+     - ``make lane-spread``, run record "Lanes placed as units"
+   * - L2
+     - the pin placer sets buses in no index order, at positions that move with every floorplan run
+     - serious
+     - A committed pin plan, generated from the floorplan's edge spans, which the floorplan reads
+     - ``make check-pin-plan``, ``make check-pins`` on the routed and ECO layouts, ``tests/pins``
+   * - L3
+     - the leakage ECO stopped after 12 rounds with swaps still open to it
+     - minor
+     - The ECO runs until no cell below RVT has slack over its floor for its swap, or for 200 rounds, and prints
+       why it stopped; the bound stopped it, with 63 swaps in its last 100 rounds
+     - the ECO's log, run record "Release 1.1"

@@ -310,23 +310,21 @@ region cannot hold, because 63% utilization with scan flops and the 2 um halos a
 Region              Contents planned                  Density at the     Above the
                                                       first placement    average
 =================== ================================= ================== ==============
-register file       12 macros, adder, crossbar        0.662              +0.010
-control, north      config port, sequencer, lane 0    0.650              -0.002
-operand side, west  unpacker, lane 1                  0.652              0.000
-result side, east   packer, lane 2                    0.651              -0.001
-south               lane 3, adder                     0.650              -0.002
-microcode corners   4 macros                          0.663 and 0.657    +0.011 and +0.005
-whole core                                            0.652
+register file       12 macros, adder, crossbar        0.659              +0.010
+control, north      config port, sequencer, lane 0    0.650              0.000
+operand side, west  unpacker, lane 1                  0.648              -0.001
+result side, east   packer, lane 2                    0.649              -0.001
+south               lane 3, adder                     0.648              -0.002
+microcode corners   4 macros                          0.649 and 0.653    0.000 and +0.003
+whole core                                            0.650
 =================== ================================= ================== ==============
 
-The figures come from the flow run of commit ``9042a17``. Every region stands within 0.011 of the average, so
-the density bound is met, and so is the band bound. The router keeps 25% of every layer's tracks in reserve for
-detailed routing, and its congestion report lists each gcell edge whose wires reach into that reserve. In the
-band the final global route uses the reserve on 97 edges, by 98 tracks in all and by at most 2 on one edge, and
-no edge has more wires than tracks. Of those 98 tracks, 52 lie over bank 5 and in the gap between the two rows
-beside it, and 23 along the pin edge of bank 1. The detailed route ends with no violations.
-Note that the placer places the flat netlist by connectivity, so the lanes do not keep to their planned regions
-(see "Placement by unit").
+The figures come from flow run route-w3 (commit ``7aab489``). Every region stands within 0.010 of the average,
+so the density bound is met, and so is the band bound. The router keeps 25% of every layer's tracks in reserve
+for detailed routing, and its congestion report lists each gcell edge whose wires reach into that reserve. In
+the band the final global route uses the reserve on 200 edges, by 207 tracks in all, and no edge has more wires
+than tracks. The detailed route ends with no violations. The lanes do not keep to the regions of the table;
+"Placement by unit" gives where they stand and why.
 
 ========================== ============================== =============================================
 Port group                 Edge                           Layers
@@ -341,33 +339,43 @@ clocks and resets          corners
 Every input and output has a buffer placed at its pin, so the integrator sees one known load and drive. Signals
 use M1 to M7. M8 and M9 carry power only.
 
+The pins stand where a pin plan puts them. ``scripts/pin_plan.py`` writes the plan, ``flow/pin_plan.tsv``, from
+the floorplan's edge spans, and the floorplan places every pin from it, so every run puts each pin at the same
+place. Each bus is one run in index order, 96 nm from pin to pin. The west run holds ``op_data[0]`` to
+``op_data[255]`` from south to north, then ``op_curve``, ``op_last``, ``op_ready`` and ``op_valid`` at its north
+end, toward the sequencer and the unpacker's control registers. The east run holds ``res_data`` in the same way,
+then ``res_error``, ``res_is_one``, ``res_last``, ``res_ready`` and ``res_valid``. The north edge holds the
+AXI4-Lite channels in the order AW, W, B, AR, R and then ``irq``, from the west end of its span, and ``rst_n``,
+``clk``, ``cfg_clk`` and ``cfg_rst_n`` at the middle of the edge. The south edge holds ``scan_in``, ``scan_en``
+and ``scan_out`` as one run at its middle. ``make check-pin-plan`` holds the plan to the floorplan's spans, and
+``make check-pins`` holds the routed pins and the ECO's to the plan. The integration notes list every run.
+
 Size by unit
 ~~~~~~~~~~~~
 
 At LANES = 4 the planned size is about 104,000 synthesized and 125,000 placed cells, in place of the first
 estimate of about 80,000 placed cells. The placed figure counts the routed design, which also holds the buffers of
 the clock tree and of the repairs at routing. A lane came to about 20,000 synthesized cells against the 13,000
-planned, and the adder to about 8,900 against 5,000. The routed design of commit ``9042a17`` holds 115,624 cells,
-fewer than the 124,733 of the layout of ``5d62aa8``, which came before the scan chains were ordered by clock leaf
-after the clock tree (commit ``ff1ef1c``).
+planned, and the adder to about 8,900 against 5,000. The routed design of flow run route-w3 holds 113,700 cells,
+against 115,624 in release 1.0, because its placement needed fewer repair and hold buffers.
 
 ============================ ======== ======== ============ ================ ========
 Unit                         Planned  Named    Synthesized  After placement  Routed
 ============================ ======== ======== ============ ================ ========
-lane 0                       13,000   3,542    20,353       21,195           21,541
-lane 1                       13,000   3,542    19,525       20,419           20,748
-lane 2                       13,000   3,542    20,158       21,020           21,404
-lane 3                       13,000   3,542    19,149       19,759           20,221
-modular adder                5,000    1,971    8,883        9,219            9,414
-operand crossbar             5,500    2,308    2,431        2,316            2,563
-sequencer                    3,500    1,034    5,106        5,205            5,313
-config port                  2,500    264      1,017        1,211            1,322
-operand unpacker             2,500    1,314    5,272        4,910            5,264
-result packer                2,500    559      2,239        2,575            2,592
-register-file write logic             0        6            2,606            2,983
-microcode store logic                 2        35           1,058            1,412
-clock root, scan, ports                        0            1,273            847
-total                        73,500   21,620   104,174      112,766          115,624
+lane 0                       13,000   3,542    20,353       21,179           21,482
+lane 1                       13,000   3,542    19,525       20,138           20,397
+lane 2                       13,000   3,542    20,158       20,797           21,019
+lane 3                       13,000   3,542    19,149       19,663           19,903
+modular adder                5,000    1,971    8,883        9,094            9,301
+operand crossbar             5,500    2,308    2,431        2,315            2,561
+sequencer                    3,500    1,034    5,106        4,932            4,961
+config port                  2,500    264      1,017        1,222            1,299
+operand unpacker             2,500    1,314    5,272        4,866            5,129
+result packer                2,500    559      2,239        2,580            2,589
+register-file write logic             0        6            3,135            3,026
+microcode store logic                 2        35           241              661
+clock root, scan, ports                        0            1,116            1,372
+total                        73,500   21,620   104,174      111,278          113,700
 ============================ ======== ======== ============ ================ ========
 
 Synthesis keeps a unit's instance prefix (``g_lane[1].u_lane.``, ``u_sequencer.`` and so on) only on registers and
@@ -375,8 +383,8 @@ clock gates, which the Named column counts. The other cells are given to the uni
 nearest first and by majority, and logic that feeds no named cell goes to the unit that drives it. Logic shared
 by several units therefore goes to one of them, with ties to the first in name order, so the four lanes differ by
 up to 1,200 cells although their RTL is the same. Macros, tap cells and fill are not counted. The counts come from
-``synth/nephrite_pe.v``, ``place/nephrite_pe.def`` and ``detail_route/nephrite_pe.def`` of the flow run of commit
-``9042a17``. You can count them again with::
+``synth/nephrite_pe.v``, ``place/nephrite_pe.def`` and ``detail_route/nephrite_pe.def`` of flow run route-w3.
+You can count them again with::
 
     python3 scripts/units.py --netlist build/flow/synth/nephrite_pe.v \
       --def build/flow/place/nephrite_pe.def --def build/flow/detail_route/nephrite_pe.def
@@ -389,34 +397,37 @@ Placement by unit
    :alt: placed cells of nephrite_pe coloured by unit
 
    The placed cells of each unit in their own colour, drawn by ``make figures`` with ``scripts/units.py`` from
-   ``place/nephrite_pe.def`` of the flow run of commit ``9042a17``. North is up.
+   ``place/nephrite_pe.def`` of flow run route-w3 (commit ``7aab489``). North is up.
 
-The adder stands around the register file, the unpacker in the north-west and the packer on the east side, each in
-one piece. Every lane is split. Its multiplier stands in one piece (lane 0 south-west, lane 1 south-east, lane 2
-west, lane 3 north centre), while the operand registers of all four lanes gather around the crossbar registers
-that drive them. Operand a lies east of the register file and operand b south of it. The
-result registers of every lane stand along the north side of the register file. Lane 1 also has its whole
-accumulator in the north, partly between the north-east microcode macros, more than 100 um from its multiplier. The
-crossbar is spread along the south and east sides of the register file with the operand registers that it drives.
+The netlist is flat, and each lane's operand registers are held to the crossbar by 768 read-bus signals and its
+result registers to the register-file write port by 384, against 46 to 98 signals between the parts of a lane.
+Placed by connectivity alone, as in release 1.0, every lane split: its operand and result registers stood at the
+band, and its multiplier and accumulator where there was room, lane 1's 164 um apart. Global placement now weighs
+the nets that lie wholly in one lane three times (``lane_arrangement weighted`` in ``flow/settings.tcl``).
 
-================ =============================== =================================================================
-Unit             Worst path in its own piece     Worst path between its pieces
-================ =============================== =================================================================
-lane 0           +29.2 ps                        +95.3 ps, ``limb_operand`` to ``product_row0``, 106 um apart
-lane 1           +35.0 ps                        +73.4 ps, ``acc_sum`` to ``low_next``, 147 um apart
-lane 2           +47.9 ps                        +87.7 ps, ``limb_operand`` to ``product_row0``, 114 um apart
-lane 3           +38.7 ps                        +71.9 ps, ``limb_operand`` to ``product_row1``, 103 um apart
-crossbar                                         +244 ps at worst, on every register path to or from it
-================ =============================== =================================================================
+Lanes 2 and 3 now stand in the south, each in one piece, and lane 0 in one piece from the north centre to the
+east side. Lane 1 has its multiplier, accumulator and 43% of its operand registers in one piece in the north
+centre, and a third of its operand registers in a piece of 1,792 cells on the east side. The adder stands round
+the register file, the unpacker on the west side, the packer on the east side and the sequencer and the config
+port in the north-west.
 
-The slacks are setup slacks from register to register at the slow corner, taken with OpenROAD's timer from the
-routed DEF and its SPEF of the same run. On the paths that both report, they agree with the flow's timing report
-within 1 ps. A path counts as one between pieces when its ends stand more than 80 um apart. The split costs wire
-and power, but the worst path between the pieces of a lane has +71.9 ps, against +29.1 ps for the worst register
-path of the block, which lies inside lane 0's own piece. A placement region for each lane would not help. It would pull the operand registers away from
-the crossbar registers, whose outputs feed the same operand of all four lanes, so those nets would stretch across
-the die instead. It would also have to hold a lane of about 21,000 cells within 0.03 of the average density.
-Regions have not been tried in a flow run.
+============ ============ ============================ ===================== ============
+Lane         Pieces       90% box, um                  Multiplier to         Cells
+                                                       accumulator, um
+============ ============ ============================ ===================== ============
+lane 0       1            118.9 x 144.7                46.9                  21,482
+lane 1       5            112.7 x 168.5                20.3                  20,397
+lane 2       1            108.4 x 52.1                 48.3                  21,019
+lane 3       1            165.1 x 56.7                 34.5                  19,903
+============ ============ ============================ ===================== ============
+
+The figures are from ``make lane-spread`` on the routed DEF of route-w3. A piece is a set of 5 um bins holding
+the lane's cells, joined through their neighbours, and counts at 2% of the lane's cells or more. The 90% box is
+the smallest rectangle that holds 90% of the lane's cells. Fenced regions for the lanes, after the region table or
+only north and south of the band, hold every lane in one piece but route 10 to 22% more wire, because each
+lane's read and write buses then cross the ring round the band. A weight of six closes the lanes further for 10%
+more wire. The layout tool closes a region of any type to cells outside its group, so no soft region exists. The
+run record "Lanes placed as units" gives every trial with its figures and pictures.
 
 Power grid
 ~~~~~~~~~~
@@ -448,7 +459,8 @@ The flow closes timing with SLVT, LVT and RVT cells mixed by its repairs. After 
 outside the clock and ``scan_en`` trees up in Vt in place (SLVT to LVT or RVT, LVT to RVT), in rounds ranked by
 the worst setup slack through each cell in both modes. It keeps 20 ps of setup at the slow corner in the flow's
 timing and the routed design's worst hold at the fast corner, takes back any swap that breaks a slew, load or
-fanout limit, and fills the rows again. No cell moves and no wire changes, which the ECO's sign-off holds with a
+fanout limit, and fills the rows again. Rounds go on until no cell below RVT has slack over the floor for its
+swap, or for at most 200 rounds; once 100 cells or fewer have slack, every one of them is tried in a round. No cell moves and no wire changes, which the ECO's sign-off holds with a
 frozen check against the routed design. Its goal is 40% of the cells' leakage back, at most 2.17 mW at the
 typical corner and 2.84 mW at the slow one with the macros' 2.06 mW. The hand-off views are written from the
 ECO's design.

@@ -34,6 +34,12 @@ route-so     ``9042a17``  route      +29.1    0          +10.9  0        0     n
 eco-so       ``ca09c71``  ECO        +20.0    0          +10.9  0        0     n/r     123,399  ``eco-01-leakage-recovery.rst``
 signoff-05   ``7195e0f``  sign-off   +34.4    0          +11.5  0        0     17,352  115,624  ``signoff-05-release.rst``
 signoff-06   ``7195e0f``  sign-off   +23.1    0          +11.3  0        0     17,352  115,624  ``signoff-05-release.rst``
+lanes-flat   ``7aab489``  route      +22.9    0          +9.8   0        0     n/r     124,546  ``place-02-lane-arrangements.rst``
+lanes-sides  ``7aab489``  global rt  +4.8     0          +14.8  0        n/a   n/r     125,130  ``place-02-lane-arrangements.rst``
+lanes-facing ``7aab489``  global rt  +9.0     0          +15.0  0        n/a   n/r     122,681  ``place-02-lane-arrangements.rst``
+lanes-w6     ``7aab489``  global rt  +6.6     0          +15.1  0        n/a   n/r     121,707  ``place-02-lane-arrangements.rst``
+route-w3     ``7aab489``  route      +26.7    0          +13.2  0        0     n/r     121,475  ``place-02-lane-arrangements.rst``
+eco-w3       ``2c45b92``  ECO        +20.0    0          +13.2  0        0     n/r     121,475  ``place-02-lane-arrangements.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -51,3 +57,10 @@ without taps and fill. The record runs that wrote ``runs/signoff.csv`` before th
 the ECO's power check at the slow corner (signoff-06-ss) are in ``signoff-05-release.rst``.
 
 Run place-00 ran on the working tree just after ``0eff4cc``, before timing repair was part of the placement step.
+
+The lanes runs try arrangements of the lanes with the pin plan, set by ``LANE_ARRANGEMENT`` (and
+``LANE_NET_WEIGHT`` for lanes-w6) in the environment. Those that stop at global route (global rt) give the
+slack and cell count of the global route, and none of them had a gcell edge over its tracks. lanes-flat is
+release 1.0's placement method with the pin plan. route-w3 is the flow with each lane's own nets weighted three
+times, which the flow now uses, and eco-w3 the leakage ECO on its routed database, run until its round bound.
+
