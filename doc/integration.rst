@@ -5,24 +5,25 @@ Nephrite-PE is delivered as one flat ASAP7 block, ``nephrite_pe``, with 16 SRAM 
 pair. It runs on ``clk`` at 851 ps (1.175 GHz at the slow corner) and on ``cfg_clk`` at half that rate. These
 notes give what you need to place it, feed it, clock it, reset it, time it and drive it from software.
 
-The layout is that of flow run ``route-so`` (commit ``9042a17``), which the whole sign-off run ``signoff-05``
-judged. A leakage-recovery ECO (flow run ``eco-so``, ``make eco``) then moves cells to a higher threshold voltage
-in place on the routed database, where their slack allows, and fills the rows again. It changes no wire, pin,
-placement, clock tree cell or logic, so everything below except power and timing holds for both databases. The
-hand-off views that ``make views`` writes to ``build/flow/views/`` come from the ECO's database, which the whole
-sign-off run ``signoff-06`` judged, with its power at the typical corner, and ``signoff-06-ss`` judged for power
-at the slow corner. Runs are named as in the run table (``runs/index.rst``), and every figure below names the run that made
-it.
+The layout is that of flow run route-w3, which the whole sign-off run signoff-07 judged. A leakage-recovery ECO
+(flow run eco-w3, ``make eco``) then moves cells to a higher threshold voltage in place on the routed database,
+where their slack allows, and fills the rows again. It changes no wire, pin, placement, clock tree cell or
+logic, so everything below except power and timing holds for both databases. The hand-off views that ``make
+views`` writes to ``build/flow/views/`` come from the ECO's database, which the whole sign-off run signoff-08
+judged, with its power at the typical corner, and signoff-08-ss judged for power at the slow corner. Both whole
+runs were made with ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout. Runs are named as in the run
+table of the repository, and every figure below names the run that made it. Release 1.0's layout (flow run
+route-so, sign-off runs signoff-05 and signoff-06) had the same outline and ports with other pin positions.
 
-See also: ``doc/interface.rst`` (the interface document), ``doc/specification.rst`` and
-``runs/route-02-scan-order.rst``.
+See also: the Nephrite-PE interface document, the Nephrite-PE specification and the run record "Lanes placed as
+units".
 
 Outline and pins
 ----------------
 
 The die is 167.94 x 234.36 um (39,358 um2), with the core 1.08 um inside it on every side. The origin is the
 south-west corner and north is up. Signals use M1 to M7, and nothing of the block is routed above M7
-(``signoff-05``). M8 and M9 carry the block's power mesh, and its supply pins are on M9.
+(signoff-07). M8 and M9 carry the block's power mesh, and its supply pins are on M9.
 
 The abstract view obstructs M1 to M9 over the whole outline, so no wire of the chip may cross the block. There
 are no other blockages for you to honour, and the macro halos and the pin corner clearances are internal to the
@@ -33,126 +34,97 @@ block. Signal pins lie only in these spans:
 * south, anywhere at least 5 um from the corners.
 
 Every signal pin is a 24 x 84 nm shape at the die edge, on M4 on the west and east edges and on M5 on the north
-and south edges, and neighbouring pins are 96 nm apart. Each port has a buffer beside its pin. The block was
+and south edges, and neighbouring pins in a run are 96 nm apart. Each port has a buffer beside its pin. The block was
 timed with its inputs driven by ``BUFx2_ASAP7_75t_R`` (``BUFx4_ASAP7_75t_R`` for the clocks) and its outputs
 loaded with 3 fF.
 
 In the tables below, positions are in um along the edge, measured from its south end on the west and east
 edges and from its west end on the north and south edges. Ascending means that bit 0 lies at the lower
-position. The positions are those of ``route-so``, and the ECO leaves them unchanged.
+position. The west edge serves the job scheduler, the east edge the result checker, the north edge the
+AXI4-Lite port, the interrupt, the clocks and the resets, and the south edge the scan chains.
 
-West edge, M4, 260 pins (the job scheduler):
+.. The pin tables below are written by scripts/pin_plan.py --rst.
 
-=================== ==== ======== ======== =================
-Pins                Dir  From     To       Order
-=================== ==== ======== ======== =================
-``op_valid``        in   119.148
-``op_ready``        out  119.244
-``op_last``         in   119.340
-``op_data[255:0]``  in   119.436  143.916  no index order
-``op_curve``        in   144.012
-=================== ==== ======== ======== =================
+West edge, M4, 260 pins in one run, from 119.148 to 144.012 um:
 
-East edge, M4, 261 pins (the result checker):
+================== === ======= ======= =========
+Pins               Dir From    To      Order
+================== === ======= ======= =========
+``op_data[255:0]`` in  119.148 143.628 ascending
+``op_curve``       in  143.724
+``op_last``        in  143.820
+``op_ready``       out 143.916
+``op_valid``       in  144.012
+================== === ======= ======= =========
 
-=================== ==== ======== ======== =================
-Pins                Dir  From     To       Order
-=================== ==== ======== ======== =================
-``res_data[255:0]`` out  88.812   142.764  no index order
-``res_error``       out  143.628
-``res_is_one``      out  143.724
-``res_last``        out  143.820
-``res_valid``       out  143.916
-``res_ready``       in   144.012
-=================== ==== ======== ======== =================
+East edge, M4, 261 pins in one run, from 119.052 to 144.012 um:
 
-North edge, M5, 125 pins (AXI4-Lite, interrupt, clocks and resets). The AXI buses share the span from 51.276
-to 60.204 um with each other and with the single pins listed inside it.
+=================== === ======= ======= =========
+Pins                Dir From    To      Order
+=================== === ======= ======= =========
+``res_data[255:0]`` out 119.052 143.532 ascending
+``res_error``       out 143.628
+``res_is_one``      out 143.724
+``res_last``        out 143.820
+``res_ready``       in  143.916
+``res_valid``       out 144.012
+=================== === ======= ======= =========
 
-======================== ==== ======== ======== =================
-Pins                     Dir  From     To       Order
-======================== ==== ======== ======== =================
-``s_axi_awaddr[15:0]``   in   49.548   50.988   no index order
-``s_axi_bresp[1:0]``     out  51.084   51.180   ascending
-``s_axi_rdata[31:0]``    out  51.276   58.668   no index order
-``s_axi_bready``         in   51.468
-``s_axi_awvalid``        in   51.564
-``s_axi_bvalid``         out  51.660
-``s_axi_awready``        out  51.756
-``s_axi_wdata[31:0]``    in   52.044   60.204   no index order
-``cfg_rst_n``            in   53.388
-``irq``                  out  53.484
-``s_axi_arvalid``        in   54.444
-``s_axi_araddr[15:0]``   in   54.636   57.900   no index order
-``s_axi_arready``        out  55.020
-``s_axi_rready``         in   56.556
-``cfg_clk``              in   56.748
-``s_axi_rresp[1:0]``     out  58.764   58.860   ascending
-``s_axi_rvalid``         out  58.956
-``rst_n``                in   59.052
-``s_axi_wready``         out  60.300
-``s_axi_wstrb[3:0]``     in   60.396   60.684   ascending
-``s_axi_wvalid``         in   60.780
-``clk``                  in   72.300
-``s_axi_awprot[2:0]``    in   117.324  118.092  descending
-``s_axi_arprot[2:0]``    in   118.188  118.380  descending
-======================== ==== ======== ======== =================
+North edge, M5, 125 pins in two runs, from 49.548 to 61.068 um and from 83.820 to 84.108 um:
 
-South edge, M5, 33 pins (scan):
+====================== === ====== ====== =========
+Pins                   Dir From   To     Order
+====================== === ====== ====== =========
+``s_axi_awaddr[15:0]`` in  49.548 50.988 ascending
+``s_axi_awprot[2:0]``  in  51.084 51.276 ascending
+``s_axi_awvalid``      in  51.372
+``s_axi_awready``      out 51.468
+``s_axi_wdata[31:0]``  in  51.564 54.540 ascending
+``s_axi_wstrb[3:0]``   in  54.636 54.924 ascending
+``s_axi_wvalid``       in  55.020
+``s_axi_wready``       out 55.116
+``s_axi_bresp[1:0]``   out 55.212 55.308 ascending
+``s_axi_bvalid``       out 55.404
+``s_axi_bready``       in  55.500
+``s_axi_araddr[15:0]`` in  55.596 57.036 ascending
+``s_axi_arprot[2:0]``  in  57.132 57.324 ascending
+``s_axi_arvalid``      in  57.420
+``s_axi_arready``      out 57.516
+``s_axi_rdata[31:0]``  out 57.612 60.588 ascending
+``s_axi_rresp[1:0]``   out 60.684 60.780 ascending
+``s_axi_rvalid``       out 60.876
+``s_axi_rready``       in  60.972
+``irq``                out 61.068
+``rst_n``              in  83.820
+``clk``                in  83.916
+``cfg_clk``            in  84.012
+``cfg_rst_n``          in  84.108
+====================== === ====== ====== =========
 
-=================== ==== ======== ======== =================
-Pins                Dir  From     To       Order
-=================== ==== ======== ======== =================
-``scan_in[0]``      in   5.100
-``scan_in[15:10]``  in   5.196    5.676    ascending
-``scan_in[1]``      in   5.772
-``scan_en``         in   63.276
-``scan_out[15:0]``  out  91.788   94.668   no index order
-``scan_in[9:2]``    in   162.156  162.828  ascending
-=================== ==== ======== ======== =================
+South edge, M5, 33 pins in one run, from 82.428 to 85.500 um:
+
+================== === ====== ====== =========
+Pins               Dir From   To     Order
+================== === ====== ====== =========
+``scan_in[15:0]``  in  82.428 83.868 ascending
+``scan_en``        in  83.964
+``scan_out[15:0]`` out 84.060 85.500 ascending
+================== === ====== ====== =========
 
 Pin order
 ~~~~~~~~~
 
-The pin placer set most buses in no index order. The lists below give every pin of each edge in order from the
-lower position. A bracket holds the bits of one bus, and ``a:b`` is a run of adjacent pins from bit a to bit b.
-The abstract LEF of the hand-off views gives the exact position of each pin, and the order changes whenever
-the floorplan is run again.
+Every bus lies in index order, with bit 0 at the lower position and no other pin between its bits, and the
+pins of a run follow each other 96 nm apart in the order of the tables. The north edge carries the five
+AXI4-Lite channels in the order AW, W, B, AR and R, each with its payload first and its handshake last, and
+``irq`` ends that run. Its second run is centred on the die's vertical centre line, with ``clk`` and
+``cfg_clk`` side by side between the two resets.
 
-.. code-block:: text
-
-   west   op_valid, op_ready, op_last, op_data[9 99:90 8 89:88 38:30 163 160 166 164:165 159 18 162 146 29 27 158
-          161 26 155 22 20 17 154 148 145 150 28 153 25 23 19 157 147 156 151 24 21 152 149 87:84 41 16 144 40 169
-          39 168:167 15 143 14 142 83:80 45:42 170:171 173:172 7 79:77 141 13 76 46 174 51 47 175 50 178:179 75:74
-          48 176 73 49 177 72:70 6 181 53 182 54 69 140 12 52 180 68:65 55 183 139 11 138 10 64 58 56 184 186 57 185
-          137 63 136:135 62 59 187 61:60 188 134 5:4 190 133 3 189 131 2 255 191 132 254 192 253 193 130 195 252 194
-          251:250 210 202:201 129 1 128 0 249:247 208 206 204 196 246:243 200 207 212 203 205 242:241 211 197 240
-          209 199 239:236 213 198 235 217 214:215 127 234 216 233:231 218 230:228 103 222 124 227 126:125 226:224
-          113 101 123 223 221:219 118 121 115 122 120:119 108:107 117 102 116 112:110 106 114 109 105:104 100],
-          op_curve
-
-   east   res_data[150 21 148:149 20 23:22 151 147 157 16 19 156 18 144 146 155 158 145 17 28:29 154 30 27 15 159
-          143 152 26 32 153 33 142 31 35 14 24 34 160 141 25 161 13:12 140 163:162 36:37 164 39 139 11 38 165 138 8
-          166 136:137 9 167 10 173 45 135 174 46:47 7 44 172 175 168 6 40 133 5 134 132 43 170 41:42 4 131 169 176
-          171 129 3 48 177 1:2 178 130 49 183 181 50 179 182 51 128 180 185 53 186 55 52 54 0 56:57 197 184 58
-          188:187 59 198 196 189 191:190 199 61 195 63 200 60 202 193 204 62 201 194 206 203 192 207 70 205 72 69 76
-          68 78 71 74:75 77 73 79 209:208 65:64 67:66 211:210 212 80:81 83 213 82 215 85:84 214 87:86 88:89 216:217
-          90:91 218:219 92:93 220 94 221:222 95 223:224 96 225 97:98 227:226 99 253 125 255 127 254 126 124 252 229
-          101:103 230 228 231 100 251 123 248 120 250 122:121 249 105 233 104 232 106:107 234:235 109 237 245 114 108
-          117 242 236 116 244 110 113 111 241 118 238 115 112 239 119 246 243 247 240], res_error, res_is_one,
-          res_last, res_valid, res_ready
-
-   north  s_axi_awaddr[0 12:15 1 4 2 10:11 3 5:9], s_axi_bresp[0:1], s_axi_rdata[3 5], s_axi_bready,
-          s_axi_awvalid, s_axi_bvalid, s_axi_awready, s_axi_rdata[4 9], s_axi_wdata[0 16 18 1 20 22 14 28 25 2],
-          s_axi_rdata[25], s_axi_wdata[30], s_axi_rdata[7], s_axi_wdata[10], cfg_rst_n, irq,
-          s_axi_wdata[13 11 15 31 12 17 19 21], s_axi_rdata[1], s_axi_arvalid, s_axi_rdata[2], s_axi_araddr[2:3 0:1],
-          s_axi_arready, s_axi_rdata[0 14 26 30], s_axi_araddr[7:6 4:5], s_axi_rdata[6 20:21 10 22 27 8],
-          s_axi_rready, s_axi_rdata[29], cfg_clk, s_axi_rdata[13 23 16], s_axi_araddr[10:11 8:9], s_axi_rdata[11],
-          s_axi_araddr[14 12:13 15], s_axi_rdata[12 15 17:19 24 28 31], s_axi_rresp[0:1], s_axi_rvalid, rst_n,
-          s_axi_wdata[23:24 26:27 29 3:9], s_axi_wready, s_axi_wstrb[0:3], s_axi_wvalid, clk, s_axi_awprot[2:0],
-          s_axi_arprot[2:0]
-
-   south  scan_in[0 10:15 1], scan_en, scan_out[1 4:5 9 6 2 10 8 11 3 0 13 15:14 12 7], scan_in[2:9]
+The positions are those of the pin plan, ``flow/pin_plan.tsv``, and change only when the plan does. The plan is
+generated by ``scripts/pin_plan.py`` from the floorplan's edge spans, and the floorplan places every pin at its
+planned position, so a repeated layout run gives the same pins. ``scripts/check_pins.py`` compares the pins of a
+routed layout with the plan, and the routed layouts of route-w3 and eco-w3 match it. Release 1.0's layout
+predates the plan, and its pins stand elsewhere.
 
 Power
 -----
@@ -168,8 +140,8 @@ M9 straps, M6 and M5 straps and M1 and M2 rails (the specification, section Powe
 ========================== ==================== ================== ==========
 Figure                     Value                Limit              Run
 ========================== ==================== ================== ==========
-Static IR drop, ``VDD``    1.94% (13.6 mV)      2.5% a rail        signoff-05
-Static IR drop, ``VSS``    2.10% (14.7 mV)      2.5% a rail        signoff-05
+Static IR drop, ``VDD``    1.93% (13.5 mV)      2.5% a rail        signoff-07
+Static IR drop, ``VSS``    2.09% (14.6 mV)      2.5% a rail        signoff-07
 ========================== ==================== ================== ==========
 
 The analysis is static, with ideal supplies on the eight M9
@@ -181,26 +153,26 @@ macro. Only one microcode macro is active at a time, but the setting applies to 
 all four carry the active one's 3.5 mW. This is a conservative bound, because the active macro can be any of the
 four, and it counts 10.5 mW more than the specification does.
 
-On the workload the frozen design takes 162.7 mW at the typical corner (``signoff-05``). The macros take 128.7 mW
-of it, the registers 18.5 mW, the clock network 7.8 mW and the other logic 7.8 mW, and 2.27 mW of the total is
+On the workload the frozen design takes 161.2 mW at the typical corner (signoff-07). The macros take 128.7 mW
+of it, the registers 18.1 mW, the clock network 7.7 mW and the other logic 6.6 mW, and 2.18 mW of the total is
 leakage. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The ECO swapped 25,127 of the 115,624 functional cells to a higher threshold voltage (7,552 from SLVT to LVT,
-5,739 from SLVT to RVT and 11,836 from LVT to RVT), while holding setup at the slow corner to +20.0 ps in its own
-timing. The cells of the clock tree and of the ``scan_en`` tree keep theirs. Afterwards 3.98% of the functional
-cells are SLVT, 13.21% LVT and 82.80% RVT (``eco-so``). The leakage limits of the ECO's sign-off configuration
+The ECO swapped 15,391 of the 113,700 functional cells to a higher threshold voltage (1,701 from SLVT to LVT,
+1,463 from SLVT to RVT and 12,227 from LVT to RVT), while holding setup at the slow corner to +20.0 ps in its own
+timing. The cells of the clock tree and of the ``scan_en`` tree keep theirs. Afterwards 4.19% of the functional
+cells are SLVT, 11.30% LVT and 84.52% RVT (eco-w3). The leakage limits of the ECO's sign-off configuration
 (``signoff/nephrite_pe_leakage.toml``) ask for 40% of the cells' own leakage back, which gives a ceiling of
 2.17 mW at the typical corner and 2.84 mW at the slow one, both including the macros' 2.06 mW.
 
 =================================== ===================== ========== ===============
 Figure after the ECO                Value                 Limit      Run
 =================================== ===================== ========== ===============
-Power on the workload, TT           162.1 mW                         signoff-06
-Leakage, TT                         2.15 mW               2.17 mW    signoff-06
-Leakage, SS                         2.73 mW               2.84 mW    signoff-06-ss
+Power on the workload, TT           161.0 mW                         signoff-08
+Leakage, TT                         2.14 mW               2.17 mW    signoff-08
+Leakage, SS                         2.67 mW               2.84 mW    signoff-08-ss
 =================================== ===================== ========== ===============
 
-The ECO's own estimate of the leakage at the slow corner is 2.64 mW, 2.06 mW of it in the macros (``eco-so``).
+The ECO's own estimate of the leakage at the slow corner is 2.59 mW, 2.06 mW of it in the macros (eco-w3).
 
 Clocks
 ------
@@ -211,8 +183,9 @@ together. Either ``clk`` edge of a pair can be the one that ``cfg_clk`` follows,
 domains acts exactly once whichever ``clk`` edge sees it (the specification, section Clocks and resets). The
 block times the two as one domain, with ``cfg_clk`` a generated clock of ``clk``, and no crossing has a
 synchronizer. Any skew between the two pins, in either direction, comes off the hold margin of the paths between
-the domains. Hold was closed with the pins in phase, and no path of the block has less than +11.3 ps at the fast
-corner (``signoff-06``, +11.5 ps in ``signoff-05``), so keep the skew between the two pins well below that.
+the domains. Hold was closed with the pins in phase, and no path of the block has less than +4.8 ps at the fast
+corner (signoff-08, +4.6 ps in signoff-07), on a path from a scan input port, so keep the skew between the two
+pins well below that.
 
 Inside the block, one tree serves both clocks, and a buffer chain at the ``cfg_clk`` pin brings its mean arrival
 to that of ``clk``. The port budgets below are counted from the mean arrival at the block's registers, so the
@@ -222,17 +195,17 @@ delay after the edge reaches the pin. Balance your tree to these insertion delay
 =================================== ========== ========== ========== ==========
 Mean arrival at the registers       Slow (SS)  Typical    Fast (FF)  Run
 =================================== ========== ========== ========== ==========
-``clk``                             291.8 ps   216.4 ps   173.8 ps   signoff-05
-``clk``                             291.7 ps   216.4 ps   173.7 ps   signoff-06
-``cfg_clk``                         300.9 ps   221.4 ps   174.5 ps   signoff-05
-``cfg_clk``                         300.9 ps   221.4 ps   174.5 ps   signoff-06
+``clk``                             283.9 ps   212.2 ps   172.1 ps   signoff-07
+``clk``                             283.9 ps   212.2 ps   172.1 ps   signoff-08
+``cfg_clk``                         294.6 ps   216.2 ps   170.2 ps   signoff-07
+``cfg_clk``                         294.6 ps   216.2 ps   170.2 ps   signoff-08
 =================================== ========== ========== ========== ==========
 
-The ECO changes no cell of the tree and moves the mean arrival of ``clk`` by less than 0.1 ps. In
-``signoff-06`` the port registers lie within 19.2 ps (``clk``) and 1.7 ps (``cfg_clk``) of the mean at the slow
-corner, and within 13.4 and 1.6 ps at the fast corner. The skew over all registers is 45.2 ps, and the clock
-slew at the register pins is at most 35.6 ps at the typical corner. The figures of ``signoff-05`` differ from
-these by 0.1 ps at most.
+The ECO changes no cell of the tree and moves the mean arrival of ``clk`` by less than 0.1 ps. In signoff-08
+the port registers lie within 24.1 ps (``clk``) and 3.0 ps (``cfg_clk``) of the mean at the slow corner, and
+within 19.2 and 2.4 ps at the fast corner. The skew over all registers is 39.5 ps, and the clock slew at the
+register pins is at most 29.4 ps at the typical corner. The figures of signoff-07 differ from these by less than
+0.1 ps.
 
 In scan shift both clock pins carry the same test clock, in phase, at 100 MHz (10 ns), and ``cfg_clk`` is then
 timed as ``clk`` divided by one. This is the shift frequency of the locked sign-off limits for both clocks.
@@ -293,7 +266,7 @@ block and counted from the mean clock arrival at the block's registers. Those of
 AXI4-Lite ports and of ``irq`` are the locked sign-off limits, and those of the resets and the scan ports are set
 in the sign-off configuration (``signoff/nephrite_pe.toml``). Hold was
 closed against a minimum delay of 0 ps outside the block at every port (the SDC's ``-min`` values). The slack
-below is that of the ECO's design in the functional mode, from ``signoff-06`` and from the hand-off Liberty
+below is that of the ECO's design in the functional mode, from signoff-08 and from the hand-off Liberty
 views (``make port-timing``, which writes ``build/flow/views/port_timing.rpt``). Both give setup at the slow
 corner and hold at the fast corner, where each group has its least slack.
 
@@ -313,74 +286,74 @@ corner and hold at the fast corner, where each group has its least slack.
      - clk
      - 380 ps
      - 0 ps
-     - +26.6
-     - +14.4
-     - +25.7
-     - +16.6
+     - +34.5
+     - +9.0
+     - +36.5
+     - +6.9
    * - ``op_ready`` (out)
      - clk
      - 380 ps
      - 0 ps
-     - +167.5
-     - +103.1
-     - +125.9
-     - +79.1
+     - +198.1
+     - +84.6
+     - +153.6
+     - +61.9
    * - ``res_ready`` (in)
      - clk
      - 340 ps
      - 0 ps
-     - +72.8
-     - +29.1
-     - +61.1
-     - +30.7
+     - +55.3
+     - +26.3
+     - +49.9
+     - +28.6
    * - ``res_valid``, ``res_data``, ``res_last``, ``res_is_one``, ``res_error`` (out)
      - clk
      - 340 ps
      - 0 ps
-     - +203.5
-     - +68.8
-     - +159.1
-     - +44.0
+     - +128.9
+     - +64.9
+     - +82.7
+     - +42.1
    * - ``s_axi_*`` (in)
      - cfg_clk
      - 850 ps
      - 0 ps
-     - +328.2
-     - +15.4
-     - +324.4
-     - +15.2
+     - +217.2
+     - +12.0
+     - +213.9
+     - +14.2
    * - ``s_axi_*`` and ``irq`` (out)
      - cfg_clk
      - 850 ps, ``irq`` 680 ps
      - 0 ps
-     - +625.4
-     - +61.6
-     - +582.7
-     - +40.9
+     - +551.8
+     - +66.7
+     - +508.0
+     - +46.4
    * - ``rst_n`` (in), ``cfg_rst_n`` (in)
      - clk, cfg_clk
      - 340 ps, 680 ps
      - 0 ps
-     - +36.6
-     - +18.7
-     - +30.7
-     - +14.2
+     - +36.2
+     - +43.9
+     - +35.8
+     - +45.8
    * - ``scan_in`` (in)
      - clk
      - 425 ps
      - 0 ps
-     - +144.0
-     - +11.3
-     - +140.2
-     - +10.8
+     - +162.3
+     - +4.8
+     - +162.4
+     - +8.3
    * - ``scan_out`` (out)
      - clk
      - 425 ps
      - 0 ps
-     - +102.0
-     - +64.5
-     - +61.6
-     - +39.5
+     - +60.0
+     - +64.4
+     - +17.8
+     - +41.6
 
 Slack is in ps. Setup at the fast corner and hold at the slow corner are larger in every group. The functional
 mode holds ``scan_en`` at 0, so the scan ports are timed as ordinary ports there, and their shift timing is in
@@ -392,21 +365,14 @@ the worst endpoint whose own worst path starts at a port of the group. A path fr
 whose worst path starts elsewhere is not counted, so for inputs the figure can lie above the group's true worst.
 The views time every path from each port.
 
-Three differences are larger than a few ps, and all of them make the views the more pessimistic:
+The outputs differ by more than a few ps, and the views are the more pessimistic there. Outputs read 42 to 46 ps
+lower in setup and 20 to 23 ps lower in hold in the views. The output budget counts from a reference register's
+clock arrival. Sign-off counts from its late arrival in setup checks and from its early arrival in hold checks,
+and the views the other way round. The difference is mostly that register's spread between its early and late
+arrival from the 5% derates. Counted from the mean arrival, as the budgets are defined, an output has half of
+that spread less than sign-off grants it.
 
-* Outputs read 21 to 45 ps lower in the views. The output budget counts from a reference register's clock
-  arrival. Sign-off counts from its late arrival in setup checks and from its early arrival in hold checks, and
-  the views the other way round. The difference is mostly that register's spread between its early and late
-  arrival from the 5% derates, which the views' arrival files give as 38 to 39 ps at the slow corner and 21 to
-  26 ps at the fast corner. Counted from the mean arrival, as the budgets are defined, an output has half of
-  that spread less than sign-off grants it.
-* ``res_ready`` reads 11.7 ps lower in setup. It reaches registers of the result packer such as
-  ``read_addr_q[2]``, whose worst path in sign-off starts at ``rst_n`` (+65.3 ps), so its own path there is not
-  counted in the sign-off column.
-* The resets read 5.9 ps lower in setup and 4.5 ps lower in hold. ``rst_n`` is a synchronous reset with a wide
-  fan-out, and most of the registers that it reaches have their worst path from elsewhere, so the same applies.
-
-The other inputs agree within 4 ps. That comes from the input drivers, which see the view's pin capacitance in
+The inputs agree within 6 ps. That comes from the input drivers, which see the view's pin capacitance in
 place of the port's wire and are left out at the clock pins, and from the difference between the timer that
 writes the views and sign-off's.
 
@@ -460,19 +426,19 @@ Scan
 ----
 
 The block has full scan in 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out``
-pin is driven by a buffer from the chain's last flop. The chains are stitched by location after placement. After
+pin is driven from the chain's last flop through the pin's buffer. The chains are stitched by location after placement. After
 the clock tree, each stretch of a chain between a port and a lockup latch, or between two latches, is ordered so
 that the flops of one clock leaf follow each other, with the leaves in the order in which the chain first met
-them. This cut the hops between flops of different leaves from 8,808 to 1,380 (``route-so``). Each chain keeps its
+them. This cut the hops between flops of different leaves from 7,029 to 1,307 (route-w3). Each chain keeps its
 flops and its lockup latches, and the order of the flops within it follows the layout. The figures below come
-from the placement and the routed netlist of ``route-so``, and the ECO keeps the chains as they are.
+from the placement and the routed netlist of route-w3, and the ECO keeps the chains as they are.
 
 ================================= =========== ================
 Chains                            Flops each  Lockup latches
 ================================= =========== ================
-0 and 2                           1,350       none
-1, 3 to 9 and 15                  1,351       none
-10 to 14                          1,351       2 each
+0 and 8                           1,350       none
+1 to 5                            1,351       2 each
+6, 7 and 9 to 15                  1,351       none
 ================================= =========== ================
 
 Of the 21,614 scan flops, 257 are on ``cfg_clk``. A chain visits the flops of its minority clock as one group,
@@ -489,9 +455,9 @@ timing holds ``scan_en`` at 0, so it must be low in functional operation.
 
 Shift runs at 100 MHz on both clock pins in phase. The tester drives and samples the chains with 2,000 ps outside
 the block (20% of the period), and the functional ports are held or ignored with the same share. In shift mode
-``signoff-06`` found +4,622 ps of setup at the slow corner and +11.5 ps of hold at the fast corner (+11.7 ps in
-``signoff-05``). Shift simulation passed on all 16 chains of both the placed and the routed netlists of
-``route-so`` (``make scan-shift`` and ``make scan-shift-routed``). The ECO's netlist was not simulated in shift,
+signoff-08 found +4,648 ps of setup at the slow corner and +4.8 ps of hold at the fast corner (+4.6 ps in
+signoff-07). Shift simulation passed on all 16 chains of both the placed and the routed netlists of route-w3
+(``make scan-shift`` and ``make scan-shift-routed``). The ECO's netlist was not simulated in shift,
 but it has the same connections, because the ECO only exchanges cells for others with the same function and
 footprint. After scan test, assert both resets and load the image again.
 
@@ -507,18 +473,18 @@ power and IR drop figures are estimates too. Simulation uses the project's own b
 
 Sign-off does not judge these items, or judges them in part only:
 
-* DRC runs on a sample of the die's windows (82 of 408 in ``signoff-05``, and another draw of 82 on the ECO's
-  GDS in a run with ``--seed 2``), and markers in the 15 rules that stock blocks also break are not judged.
+* DRC runs on a sample of the die's windows, 82 of 408 in each run. The release runs and the further draws with
+  other seeds took 297 of the 408 windows for each of the two GDS files (the run record "Release 1.1" lists
+  the others), and markers in the 14 or 15 rules that stock blocks also break are not judged.
 * The kit has no antenna rules and no LVS deck. LVS traces the metal and vias of the GDS to the cells' pins and
   extracts no device.
-* Equivalence with the RTL is proved with ``scan_en`` at 0 only, without the scan outputs. In ``signoff-05``, 4 of
-  67,453 compare points rested on 20,000 random cycles.
+* Equivalence with the RTL is proved with ``scan_en`` at 0 only, without the scan outputs.
 * Each mode holds ``scan_en`` constant, so its switching between shift and capture is not timed. Give it time
   to settle before the next clock edge.
 * The repository generates no test patterns, so no fault coverage is known. The chains were checked by shift
   simulation only.
 * One set of RC rules serves the slow and the fast corner, and glitch power is left out.
-* The leakage at the slow corner after the ECO is judged by ``signoff-06-ss`` alone.
+* The leakage at the slow corner after the ECO is judged by signoff-08-ss alone.
 * Hold at the fast corner is +11.3 ps, against the 15 ps that the flow's repair aims at. Any later layout change
   or ECO needs hold at the fast corner judged again.
 

@@ -40,6 +40,8 @@ lanes-facing ``7aab489``  global rt  +9.0     0          +15.0  0        n/a   n
 lanes-w6     ``7aab489``  global rt  +6.6     0          +15.1  0        n/a   n/r     121,707  ``place-02-lane-arrangements.rst``
 route-w3     ``7aab489``  route      +26.7    0          +13.2  0        0     n/r     121,475  ``place-02-lane-arrangements.rst``
 eco-w3       ``2c45b92``  ECO        +20.0    0          +13.2  0        0     n/r     121,475  ``place-02-lane-arrangements.rst``
+signoff-07   ``9dabd8b``  sign-off   +34.1    0          +4.6   0        0     17,067  113,700  ``signoff-07-release.rst``
+signoff-08   ``9dabd8b``  sign-off   +12.0    0          +4.8   0        0     17,067  113,700  ``signoff-07-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -63,4 +65,7 @@ The lanes runs try arrangements of the lanes with the pin plan, set by ``LANE_AR
 slack and cell count of the global route, and none of them had a gcell edge over its tracks. lanes-flat is
 release 1.0's placement method with the pin plan. route-w3 is the flow with each lane's own nets weighted three
 times, which the flow now uses, and eco-w3 the leakage ECO on its routed database, run until its round bound.
+signoff-07 and signoff-08 are the release runs of release 1.1 on a clean checkout. Their record runs, the power
+runs of release 1.0's databases (power-r10 and power-r10-eco), signoff-08-ss and the further DRC draws are in
+``signoff-07-release.rst``.
 
