@@ -41,7 +41,7 @@ test-model:
 
 # Project scripts on their own small cases
 test-scripts:
-	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows
+	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows tests/macro_power
 
 image:
 	$(PYTHON) -m model.build --out tests/cases
