@@ -17,8 +17,19 @@ module microcode_bank (
   assign macro_chip_en  = chip_en && !scan_en;
   assign macro_write_en = write_en && !scan_en;
 
+  // Clock the bank only in a cycle that accesses it
+  // The gate is open in shift, where the macro enables are low.
+  logic bank_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (chip_en),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (bank_clk),
     .ce_in   (macro_chip_en),
     .we_in   (macro_write_en),
     .addr_in (addr),

@@ -18,9 +18,28 @@ module regfile_bank (
   assign macro_read_en  = read_en && !scan_en;
   assign macro_write_en = write_en && !scan_en;
 
+  // Clock each port only in a cycle that uses it
+  // The gates are open in shift, where the macro enables are low.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_en),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (macro_read_en),
     .raddr_in  (read_addr),
     .rdata_out (read_data),
