@@ -12,21 +12,28 @@ read_sdc $func_sdc
 set_routing_layers -signal $signal_bottom-$signal_top
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the macros off the clock
-# The macros are hung on the register tree afterwards, so that the tree
-# builder does not balance them on a tree of their own.
+# Take the macro clock gates off the clock
+# Each macro clock pin has a clock gate of its own beside it. The gates are
+# hung on the register tree afterwards, so that the tree builder does not
+# balance the macros on a tree of their own.
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
+source flow/macro_gates.tcl
+set macro_gate_inputs {}
 set macro_clock_pins {}
-foreach pin [$clock_net getITerms] {
-  if {[[[$pin getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $pin
+foreach pair [macro_gate_pins $block] {
+  lassign $pair pin gate
+  set gate_input [$gate findITerm CLK]
+  if {[$gate_input getNet] ne $clock_net} {
+    error "cts: [$gate getName] is not clocked by clk"
   }
+  lappend macro_clock_pins $pin
+  lappend macro_gate_inputs $gate_input
 }
-foreach pin $macro_clock_pins {
-  $pin disconnect
+foreach gate_input $macro_gate_inputs {
+  $gate_input disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
+puts "cts: [llength $macro_gate_inputs] macro clock gates taken off clk"
 
 # Build both trees
 clock_tree_synthesis -buf_list $clock_buffers {*}$tree_options
@@ -54,7 +61,7 @@ while {[llength $pending]} {
   }
 }
 
-# Hang each macro pin on the nearest leaf
+# Hang each macro clock gate on the nearest leaf
 proc driver_location {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -64,33 +71,34 @@ proc driver_location {net} {
   return {}
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $macro_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
+foreach gate_input $macro_gate_inputs {
+  lassign [[$gate_input getInst] getLocation] gate_x gate_y
   set best_net NULL
   set best_distance inf
   foreach net $leaf_nets {
     lassign [driver_location $net] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best_net $net
     }
   }
-  $pin connect $best_net
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best_net getName] [expr {$best_distance / double($dbu)}]]
+  $gate_input connect $best_net
+  puts [format "cts: %s on %s, %.1f um from its buffer" [[$gate_input getInst] getName] \
+    [$best_net getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Buffer each macro pin
-# A leaf that takes two macro clock pins on top of its registers reached them
-# 40 to 120 ps late, and the microcode banks in the top corners lie 90 um
-# from any leaf, so every macro pin gets a buffer of its own beside it.
+# Buffer each macro clock gate
+# The microcode banks in the top corners lie 80 to 90 um from any leaf, and a
+# gate hung higher up the tree without a buffer took a slow edge over that
+# wire, so every gate gets a clock buffer of its own beside it, which drives
+# the gate alone. The gate still drives its macro pin alone.
 set count 0
-foreach pin $macro_clock_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins $name] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+foreach gate_input $macro_gate_inputs {
+  set gate [$gate_input getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [get_pins "[$gate getName]/CLK"] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
     -buffer_name macro_clock_$count -net_name macro_clock_$count
   incr count
 }
@@ -116,13 +124,13 @@ proc driver_of {net} {
   return NULL
 }
 
-# Move the macro buffers up the tree
-# Each macro buffer takes its clock from higher up the tree while its macro
-# is later than the registers' mean, and goes back down one level if that
+# Move the macro clock buffers up the tree
+# Each gate's buffer takes its clock from higher up the tree while its macro
+# pin is later than the registers' mean, and goes back down one level if that
 # left it further from the mean.
-foreach pin $macro_clock_pins {
+foreach pin $macro_clock_pins gate_input $macro_gate_inputs {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  set buffer_input [[driver_of [$pin getNet]] findITerm A]
+  set buffer_input [[driver_of [$gate_input getNet]] findITerm A]
   set late [expr {[clock_arrival_at $name] - $clk_arrival}]
   while {$late > $clock_balance_step / 2} {
     set driver [driver_of [$buffer_input getNet]]

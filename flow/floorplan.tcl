@@ -191,6 +191,10 @@ puts [format "floorplan: register file %.2f x %.2f um at (%.2f, %.2f)" \
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Put each macro clock gate beside its pin
+source flow/macro_gates.tcl
+place_macro_gates $macro_halo $macro_gate_search $macro_gate_cell
+
 # Give each lane its region
 source flow/lane_regions.tcl
 

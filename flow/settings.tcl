@@ -19,6 +19,11 @@ set utilization 0.63
 set height_to_width 1.4
 set core_margin 1.08
 set macro_halo 2.0
+# Macro clock gates
+# The RTL's gate cell takes 170 ps at the slow corner to drive a 25 fF macro
+# clock pin; the strongest gate in the clock buffers' Vt takes about 35 ps.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
+set macro_gate_search 4.0
 set pin_channel 10.0
 set regfile_pair_gap 6.0
 set regfile_row_gap 12.0
