@@ -14,6 +14,9 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.t
 
 ROUTE_COMMON := flow/settings.tcl flow/corners.tcl constraints/nephrite_pe.func.sdc tools/layout_options.tcl
 ROUTE_LAYPNR := LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYPNR)
+# Routes are extracted by openroad from the DEF, as sign-off extracts them:
+# laypnr's extract_parasitics read 8.7% more capacitance than sign-off's.
+EXTRACTION := flow/extraction.tcl flow/extract.tcl
 
 .PHONY: floorplan place floorplan-check cts global-route detail-route
 
@@ -78,13 +81,14 @@ $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb: $(CTS_DIR)/nephrite_pe.odb flow/global_rout
 # Touching $(DETAIL_ROUTE_DIR)/stop ends a detailed route early, with its violations left.
 detail-route: $(DETAIL_ROUTE_DIR)/nephrite_pe.odb
 
-$(DETAIL_ROUTE_DIR)/nephrite_pe.odb: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb flow/detail_route.tcl $(ROUTE_COMMON)
+$(DETAIL_ROUTE_DIR)/nephrite_pe.odb: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb flow/detail_route.tcl flow/lane_groups.tcl $(EXTRACTION) $(ROUTE_COMMON)
 	@mkdir -p $(DETAIL_ROUTE_DIR)
 	@echo "detail-route: laypnr, log in $(DETAIL_ROUTE_DIR)/detail_route.log"
 	@$(ROUTE_LAYPNR) -log $(DETAIL_ROUTE_DIR)/detail_route.log flow/detail_route.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(DETAIL_ROUTE_DIR)/detail_route.log; exit 1; }
+	@grep -h 'RSZ-0032' $(DETAIL_ROUTE_DIR)/detail_route.log | tail -1
 	@grep -h 'DRT-0199' $(DETAIL_ROUTE_DIR)/detail_route.log | tail -1
-	@grep -h '^Total wire length =\|^detail_route: [0-9]' $(DETAIL_ROUTE_DIR)/detail_route.log
+	@grep -h '^Total wire length =\|^detail_route: [0-9]' $(DETAIL_ROUTE_DIR)/detail_route.log | tail -2
 	@head -4 $(DETAIL_ROUTE_DIR)/timing.rpt
 
 # Pictures are drawn by OpenROAD from the DEF.
@@ -118,7 +122,7 @@ $(FINAL_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/final.tcl flow/settin
 VIEW_SOURCE ?= $(FLOW_BUILD)/eco
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_INPUTS := $(VIEW_SOURCE)/nephrite_pe.odb $(VIEWS_DIR)/view_source flow/views.tcl flow/settings.tcl constraints/nephrite_pe.func.sdc
+VIEW_INPUTS := $(VIEW_SOURCE)/nephrite_pe.odb $(VIEWS_DIR)/view_source flow/views.tcl $(EXTRACTION) flow/settings.tcl constraints/nephrite_pe.func.sdc
 VIEW_LAYPNR := VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(VIEWS_DIR) $(LAYPNR)
 
 .PHONY: views
@@ -167,7 +171,7 @@ ECO_DIR ?= $(FLOW_BUILD)/eco
 .PHONY: eco
 eco: $(ECO_DIR)/nephrite_pe.gds $(ECO_DIR)/vt_mix.rpt
 
-$(ECO_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/eco.tcl constraints/nephrite_pe.shift.sdc $(ROUTE_COMMON)
+$(ECO_DIR)/nephrite_pe.odb: $(FINAL_DIR)/routed.odb flow/eco.tcl $(EXTRACTION) constraints/nephrite_pe.shift.sdc $(ROUTE_COMMON)
 	@mkdir -p $(ECO_DIR)
 	@echo "eco: laypnr, log in $(ECO_DIR)/eco.log"
 	@ECO_DIR=$(ECO_DIR) $(ROUTE_LAYPNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
