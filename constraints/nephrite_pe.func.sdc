@@ -29,7 +29,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Scan held off
 # scan_en is both the shift enable and the clock gates' test enable, and is
-# low in this mode, so scan data paths and forced-open gates are not timed.
+# low in this mode, so forced-open gates are not timed. Scan data paths stay
+# timed, because the kit's SDFH and SDFL views give SI a setup and hold check
+# without a condition beside the two on SE, and only those two fall to the
+# constant. At the fast corner a port's SI hold reads the same here as in
+# shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
@@ -78,7 +82,8 @@ set_input_delay {*}$config_clock -min 0 [get_ports cfg_rst_n]
 
 # Scan ports
 # The chains carry no functional data in this mode. Their ports still get
-# half the period outside, so that every port stays timed and hold is checked.
+# half the period outside, so that every port stays timed, and their hold
+# into the first flop of each chain is checked as described above.
 set_input_delay {*}$core_clock -max 425 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 425 [get_ports scan_out*]

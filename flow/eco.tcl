@@ -148,6 +148,16 @@ read_db $in_dir/routed.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
+# Extract the routed wires as sign-off does
+# The wires are read ahead of the constraints, so that the port budgets take
+# their reference register from the extracted tree, as in sign-off.
+source flow/extraction.tcl
+write_def $out_dir/routed.def
+extract_routes $out_dir/routed.def $out_dir/$design.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $out_dir/$design.spef
+}
+
 # Read both modes
 read_sdc -mode func $func_sdc
 set_propagated_clock [all_clocks]
@@ -155,13 +165,6 @@ read_sdc -mode shift $shift_sdc
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
-
-# Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $out_dir/$design.spef
-}
 
 # Give shift its own scenes
 # corners.tcl times one mode at the slow and fast corners, so shift gets two
@@ -422,8 +425,7 @@ puts "eco: $taps taps, [count_cells FILLER*] fill cells, [llength [$block getIns
 # Extract the filled database and report timing at both corners
 # Shift keeps the first extraction, because neither the swaps nor the fill
 # touch a wire.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
+extract_routes $out_dir/$design.def $out_dir/$design.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $out_dir/$design.spef
 }

@@ -28,7 +28,7 @@ report_tns -min -digits 1 >> $out_dir/before_repair.rpt
 # Repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -setup -setup_margin $setup_repair_margin {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_repair_margin
 repair_design
 repair_timing -hold -hold_margin $hold_repair_margin
@@ -36,7 +36,7 @@ repair_timing -hold -hold_margin $hold_repair_margin
 # Repair setup behind the hold buffers
 # Hold buffers at the register-file write data also sit on setup paths from
 # the lanes, so setup is repaired once more with them in place.
-repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -setup -setup_margin $setup_repair_margin {*}$route_setup_options
 
 # Repair slew and load on the scan_en tree
 # The functional SDC holds scan_en at 0, so timing sees its tree as constant,

@@ -119,6 +119,9 @@ set clock_max_skew 30
 # Hold is repaired to 15 ps, so that the few scan hops and port paths that
 # need buffers keep margin after routing and extraction.
 set hold_repair_margin 15
+# Hold is repaired once more on the extracted routes, where the flow reads a
+# port's hold within 0.4 ps of sign-off, so a small margin is enough there.
+set routed_hold_margin 5
 set cfg_clk_chain_limit 24
 set clock_balance_step 20
 

@@ -47,11 +47,12 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_db $in_dir/$design.odb
 
 # Extract the parasitics once
-# The slow functional session extracts, and the other sessions read its SPEF.
-# The kit has one set of wire values, so one SPEF serves every corner.
+# The slow functional session extracts as sign-off does, and the other
+# sessions read its SPEF. The kit has one set of wire values, so one SPEF
+# serves every corner.
 if {$view_corner eq "slow" && $view_mode eq "func"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  source flow/extraction.tcl
+  extract_routes $in_dir/$design.def $spef
   puts "views: wrote $spef"
 }
 read_spef $spef
