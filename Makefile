@@ -42,6 +42,7 @@ test-model:
 # Project scripts on their own small cases
 test-scripts:
 	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows tests/macro_power
+	bash tests/enable_slack/run.sh build/tests/enable_slack
 
 image:
 	$(PYTHON) -m model.build --out tests/cases
@@ -154,6 +155,21 @@ signoff-leakage: signoff-frozen eco check-pins-eco port-timing
 
 ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins bench-ci scan-shift-routed equivalence-route eco check-pins-eco
 	@echo "ci: all steps passed"
+
+# Setup slack of the macro enables and of the macro clock gates' enables at the slow corner, on the
+# parasitics and Liberty copies of a sign-off run of the frozen design
+ENABLE_RUN ?= build/signoff/full
+.PHONY: enable-slack macro-power
+enable-slack:
+	@mkdir -p build/enable_slack
+	ENABLE_DESIGN=$(FLOW_BUILD)/final/nephrite_pe.def ENABLE_SPEF=$(ENABLE_RUN)/parasitics/SS.spef \
+	  ENABLE_SDC=constraints/nephrite_pe.func.sdc ENABLE_MARGIN=0 ENABLE_REPORT=build/enable_slack/enable_slack.tsv \
+	  ENABLE_SEQ_LIB_DIR=$(ENABLE_RUN)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/enable_slack.tcl
+
+# Macro power of a sign-off run by part, with each macro clock's open share
+macro-power:
+	$(PYTHON) scripts/macro_power.py $(ENABLE_RUN) --limits signoff/nephrite_pe.limits.toml --drivers 'macro_clock_*'
 
 # Port budgets timed on the block's Liberty views: setup at the slow corner, hold at the fast one
 .PHONY: port-timing

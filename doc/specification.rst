@@ -238,12 +238,71 @@ receiver needs one edge of its own clock while the reset is asserted to take the
 the minimum lengths: ``rst_n`` at least 4 ``clk`` cycles (two ``cfg_clk`` edges), and ``cfg_rst_n`` at least 2
 ``cfg_clk`` cycles.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Each of the 28 macro clock pins (the read and write clocks of the twelve register-file macros and the clock of
+each microcode bank) is driven by a clock gate of its own, which opens only in a cycle that uses that port.
+Release 1.2 added the gates after RTL freeze, for power: the kit's RAM views charge 1.345 pJ on every edge of a
+clock pin, whatever the enables, and in release 1.1 the 28 pins were clocked in every cycle while each port is
+used in 0.3% to 6% of the workload's cycles (run record *Macro clock gating: split and prediction*).
+
+A gate samples the same cycle's enable as its macro, so the macro sees exactly the accesses that it saw before,
+and every cycle count and output stays as it was. The macro enable pins are driven as before. A gate's test enable
+is ``scan_en``, as for every clock gate, so in shift mode the macro clocks run and the macro enables are held low.
+
+============================ ================================ =========================================== =========
+Gate and pins                Enable                           Source and cycle in which it is known       Slack
+============================ ================================ =========================================== =========
+6 read clocks, copy A        ``read0_en``: the sequencer's    the sequencer's issue decision from the      136.6 ps
+                             issue, or the packer's read      issue register, the register addresses and
+                                                              the scoreboard, in the cycle of the read;
+                                                              the packer's read is registered
+6 read clocks, copy B        ``read1_en``: the sequencer's    as for ``read0_en``                          146.7 ps
+                             issue
+12 write clocks              ``write_en``                     OR of the registered result valids of the    282.7 ps
+                                                              adder, the lanes, the unpacker and the
+                                                              constant register
+Microcode bank k             bank k's chip enable: the fetch  the fetch decode from registered queue and   150.6 ps
+                             or the word write when the       phase state, or the registered word write
+                             address's top bits select k      and its address
+============================ ================================ =========================================== =========
+
+Slack is the least setup slack at the macros' enable pins at the slow corner in release 1.1, before the gates, by
+``scripts/enable_slack.tcl`` on sign-off's parasitics. A gate checks its enable at its own clock pin, which the
+clock reaches earlier than the macro pin by the gate's delay, and its enable setup is longer than the macro's, so
+each enable needs about 60 ps more than it had at the macro; each has that, and none needed to be registered or
+computed earlier. The macros' write enables open no gate of their own: a microcode write has its bank's chip
+enable high.
+
+Each consumer of macro read data takes the word on the first edge after the edge of its read:
+
+========================================== ======================================================================
+Consumer                                   Edge on which it takes the word
+========================================== ======================================================================
+Crossbar copies of read port 0 and 1       the edge after the read; their clock gates open by the registered read
+(lane pairs, adder, result packer)         enable, one cycle after the read
+Sequencer word queue and head addresses    the edge after the fetch; a fetch is made only with room in the queue,
+                                           and the word waits in the queue's registers, not in the macro
+Sequencer constant register                the edge after each of the three reads of an ``LDC``
+========================================== ======================================================================
+
+No consumer relies on a macro's read data after that edge. The kit's model drives a macro's read data unknown on
+an edge with its enable low, and the project's model keeps the last word; with the gates a macro sees no edge
+between its accesses, so its read data holds until the port's next access under either model.
+
 Scan and clock gating
 ---------------------
 
 The design has full scan in 16 chains that differ by at most one flop, stitched by location after placement, with
 a lockup latch where a chain passes from ``clk`` to ``cfg_clk`` registers. ``scan_en`` is the test enable of every
-clock gate. In shift mode every macro's chip enable and write enable are held low.
+clock gate, the 28 macro clock gates included, so every clock runs in shift mode. In shift mode every macro's chip
+enable and write enable are held low.
+
+In functional mode ``scan_en`` is held low, which disables the scan flops' setup and hold checks on ``SI`` that the
+kit's views condition on the scan enable. The views give ``SI`` a third check with no condition, so the paths from
+the ``scan_in`` ports to the first flop of each chain stay timed in functional mode, against the scan ports'
+functional budget; at the fast corner their hold reads the same as in shift mode.
 
 Each chain takes the flops of one band of the die, west to east. Once the clock tree is built, each run of flops
 between a port and a latch, or between two latches, is ordered again so that the flops of one clock-tree leaf
@@ -447,9 +506,12 @@ four.
 Clock tree
 ~~~~~~~~~~
 
-One tree serves ``clk`` and ``cfg_clk`` together. The 16 macro clock pins are taken off ``clk`` before the tree is
-built, then each is hung on a leaf of the register tree through a buffer of its own, moved up the tree until it
-reaches the registers' mean arrival. ``cfg_clk`` has few registers and so a shallow tree, and a chain of buffers at
+One tree serves ``clk`` and ``cfg_clk`` together. The floorplan puts each of the 28 macro clock gates on the
+nearest free site outside its macro's halo, beside the clock pin that it drives (3.5 to 6.2 um from it), and sizes
+it to the strongest gate cell in the clock buffers' Vt, because the RTL's smallest gate takes 170 ps at the slow
+corner to drive a 25 fF pin. The gates are taken off ``clk`` before the tree is built; then each is hung on a leaf
+of the register tree through a clock buffer of its own beside it, and the buffer is moved up the tree until the
+macro pin reaches the registers' mean arrival. Nothing stands between a gate and its macro pin. ``cfg_clk`` has few registers and so a shallow tree, and a chain of buffers at
 its port brings its mean arrival to that of ``clk``. Clock nets route on M4 to M7.
 
 Leakage recovery
