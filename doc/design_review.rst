@@ -6,7 +6,9 @@ cases through it. Each finding below was shown with a failing case, and the plan
 written. A second reading of the plan added the cases marked S1 to S5. The change to interlocked issue came from
 S1, and the plan as changed during design was read again against the requirements alone, which gave T1 to T15.
 The plan for release 1.1 (lanes placed as units, pins by plan) was reviewed in the same way, which gave R17 to
-R20, and the reading of release 1.0's layout against the region table gave L1 to L3.
+R20, and the reading of release 1.0's layout against the region table gave L1 to L3. The plan for release 1.2
+(macro clocks gated by access) gave R21 to R25, and two readings of release 1.1 that disagreed with sign-off gave
+C1 and C2.
 The last column names the bench run (``test=NAME``), project script or flow run that covers each fix.
 
 .. list-table::
@@ -249,3 +251,55 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - The ECO runs until no cell below RVT has slack over its floor for its swap, or for 200 rounds, and prints
        why it stopped; the bound stopped it, with 63 swaps in its last 100 rounds
      - the ECO's log, run record "Release 1.1"
+   * - R21
+     - a gate driving the read or write clock pins of a row of six register-file macros needs a buffer after it,
+       and its enable then needs about 160 ps more than at the macro pins
+     - serious
+     - One gate beside each of the 28 macro clock pins, driving that pin alone; every enable listed with its source,
+       the cycle in which it is known and its release 1.1 slack at SS before the RTL change (136.6 ps or more), so
+       none needed to be registered or computed earlier
+     - the enable table of the specification, ``make enable-slack``, the clock-gating checks in sign-off's slack
+       check at SS (run record "Release 1.2")
+   * - R22
+     - the kit's RAM model drives read data unknown on every edge with the enable low, while the project's model
+       holds it, so a consumer that reads the word two edges late would see different data under the two
+     - minor
+     - The specification lists each consumer of macro read data with the edge on which it takes the word; all take
+       it on the first edge after the read, and the gated clock gives a macro no edge between accesses
+     - the consumer list of the specification; the locked bench at RTL and on the netlists
+   * - R23
+     - a prediction from the open shares alone gives about 15 mW for the macros, where about 38 mW of their power
+       does not depend on the clock pins
+     - minor
+     - Release 1.1's macro power split by part from sign-off's own power run; only the clock-pin part is scaled
+     - ``scripts/macro_power.py``, run records "Macro clock gating: split and prediction" and "Release 1.2"
+   * - R24
+     - with the macro gates' test enable tied low, the shift constraints would stop the macro clocks and leave 1,512
+       macro input pins unclocked
+     - minor
+     - Each macro gate's test enable is ``scan_en``, so the macro clocks run in shift mode with the macro enables
+       held low
+     - shift-mode timing in sign-off's slack and constrained checks
+   * - R25
+     - a gate's enable and its macro's enable pin carry the same signal, so a mutant tying either high changes no
+       access
+     - minor
+     - No change to the design; sign-off's mutant check replaces or sets aside such mutants, and a survivor counts
+       against its bar
+     - the mutant check of both configurations (run record "Release 1.2")
+   * - C1
+     - sign-off's worst func hold at FF was scan_in[15] to the SI pin of chain 15's first flop at +4.6 ps, which the
+       flow read at +14.0 ps, although the func constraints said that scan data paths were not timed
+     - serious
+     - The SI pin keeps a setup and hold check with no condition in the kit's views, and the constraints now say so.
+       The port budgets' reference register is picked when the SDC is read; the flow read it ahead of any wires
+       (6.7 ps of the difference), and its router's extraction reads 8.7% more capacitance than sign-off's (the
+       rest). The routes are now extracted as sign-off extracts them, the SDC is read after the SPEF, and hold is
+       repaired once more on those wires
+     - run record "Timing that agrees with sign-off"
+   * - C2
+     - the leakage ECO's own timing read lane 1's q_row2 to digit_double path 8 ps above sign-off, so its 20 ps
+       setup floor was 12 ps in sign-off
+     - minor
+     - The ECO times on the same extraction as sign-off, with the constraints read after the wires
+     - run record "Timing that agrees with sign-off"
