@@ -367,6 +367,109 @@ foreach endpoint [lsort -index 1 -dictionary $named] {
 }
 close $report
 puts "enable-slack: worst enable slack [ps $worst] ps, wanted $wanted_margin ps, table in $report_file"
+
+# Report each macro clock pin against the registers
+# The rising arrival at each macro clock pin and at its gate's clock pin, set
+# beside the registers' mean, with the gate enable's hold slack and the worst
+# hold slack at the macro's other inputs.
+proc rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$early eq "NULL" || $late eq "NULL"} {
+    return ""
+  }
+  list [ps [$early arrival]] [ps [$late arrival]]
+}
+
+set register_sum 0.0
+set register_count 0
+foreach pin [sta::all_registers -clock_pins] {
+  set cell [[$pin instance] liberty_cell]
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set arrival [rise_arrival $pin]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign $arrival early late
+  set register_sum [expr {$register_sum + ($early + $late) / 2.0}]
+  incr register_count
+}
+if {!$register_count} {
+  error "no register clock pin has a clock arrival"
+}
+set register_mean [expr {$register_sum / $register_count}]
+
+proc worst_hold {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths] || [[lindex $paths 0] is_unconstrained]} {
+    return ""
+  }
+  ps [[lindex $paths 0] slack]
+}
+
+set clock_file "[file rootname $report_file]_clocks.tsv"
+set clock_report [open $clock_file w]
+puts $clock_report [join {macro_clock_pin early_ps late_ps from_mean_ps gate_clock_pin gate_late_ps gate_enable_hold_ps  input_hold_ps} \t]
+set spread {}
+set unclocked 0
+foreach instance $macros {
+  set cell [$instance liberty_cell]
+  set clock_ports [lsort -unique [lmap arc [setup_arcs $cell] { lindex $arc 0 }]]
+  set input_hold ""
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[sta::pin_direction $pin] ne "input" || [lib_port_name $pin] in $clock_ports} {
+      continue
+    }
+    set hold [worst_hold $pin]
+    if {$hold ne "" && ($input_hold eq "" || $hold < $input_hold)} {
+      set input_hold $hold
+    }
+  }
+  $pins finish
+  foreach port $clock_ports {
+    set pin [instance_pin $instance $port]
+    set arrival [rise_arrival $pin]
+    if {$arrival eq ""} {
+      puts "enable-slack: [sta::get_full_name $pin] has no clock arrival"
+      incr unclocked
+      continue
+    }
+    lassign $arrival early late
+    set offset [format %.1f [expr {($early + $late) / 2.0 - $register_mean}]]
+    lappend spread $offset
+    set gate_pin ""
+    set gate_late ""
+    set gate_hold ""
+    set driver [clock_driver $pin]
+    if {$driver ne "" && [llength [gate_enables $driver]]} {
+      set gate_instance [$driver instance]
+      set gate_cell [$gate_instance liberty_cell]
+      foreach arc_set [$gate_cell timing_arc_sets] {
+        if {[$arc_set role] eq "combinational" && [[$arc_set to] bus_name] eq [lib_port_name $driver]} {
+          set gate_pin [instance_pin $gate_instance [[$arc_set from] bus_name]]
+        }
+      }
+      if {$gate_pin ne ""} {
+        set gate_late [lindex [rise_arrival $gate_pin] 1]
+        set gate_pin [sta::get_full_name $gate_pin]
+      }
+      set gate_hold [worst_hold [lindex [gate_enables $driver] 0]]
+    }
+    puts $clock_report [join [list [sta::get_full_name $pin] $early $late $offset $gate_pin $gate_late $gate_hold $input_hold] \t]
+  }
+}
+close $clock_report
+set spread [lsort -real $spread]
+puts [format "enable-slack: registers' mean clock arrival %.1f ps; macro clock pins %+.1f to %+.1f ps from it, table in %s" \
+  $register_mean [lindex $spread 0] [lindex $spread end] $clock_file]
+if {$unclocked} {
+  error "$unclocked macro clock pins have no clock arrival"
+}
 if {$failures} {
   error "$failures enable pins have no constrained setup path"
 }
