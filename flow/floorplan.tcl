@@ -49,6 +49,16 @@ set row_height [microns [$site_master getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area / $height_to_width) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $height_to_width / $row_height) * $row_height}]
+
+# Keep the outline of RTL freeze
+# The die was sized from the synthesis of the frozen RTL; later RTL changes
+# keep it, and the floorplan reports the utilization they give.
+if {[info exists frozen_core_size]} {
+  puts [format "floorplan: the cells ask for a core of %.3f x %.3f um; the frozen core is kept" $core_width $core_height]
+  lassign $frozen_core_size core_width core_height
+  puts [format "floorplan: starting utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -17,6 +17,8 @@ set shift_sdc constraints/nephrite_pe.shift.sdc
 # Floorplan
 set utilization 0.63
 set height_to_width 1.4
+# Core of RTL freeze, which the floorplan keeps (die 167.94 x 234.36 um)
+set frozen_core_size {165.78 232.20}
 set core_margin 1.08
 set macro_halo 2.0
 # Macro clock gates
