@@ -42,6 +42,10 @@ route-w3     ``7aab489``  route      +26.7    0          +13.2  0        0     n
 eco-w3       ``2c45b92``  ECO        +20.0    0          +13.2  0        0     n/r     121,475  ``place-02-lane-arrangements.rst``
 signoff-07   ``9dabd8b``  sign-off   +34.1    0          +4.6   0        0     17,067  113,700  ``signoff-07-release.rst``
 signoff-08   ``9dabd8b``  sign-off   +12.0    0          +4.8   0        0     17,067  113,700  ``signoff-07-release.rst``
+route-g1     ``3467b69``  route      +16.3    0          +13.9  0        0     n/r     121,623  ``signoff-09-release.rst``
+power-g1     ``3467b69``  sign-off   n/r      n/r        n/r    n/a      n/a   17,201  n/r      ``signoff-09-release.rst``
+route-mg     ``05c9cbc``  route      +28.2    0          +13.7  0        0     n/r     121,740  ``route-03-timing-correlation.rst``
+eco-mg       ``05c9cbc``  ECO        +20.0    0          +12.8  0        0     n/r     121,740  ``signoff-09-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -68,4 +72,11 @@ times, which the flow now uses, and eco-w3 the leakage ECO on its routed databas
 signoff-07 and signoff-08 are the release runs of release 1.1 on a clean checkout. Their record runs, the power
 runs of release 1.0's databases (power-r10 and power-r10-eco), signoff-08-ss and the further DRC draws are in
 ``signoff-07-release.rst``.
+
+route-g1 is the first layout with the macro clock gates, with the router's extraction and setup repair of all cells
+on the global routes; power-g1 is sign-off's power check alone on it (78.12 mW, SLVT at 19.1% routed). route-mg is
+the flow of release 1.2: the frozen core, hold repaired on wires extracted as sign-off extracts them, and setup
+repair on the global routes held to the cells of failing paths; its slack is read on that extraction. eco-mg is
+the leakage ECO on its routed database. The record runs and release runs of release 1.2 are in
+``signoff-09-release.rst``.
 
