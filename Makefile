@@ -60,6 +60,8 @@ test-unit:
 	bash tests/unit/run_datapath.sh
 	bash tests/unit/run_io.sh
 	bash tests/unit/run_core.sh
+	bash tests/unit/run_macro_clocks.sh
+	bash tests/unit/run_macro_clocks_negative.sh
 
 # Sign-off bench and its early checks
 bench:
