@@ -312,9 +312,13 @@ all of the hold buffers: of 21,614 hops, 8,808 crossed leaves in the order by lo
 
 The flow repairs hold in functional mode and then in shift mode, in a session of its own with the shift
 constraints, because shift times the AXI4-Lite inputs against the test clock and not against ``cfg_clk``. Both
-repairs aim at 15 ps of hold slack.
+repairs aim at 15 ps of hold slack. After detailed routing the routes are extracted as sign-off extracts them,
+the functional constraints are read again on those wires, so that the port budgets take the same reference
+register as in sign-off, and hold is repaired once more to 5 ps before the new cells are routed.
 
-Each lane has its own clock gate, and synthesis adds gates for register groups with a common enable.
+Each lane has its own clock gate, each of the crossbar's two sets of read-port copies has one, and each macro
+clock pin has one (section Macro clocks): 34 gates in all, every one instantiated in the RTL. Synthesis infers
+none.
 
 Floorplan
 ---------
@@ -416,7 +420,9 @@ At LANES = 4 the planned size is about 104,000 synthesized and 125,000 placed ce
 estimate of about 80,000 placed cells. The placed figure counts the routed design, which also holds the buffers of
 the clock tree and of the repairs at routing. A lane came to about 20,000 synthesized cells against the 13,000
 planned, and the adder to about 8,900 against 5,000. The routed design of flow run route-w3 holds 113,700 cells,
-against 115,624 in release 1.0, because its placement needed fewer repair and hold buffers.
+against 115,624 in release 1.0, because its placement needed fewer repair and hold buffers. The table below is
+that run's; release 1.2's route-mg, with the 28 macro clock gates and their buffers, holds 113,965 cells and
+103,874 synthesized, and its counts by unit were not tabled again.
 
 ============================ ======== ======== ============ ================ ========
 Unit                         Planned  Named    Synthesized  After placement  Routed
@@ -519,8 +525,9 @@ Leakage recovery
 
 The flow closes timing with SLVT, LVT and RVT cells mixed by its repairs. After routing, an ECO moves cells
 outside the clock and ``scan_en`` trees up in Vt in place (SLVT to LVT or RVT, LVT to RVT), in rounds ranked by
-the worst setup slack through each cell in both modes. It keeps 20 ps of setup at the slow corner in the flow's
-timing and the routed design's worst hold at the fast corner, takes back any swap that breaks a slew, load or
+the worst setup slack through each cell in both modes. It keeps 20 ps of setup at the slow corner in its own
+timing, which reads the routes extracted as sign-off extracts them, and the routed design's worst hold at the
+fast corner, takes back any swap that breaks a slew, load or
 fanout limit, and fills the rows again. Rounds go on until no cell below RVT has slack over the floor for its
 swap, or for at most 200 rounds; once 100 cells or fewer have slack, every one of them is tried in a round. No cell moves and no wire changes, which the ECO's sign-off holds with a
 frozen check against the routed design. Its goal is 40% of the cells' leakage back, at most 2.17 mW at the

@@ -108,3 +108,10 @@ Not run for this record
 No simulation or layout with the gates was used. The gated clock nets' activity is derived from the enable
 duties, which assumes that the workload's enables are the same after the change; the RTL change keeps every
 access and cycle count, so they should be.
+
+Erratum
+-------
+
+Added with the release record: the block total of the prediction table leaves out the 0.599 mW of the 28 clock
+buffers that the same table keeps. Its items add to 77.69 mW, and the energy per workload to 6,416 nJ; the
+saving on the block is 83.5 mW. The figures above are left as they were written.
