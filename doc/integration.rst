@@ -177,7 +177,7 @@ Figure after the ECO                Value                 Limit      Run
 =================================== ===================== ========== ===============
 Power on the workload, TT           76.9 mW                          signoff-12
 Leakage, TT                         2.14 mW               2.17 mW    signoff-12
-Leakage, SS                         not yet measured      2.84 mW    signoff-12s
+Leakage, SS                         2.68 mW               2.84 mW    signoff-12s
 =================================== ===================== ========== ===============
 
 The ECO's own estimate of the leakage at the slow corner is 2.60 mW, 2.06 mW of it in the macros (eco-mg).
@@ -489,8 +489,8 @@ power and IR drop figures are estimates too. Simulation uses the project's own b
 Sign-off does not judge these items, or judges them in part only:
 
 * DRC runs on a sample of the die's windows, 82 of 408 in each run, and markers in the 14 or 15 rules that stock
-  blocks also break are not judged. Release 1.1 ran further draws with other seeds; they were not repeated on
-  release 1.2's layout.
+  blocks also break are not judged. The release runs and four further draws with other seeds took 244 of the 408
+  windows for each of the two GDS files; the other 164 are unchecked.
 * The kit has no antenna rules and no LVS deck. LVS traces the metal and vias of the GDS to the cells' pins and
   extracts no device.
 * Equivalence with the RTL is proved with ``scan_en`` at 0 only, without the scan outputs.

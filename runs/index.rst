@@ -46,6 +46,10 @@ route-g1     ``3467b69``  route      +16.3    0          +13.9  0        0     n
 power-g1     ``3467b69``  sign-off   n/r      n/r        n/r    n/a      n/a   17,201  n/r      ``signoff-09-release.rst``
 route-mg     ``05c9cbc``  route      +28.2    0          +13.7  0        0     n/r     121,740  ``route-03-timing-correlation.rst``
 eco-mg       ``05c9cbc``  ECO        +20.0    0          +12.8  0        0     n/r     121,740  ``signoff-09-release.rst``
+signoff-09   ``05c9cbc``  sign-off   +31.3    0          +11.9  0        0     17,088  113,965  ``signoff-09-release.rst``
+signoff-10   ``05c9cbc``  sign-off   +20.1    0          +12.8  0        0     17,088  113,965  ``signoff-09-release.rst``
+signoff-11   ``d6034c6``  sign-off   +31.3    0          +11.9  0        0     17,088  113,965  ``signoff-09-release.rst``
+signoff-12   ``d6034c6``  sign-off   +20.1    0          +12.8  0        0     17,088  113,965  ``signoff-09-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -77,6 +81,7 @@ route-g1 is the first layout with the macro clock gates, with the router's extra
 on the global routes; power-g1 is sign-off's power check alone on it (78.12 mW, SLVT at 19.1% routed). route-mg is
 the flow of release 1.2: the frozen core, hold repaired on wires extracted as sign-off extracts them, and setup
 repair on the global routes held to the cells of failing paths; its slack is read on that extraction. eco-mg is
-the leakage ECO on its routed database. The record runs and release runs of release 1.2 are in
+the leakage ECO on its routed database. signoff-09 and signoff-10 are the record runs of release 1.2 and
+signoff-11 and signoff-12 its release runs on a clean checkout; they and signoff-12s are in
 ``signoff-09-release.rst``.
 

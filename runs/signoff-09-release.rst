@@ -168,13 +168,29 @@ the slow-corner figure is in the release runs below.
 Release runs
 ------------
 
-signoff-11, the frozen design's whole run with ``--release`` on a clean checkout of ``d6034c6``, gave SIGNOFF
-PASS with 29 checks passed, and figures equal to signoff-09's (77.114 mW, +31.3 ps setup, +11.9 ps hold). The
-ECO's release run signoff-12 had not ended when this record was written.
+``make signoff SIGNOFF_ARGS=--release`` ran in one piece on a clean checkout of ``d6034c6`` in 168 minutes, with
+make's exit status 0, so every project script of ``make signoff`` passed too. The first attempt of this run
+stopped in the frozen design's equivalence check when the disk filled, with earlier experiment builds and a CI
+clone beside it; after space was freed, the run was made again from a new clone.
+
+=========== ======================================================= ============================================
+Run         Result                                                  Figures
+=========== ======================================================= ============================================
+signoff-11  SIGNOFF PASS nephrite_pe: 29 passed                     77.114 mW, setup +31.3 ps, hold +11.9 ps
+signoff-12  SIGNOFF PASS nephrite_pe_leakage: 30 passed             76.859 mW, setup +20.1 ps, hold +12.8 ps,
+                                                                    leakage 0.028 mW under 2.17 mW at TT
+signoff-12s power check at SS: 5 passed                             leakage 0.156 mW under 2.84 mW (2.684 mW)
+=========== ======================================================= ============================================
+
+Both whole runs passed their ``record`` check, so their figures equal those of signoff-09 and signoff-10, which
+this record and the README give. The port budgets on the hand-off Liberty views (``make port-timing`` in the same
+make run) leave at least +22.7 ps of setup (``op_valid``) and +16.2 ps of hold (``s_axi_rready``), against +17.8
+and +6.9 ps in release 1.1. The ECO's leakage at SS is 0.016 mW over release 1.1's 2.668 mW.
 
 Not run
 -------
 
-* DRC ran its default draw of 82 of the 408 windows in each whole run; the further draws that release 1.1 ran
-  (``--seed`` 2 to 8) were not repeated on this layout.
+* DRC ran its default draw of 82 of the 408 windows in each whole run, and four more draws (``--seed`` 2 to 5)
+  ran on each configuration's GDS of the same layout: 244 of the 408 windows together for each, no judged marker,
+  164 windows unchecked (``scripts/drc_windows.py``).
 * The comparison of the flow's and sign-off's slacks by endpoint was made in a session outside the repository.
