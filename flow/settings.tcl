@@ -100,6 +100,21 @@ set scan_flop_pairs {
   DFFLQNx2_ASAP7_75t_SL SDFLx2_ASAP7_75t_SL
   DFFLQNx3_ASAP7_75t_SL SDFLx3_ASAP7_75t_SL
 }
+# Spare cells: a 6 by 9 grid gives points about 27.6 x 25.8 um apart on the
+# frozen core, and every cell is RVT, which the leakage ECO never changes.
+set spare_grid {6 9}
+set spare_masters {
+  inverter INVx1_ASAP7_75t_R
+  buffer BUFx2_ASAP7_75t_R
+  nand NAND2xp5_ASAP7_75t_R
+  nor NOR2xp33_ASAP7_75t_R
+  aoi AOI22xp5_ASAP7_75t_R
+  oai OAI22xp5_ASAP7_75t_R
+  xor XOR2xp5_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+  high TIEHIx1_ASAP7_75t_R
+  low TIELOx1_ASAP7_75t_R
+}
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
@@ -133,3 +148,4 @@ set route_adjustment 0.25
 
 # Detailed route
 set detail_route_time_limit 4500
+
