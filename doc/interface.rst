@@ -118,9 +118,10 @@ cycles after both the address and the data have been offered.
 ========= =============== ====== =====================================================================
 Address   Name            Access Fields
 ========= =============== ====== =====================================================================
-``0x000`` ``ID``          RO     [31:8] ``0x4E5045``, [7:4] number of lanes, [3:0] revision 1
+``0x000`` ``ID``          RO     [31:8] ``0x4E5045``, [7:4] number of lanes, [3:0] revision (1 or 2)
 ``0x004`` ``STATUS``      RO     [0] ``IMAGE_VALID``, [1] ``BUSY`` (operand, run or result phase),
-                                 [2] ``CORE_RESET`` (``rst_n`` is low)
+                                 [2] ``CORE_RESET`` (``rst_n`` is low), [3] ``LAST_IS_ONE`` and
+                                 [4] ``LAST_ERROR`` (revision 2 only, see Revisions)
 ``0x008`` ``CONTROL``     WO     [0] ``COMMIT``: writing 1 sets ``IMAGE_VALID``. Reads 0.
 ``0x00C`` ``ENTRY``       RW     [9:0] microcode address where the next job starts, reset 0
 ``0x010`` ``IRQ_STATUS``  RW1C   [0] ``DONE``: a job's last result beat was taken.
@@ -134,6 +135,39 @@ Address   Name            Access Fields
 ========= =============== ====== =====================================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Revisions
+~~~~~~~~~
+
+Revision 2 is made from revision 1 by a change of the metal masks alone. Software tells the two apart by
+``ID[3:0]``. Every port, cycle count and register of revision 1 is kept, and the bits that revision 2 adds were
+reserved and read 0 in revision 1, so a revision 1 driver runs unchanged on revision 2.
+
+==================== =========== ===============================================================================
+Field                Revision 1  Revision 2
+==================== =========== ===============================================================================
+``ID[3:0]``          1           2
+``STATUS[3]``        0           ``LAST_IS_ONE``: ``res_is_one`` of the last job whose last result beat was
+                                 taken
+``STATUS[4]``        0           ``LAST_ERROR``: ``res_error`` of that job
+==================== =========== ===============================================================================
+
+Both bits are taken on the ``clk`` edge at which the beat with ``res_last`` is taken (``res_valid`` and
+``res_ready`` high), and hold until the next such edge. A failed job therefore leaves ``LAST_IS_ONE`` clear and
+``LAST_ERROR`` set. A read returns the bits as they stand at the ``cfg_clk`` edge that accepts its address. When
+the last beat is taken at that same edge, the read returns the bits of the job before, and a read accepted at any
+later edge returns the new ones. ``IRQ_STATUS.DONE`` of a job is set at least one ``cfg_clk`` cycle after its bits,
+so a read of ``STATUS`` that follows a seen ``DONE`` returns that job's bits.
+
+================= ==============================================================================================
+Reset             Effect on ``LAST_IS_ONE`` and ``LAST_ERROR``
+================= ==============================================================================================
+``rst_n`` alone   Both are cleared at every ``clk`` edge while ``rst_n`` is low. A job that the reset abandons
+                  sets neither, because its last beat is never taken.
+``cfg_rst_n``     None. The bits keep their values, and the next read after ``cfg_rst_n`` rises returns them.
+alone
+Both resets       Both are cleared, as by ``rst_n`` alone.
+================= ==============================================================================================
 
 Loading the microcode
 ~~~~~~~~~~~~~~~~~~~~~
