@@ -181,6 +181,19 @@ report_worst_slack -min -digits 1 >> $out_dir/before_repair.rpt
 report_tns -max -digits 1 >> $out_dir/before_repair.rpt
 report_tns -min -digits 1 >> $out_dir/before_repair.rpt
 
+# Keep the spare flops as placed
+# The tree builder refuses a dont_touch sink and the chain order moves their
+# scan inputs, so the spare flops get it only now, ahead of the repairs that
+# would resize them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops kept as placed"
+
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_repair_margin

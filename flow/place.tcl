@@ -26,6 +26,12 @@ global_placement -timing_driven -density $place_density
 write_db $out_dir/global.odb
 write_def $out_dir/global.def
 
+# Place the spare clusters
+# They go in after global placement, so that config_port's own area is known,
+# and ahead of stitching, so that their flops join the chains.
+source flow/spares.tcl
+place_spares $out_dir/spare_map.tsv
+
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 

@@ -10,6 +10,26 @@ proc spare_boxes_overlap {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+proc spare_keepout_index {box keepouts} {
+  set index 0
+  foreach keepout $keepouts {
+    if {[spare_boxes_overlap $box [lrange $keepout 1 end]]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc spare_keepout {box keepouts} {
+  set index [spare_keepout_index $box $keepouts]
+  return [expr {$index < 0 ? "" : [lindex $keepouts $index 0]}]
+}
+
+proc spare_nearer {x a b} {
+  expr {abs($a - $x) < abs($b - $x) ? -1 : 1}
+}
+
 proc spare_cluster_width {rows} {
   set width 0
   foreach row $rows {
@@ -45,7 +65,8 @@ proc place_spares {spare_map} {
   set keepouts {}
   foreach macro $macros {
     lassign $macro name x0 y0 x1 y1
-    lappend keepouts [list halo [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+    set kind [expr {[lindex $macro 5] ? "halo" : "microcode"}]
+    lappend keepouts [list $kind [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
   }
   set channels {}
   foreach left $macros {
@@ -98,11 +119,28 @@ proc place_spares {spare_map} {
       set width [spare_cluster_width $rows_full]
       set height [expr {[llength $rows_full] * $row_height}]
       set box [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
-      set hit ""
-      foreach keepout $keepouts {
-        if {[spare_boxes_overlap $box [lrange $keepout 1 end]]} {
-          set hit [lindex $keepout 0]
-          break
+      set hit [spare_keepout $box $keepouts]
+
+      # Move a point off a microcode macro sideways
+      # The microcode pin channels are 84 um deep and closed by the die edge,
+      # so a point that falls on a microcode macro moves to the nearest free
+      # place beside the macro's halo, within half a pitch, to keep those
+      # channels' cells in reach. A point on the register file is dropped,
+      # because the gate-only clusters at its channel ends serve it.
+      if {$hit eq "microcode"} {
+        set blocker [lindex $keepouts [spare_keepout_index $box $keepouts]]
+        set moved {}
+        foreach new_x [list [expr {[lindex $blocker 1] - $width / 2 - $site_width}] \
+                           [expr {[lindex $blocker 3] + $width / 2 + $site_width}]] {
+          set new_box [list [expr {$new_x - $width / 2}] [lindex $box 1] [expr {$new_x + $width / 2}] [lindex $box 3]]
+          if {abs($new_x - $x) <= $pitch_x / 2 && [spare_keepout $new_box $keepouts] eq ""
+              && [$core xMin] <= [lindex $new_box 0] && [lindex $new_box 2] <= [$core xMax]} {
+            lappend moved $new_x
+          }
+        }
+        if {[llength $moved]} {
+          set x [lindex [lsort -command [list spare_nearer $x] $moved] 0]
+          set hit ""
         }
       }
       if {$hit ne ""} {
