@@ -33,7 +33,10 @@ help:
 	@echo "                 netlist, SPEF, the SDC of each mode and the Vt-mix report"
 	@echo "make port-timing the port budgets timed on the Liberty views at the slow and fast corners"
 	@echo "make scan-shift-routed   the scan shift simulation on the routed netlist"
-	@echo "make signoff     the whole sign-off of the frozen design and of the ECO, with the project's own scripts"
+	@echo "make spare-map   the spare clusters of the routed design: map, counts, leakage and the farthest cell"
+	@echo "make rev2        revision 2, the metal-only ECO on the leakage ECO's database (rev2-sources: the patched copies)"
+	@echo "make bench-rev2, equivalence-rev2, scan-shift-rev2, check-pins-rev2, views-rev2   its checks and views"
+	@echo "make signoff     the whole sign-off of the frozen design, the leakage ECO and revision 2, with the project's own scripts"
 
 # Model
 test-model:
@@ -41,7 +44,8 @@ test-model:
 
 # Project scripts on their own small cases
 test-scripts:
-	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows tests/macro_power
+	$(PYTHON) -m pytest -q tests/vt_mix tests/floorplan tests/route_check tests/pins tests/units tests/drc_windows tests/macro_power \
+	  tests/spare_map tests/base_digest tests/spare_bind tests/metal_route
 	bash tests/enable_slack/run.sh build/tests/enable_slack
 
 image:
@@ -139,15 +143,15 @@ $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_BUILD)/final/nephrite_pe.def --out $@
 
 # Whole sign-off from a clean checkout, with the project's own scripts (outside CI):
-# the frozen design, then the leakage-recovery ECO with its hand-off views. The
-# ECO's leakage goal is judged at TT in its whole run and at SS in a run of the
-# power check alone. SIGNOFF_ARGS=--record renews runs/signoff.csv, and
-# SIGNOFF_ARGS=--release runs the release bars.
+# the frozen design, then the leakage-recovery ECO with its hand-off views, then
+# revision 2 with its own. The ECOs' leakage goals are judged at TT in their
+# whole runs and at SS in runs of the power check alone. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv, and SIGNOFF_ARGS=--release runs the release bars.
 LEAKAGE_CONFIG := signoff/nephrite_pe_leakage.toml
-.PHONY: signoff-frozen signoff-leakage
-signoff: signoff-frozen signoff-leakage
+.PHONY: signoff-frozen signoff-leakage signoff-rev2
+signoff: signoff-frozen signoff-leakage signoff-rev2
 
-signoff-frozen: gds check-route check-pin-plan check-pins lane-spread vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x
+signoff-frozen: gds check-route check-pin-plan check-pins lane-spread vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x spare-map
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
 
 signoff-leakage: signoff-frozen eco check-pins-eco port-timing
@@ -155,7 +159,16 @@ signoff-leakage: signoff-frozen eco check-pins-eco port-timing
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  --only lock,bench,placement,power,goals --out build/signoff/leakage-ss
 
-ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins bench-ci scan-shift-routed equivalence-route eco check-pins-eco
+# Revision 2 is judged against the leakage ECO's power of the same run, at TT and at SS
+SIGNOFF_POWER = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1))
+signoff-rev2: signoff-leakage rev2-digest check-pins-rev2 equivalence-rev2 scan-shift-rev2 views-rev2
+	$(SIGNOFF) run $(REV2_CONFIG) -j 4 $(SIGNOFF_ARGS) -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage/report.json) \
+	  --out build/signoff/rev2
+	$(SIGNOFF) run $(REV2_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
+	  -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage-ss/report.json) \
+	  --only lock,bench,placement,power,goals --out build/signoff/rev2-ss
+
+ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins spare-map bench-ci scan-shift-routed equivalence-route eco check-pins-eco bench-rev2 rev2 check-pins-rev2 equivalence-rev2 scan-shift-rev2
 	@echo "ci: all steps passed"
 
 # Setup slack of the macro enables and of the macro clock gates' enables at the slow corner, on the
@@ -183,3 +196,67 @@ port-timing: views
 	    > $(VIEWS_DIR)/port_timing_$$corner.log 2>&1 || status=1; \
 	  grep -v '^Warning\|^read ' $(VIEWS_DIR)/port_timing_$$corner.log; \
 	done; exit $$status
+
+# Spare cells: the placement places them, and the map check reports their reach
+$(PLACE_DIR)/nephrite_pe.odb: flow/spares.tcl
+
+# Revision 2, a metal-only ECO on the leakage ECO's database
+# The RTL and bench patches of eco/rev2 are applied to copies in build/rev2/src,
+# and build/rev2/design.json describes the patched design to sign-off.
+REV2_CONFIG := signoff/nephrite_pe_rev2.toml
+.PHONY: rev2-sources rev2-digest rev2-bind rev2 check-pins-rev2 spare-map
+
+rev2-sources: $(REV2_SRC)/patched
+
+$(REV2_SRC)/patched: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) design.json eco/rev2/rtl.patch eco/rev2/bench.patch
+	@rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)
+	@cp -r rtl tb $(REV2_SRC)/
+	patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch < eco/rev2/rtl.patch
+	patch -d $(REV2_SRC) -p1 --no-backup-if-mismatch < eco/rev2/bench.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = ["$(REV2_SRC)/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = ["$(REV2_SRC)/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open("build/rev2/design.json", "w"), indent=2)'
+	@touch $@
+
+# The start must be the base whose digest is committed
+rev2-digest: $(ECO_DIR)/nephrite_pe.odb
+	$(PYTHON) scripts/base_digest.py $(ECO_DIR)/nephrite_pe.def --map $(PLACE_DIR)/spare_map.tsv --check eco/rev2/base.digest
+
+$(REV2_DIR)/edits.tsv: $(ECO_DIR)/nephrite_pe.odb eco/rev2/patch.tsv eco/rev2/base.digest scripts/base_digest.py scripts/spare_bind.py
+	@mkdir -p $(REV2_DIR)
+	$(PYTHON) scripts/base_digest.py $(ECO_DIR)/nephrite_pe.def --map $(PLACE_DIR)/spare_map.tsv --check eco/rev2/base.digest
+	$(PYTHON) scripts/spare_bind.py $(ECO_DIR)/nephrite_pe.def --patch eco/rev2/patch.tsv --map $(PLACE_DIR)/spare_map.tsv \
+	  --out $(REV2_DIR) | tee $(REV2_DIR)/binding.log
+
+# The patched base is proved equal to the patched RTL before any net is routed
+$(REV2_DIR)/patched.proved: $(REV2_DIR)/patched.odb $(REV2_SYNTH_DIR)/nephrite_pe.v
+	$(MAKE) equivalence-rev2-patch
+	@touch $@
+
+$(REV2_DIR)/held.def: $(REV2_DIR)/patched.odb $(REV2_DIR)/patched.proved scripts/metal_route.py
+	$(PYTHON) scripts/metal_route.py hold $(REV2_DIR)/patched.def --nets $(REV2_DIR)/touched_nets.txt \
+	  --top-layer $$(sed -n 's/^set rev2_top_layer //p' flow/rev2_route.tcl) --out $@
+
+$(REV2_DIR)/spliced.def: $(REV2_DIR)/held_routed.def scripts/metal_route.py
+	$(PYTHON) scripts/metal_route.py splice $(REV2_DIR)/patched.def --routed $< --nets $(REV2_DIR)/touched_nets.txt --out $@
+
+$(REV2_DIR)/nephrite_pe.gds: $(REV2_DIR)/nephrite_pe.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(REV2_DIR)/nephrite_pe.def --out $@
+
+rev2: $(REV2_DIR)/nephrite_pe.gds
+
+# The patched bench on the patched RTL
+.PHONY: bench-rev2
+bench-rev2: $(REV2_SRC)/patched
+	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/rev2-bench
+
+check-pins-rev2: $(REV2_DIR)/nephrite_pe.odb
+	$(PYTHON) scripts/check_pins.py --plan flow/pin_plan.tsv $(REV2_DIR)/nephrite_pe.def
+
+# Spare clusters of the routed design: map, counts by type and region, leakage and reach
+SPARE_REACH_UM ?= 32
+spare-map: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
+	set -o pipefail; $(PYTHON) scripts/spare_map.py $(FLOW_BUILD)/detail_route/nephrite_pe.def --map $(PLACE_DIR)/spare_map.tsv \
+	  --leakage-corner TT --leakage-corner SS --max-distance $(SPARE_REACH_UM) \
+	  | tee $(FLOW_BUILD)/detail_route/spare_map.rpt

@@ -303,3 +303,46 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - minor
      - The ECO times on the same extraction as sign-off, with the constraints read after the wires
      - run record "Timing that agrees with sign-off"
+   * - R26
+     - synthesis folded the constant revision bits and the zero STATUS bits into config_port's read multiplexer, so
+       a resynthesized patched RTL matches nothing in the base and its cones flag a few hundred gates, many of
+       types that no cluster holds
+     - serious
+     - The patch is written at the changed D pins as a function of the base's own nets (24 spare gates and 2 spare
+       flops) and mapped onto spare types, used spare flops take the RTL's register names, and equivalence proves
+       the patched base equal to the patched RTL before routing
+     - ``make equivalence-rev2-patch``, which the route step waits for and which failed on a patch with one wrong
+       decode net; sign-off's equivalence of the revision 2 configuration
+   * - R27
+     - the last result beat is taken in one ``clk`` cycle and ``cfg_clk`` samples every second ``clk`` edge, so a
+       capture flop on ``cfg_clk`` misses the update when ``res_ready`` stalls move the handshake
+     - serious
+     - The flags are captured on ``clk``; spares are bound by type and clock, and only clusters inside config_port's
+       own area (the box of its registers) take ``cfg_clk`` flops
+     - the revision 2 bench's last beat on each ``clk`` edge of a ``cfg_clk`` period, which fails on flags taken on
+       ``cfg_clk``; sign-off's equivalence (clocks)
+   * - R28
+     - the router moves neighbours and clock trunks even with wires fixed, and no cell may be resized to repair
+       what that costs; held layers taken from what the routes left untouched could never fail
+     - serious
+     - Only the touched nets are routed, every other net is held as special wiring and the routes are spliced back;
+       the held layers (V5 to M9) are set before routing in the configuration's frozen table, which keeps the clock
+       tree; the count of rerouted nets is a goal; setup and hold are read again in both modes at both corners
+     - sign-off's frozen check and timing of the revision 2 configuration
+   * - R29
+     - databases are rebuilt and never committed, so a rebuild that legalized one cell differently would carry
+       masks that do not fit the released base while the base-layer check still passed
+     - serious
+     - A digest of the base (every instance's master, origin and orientation, the fill and the spare map) is
+       committed with its generator, and the ECO stops when its start differs; the base is built twice
+     - ``scripts/base_digest.py --check`` at the start of the ECO, seen to fail on a moved cell in its tests; two
+       builds of the base with one digest (run record "Spare cells and revision 2")
+   * - R30
+     - the cluster holds 24 cells, not 26; only 26 to 33 of the 54 grid points clear the macros, halos and
+       channels; cells round the register file and in the pin channels lie 30 to 60 um from a cluster; clusters
+       in a lane's region are moved out unless they join its group
+     - minor
+     - The figures are corrected, gate-only clusters stand at the ends of the register-file pin channels, points on
+       a microcode macro move beside it, the reach is reported by the project's script, and a cluster in a lane's
+       region joins its group (the flow gives the lanes no region today)
+     - ``make spare-map`` and the spare map in the specification

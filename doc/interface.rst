@@ -152,18 +152,19 @@ Field                Revision 1  Revision 2
 ``STATUS[4]``        0           ``LAST_ERROR``: ``res_error`` of that job
 ==================== =========== ===============================================================================
 
-Both bits are taken on the ``clk`` edge at which the beat with ``res_last`` is taken (``res_valid`` and
-``res_ready`` high), and hold until the next such edge. A failed job therefore leaves ``LAST_IS_ONE`` clear and
-``LAST_ERROR`` set. A read returns the bits as they stand at the ``cfg_clk`` edge that accepts its address. When
-the last beat is taken at that same edge, the read returns the bits of the job before, and a read accepted at any
-later edge returns the new ones. ``IRQ_STATUS.DONE`` of a job is set at least one ``cfg_clk`` cycle after its bits,
-so a read of ``STATUS`` that follows a seen ``DONE`` returns that job's bits.
+Both bits are taken on the second ``clk`` edge after the one at which the beat with ``res_last`` is taken
+(``res_valid`` and ``res_ready`` high), and hold until the next job's bits are taken. A failed job therefore
+leaves ``LAST_IS_ONE`` clear and ``LAST_ERROR`` set. A read returns the bits as they stand at the ``cfg_clk`` edge
+that accepts its address. When the last beat is taken at that same edge or at one of the two ``clk`` edges before
+it, the read returns the bits of the job before, and a read accepted at any later edge returns the new ones.
+``IRQ_STATUS.DONE`` of a job is set at least one ``cfg_clk`` cycle after its bits, so a read of ``STATUS`` that
+follows a seen ``DONE`` returns that job's bits.
 
 ================= ==============================================================================================
 Reset             Effect on ``LAST_IS_ONE`` and ``LAST_ERROR``
 ================= ==============================================================================================
 ``rst_n`` alone   Both are cleared at every ``clk`` edge while ``rst_n`` is low. A job that the reset abandons
-                  sets neither, because its last beat is never taken.
+                  sets neither, and so does a last beat taken at one of the two edges before ``rst_n`` falls.
 ``cfg_rst_n``     None. The bits keep their values, and the next read after ``cfg_rst_n`` rises returns them.
 alone
 Both resets       Both are cleared, as by ``rst_n`` alone.

@@ -534,6 +534,79 @@ frozen check against the routed design. Its goal is 40% of the cells' leakage ba
 typical corner and 2.84 mW at the slow one with the macros' 2.06 mW. The hand-off views are written from the
 ECO's design.
 
+Spare cells
+~~~~~~~~~~~
+
+The frozen design carries 972 spare cells in 45 clusters, so that a change of function after tape-out needs new
+metal masks only. ``flow/spares.tcl`` places them after the first global placement, on a grid of 6 columns by 9
+rows over the core, with points 27.63 um apart across and 25.80 um apart up. Each point takes a full cluster of
+24 RVT cells in three rows, about 3.0 by 0.8 um, unless the cluster would touch a macro halo or a channel between
+two macros. A point on a microcode macro moves sideways to the nearest free place beside the macro's halo, within
+half a pitch, because the microcode pin channels are 84 um deep, closed by the die's north edge and barred to
+clusters, and their cells would otherwise lie up to 52 um from a cluster. A point on the register file is dropped.
+Gate-only clusters of 12 cells stand at both ends of the three register-file pin channels, where the macro clock
+gates and the hold buffers of the macro inputs lie, and the end between the two rows of the register file serves
+both rows.
+
+=================== ============ ==========
+Cell                Full cluster Gate-only
+=================== ============ ==========
+``INVx1``           4            2
+``BUFx2``           2            2
+``NAND2xp5``        4            2
+``NOR2xp33``        4            2
+``AOI22xp5``        2            1
+``OAI22xp5``        2            1
+``XOR2xp5``         2            0
+``SDFHx1``          2            0
+``TIEHIx1``         1            1
+``TIELOx1``         1            1
+=================== ============ ==========
+
+The map gives each grid point by row (y of its centre) and column (x of 14.9, 42.5, 70.2, 97.8, 125.4 and
+153.0 um). F is a full cluster on ``clk``, C one on ``cfg_clk``, a star marks a point moved beside a microcode
+macro (to x of 48.1 um in column 1 and 119.8 um in column 4), and a dot a dropped point::
+
+   row 8  y 220.4   .   C*  C   F   F*  .
+   row 7  y 194.6   .   F*  F   F   F*  .
+   row 6  y 168.8   .   F*  F   F   F*  .
+   row 5  y 143.0   F   F   F   F   F   F
+   row 4  y 117.2   F   .   .   .   .   F
+   row 3  y  91.4   F   .   .   .   .   F
+   row 2  y  65.6   F   .   .   .   .   F
+   row 1  y  39.8   F   F   F   F   F   F
+   row 0  y  14.0   F   F   F   F   F   F
+
+The gate-only clusters stand at x of 51.3, 84.0 and 116.6 um and y of 55.8, 94.5 and 142.0 um.
+
+================================= ======== ====== ====== ====== ====== ====== ====== ==== ===== =====
+Region                            Clusters INV    BUF    NAND2  NOR2   AOI22  OAI22  XOR2 Flops Cells
+================================= ======== ====== ====== ====== ====== ====== ====== ==== ===== =====
+Control, north centre             21       78     42     78     78     39     39     36   36    468
+Operand side, west                3        12     6      12     12     6      6      6    6     72
+Register file                     3        6      6      6      6      3      3      0    0     36
+Result side, east                 3        12     6      12     12     6      6      6    6     72
+South                             15       54     30     54     54     27     27     24   24    324
+Total                             45       162    90     162    162    81     81     72   72    972
+================================= ======== ====== ====== ====== ====== ====== ====== ==== ===== =====
+
+Every logic input is tied, NAND2 and AOI22 inputs to the cluster's tie-high cell and the others to its tie-low
+cell, and every output is left open. The spare flops have D tied low, sit on the scan chains and hang on the clock
+tree like any other flop, so a flop that an ECO takes is already clocked, balanced and scanned. Only the two
+clusters inside config_port's own area, the box of its registers (x 46.6 to 92.0 um, y 219.3 to 233.0 um), take
+their flops from ``cfg_clk``; all others use ``clk``. The spare gates are kept from resizing and removal from
+placement on, and the flops from the first repair after the clock tree, because the tree builder and the chain
+ordering must still move their clock and scan pins. The leakage ECO never changes an RVT cell, so the spares stay
+RVT. The spares take 86.3 um2, 0.23% of the core.
+
+Every functional cell lies within 31.0 um of a cluster (``make spare-map``, which fails beyond 32 um). The
+farthest lie at the north end of the microcode pin channels.
+
+A change of function is written as a small function of existing nets at the changed flops' D pins and mapped onto
+the spare types, as ``eco/rev2/patch.tsv`` does for revision 2. ``scripts/spare_bind.py`` binds each patch cell to
+the nearest free spare of its type, and each flop to the nearest free spare flop of its clock, and the patch then
+connects only wires and vias (section Revision 2).
+
 Timing budgets
 --------------
 
@@ -640,6 +713,53 @@ Line  Entry                   Result
 
 ``make image`` writes the image and the vectors into ``tests/cases``, and CI checks that the committed files match.
 
+Revision 2
+----------
+
+Revision 2 sets ``ID[3:0]`` to 2 and adds ``STATUS[3]`` (``LAST_IS_ONE``) and ``STATUS[4]`` (``LAST_ERROR``), as
+the Nephrite-PE interface document describes in its section Revisions. In the RTL (``eco/rev2/rtl.patch``)
+config_port takes the last-beat handshake (``res_valid``, ``res_ready`` and ``res_last`` high) with
+``res_is_one`` and ``res_error``, and two ``clk`` flops with a synchronous clear by ``rst_n`` keep them. The flags
+are taken on ``clk`` because the last beat can be taken on any ``clk`` edge, and ``cfg_clk`` sees only every
+second one. Make applies the patch to copies in ``build/rev2/src``, so ``rtl/`` still builds revision 1.
+
+Revision 2 is made on the leakage ECO's database by the metal masks alone. Synthesis folded the constant
+revision bits and the zero ``STATUS`` bits into config_port's read multiplexer, so a new synthesis of the patched
+RTL matches nothing in the base. The patch (``eco/rev2/patch.tsv``) is instead written at the D pins of the
+changed flops, as a function of nets that the base already has:
+
+=============================== ===================================================================================
+D pin                           Function in the patch
+=============================== ===================================================================================
+``rdata_q[0]``                  the old D, low when a read of ``ID`` is accepted
+``rdata_q[1]``                  the old D, high when a read of ``ID`` is accepted
+``rdata_q[3]``, ``rdata_q[4]``  the old D, or the flag when a read of ``STATUS`` is accepted
+``last_is_one_q``,              on the last-beat handshake the beat's flag, otherwise the flop's own value, and
+``last_error_q``                low while ``rst_n`` is low
+=============================== ===================================================================================
+
+The base nets are named by a pin of a synthesized cell that they connect: the accepted read with
+``cfg_rst_n`` (``_133468_/Y``), the decodes of address bits 3:0 at 0 and at 4, 7:4 at 0 and 15:8 at 0, the four
+old D nets, the D net of the packer's ``emit_done_q``, which is the last-beat handshake with ``rst_n``, an
+inverted ``rst_n`` and the outputs of the packer's ``res_is_one_q`` and ``res_error_q``. The patch is 24 gates (8
+inverters, 3 buffers, 3 NAND2, 5 NOR2, 5 OAI22) and 2 flops. Because the packer's two flag flops also drive
+``res_is_one`` and ``res_error``, whose 340 ps output budget leaves no room for a long wire, a spare buffer
+beside each takes the tap, and another isolates the tap on the reset net.
+
+``scripts/base_digest.py`` checks first that the start is the committed base (``eco/rev2/base.digest``), which
+holds every instance's master, origin and orientation, the fill and the spare map. ``scripts/spare_bind.py`` then
+binds each patch cell to the nearest free spare of its type, and each flop to the nearest spare flop on ``clk``,
+aiming every cell at the mean place of the nets and cells that it connects and repeating until the binding holds.
+``flow/rev2_patch.tcl`` connects the pins and gives the two spare flops the RTL's register names. Equivalence then
+proves the patched base equal to the patched RTL before any net is routed.
+
+Only the nets that the patch touches are routed: its own, the base nets that it taps or cuts, and the tie nets of
+the spares that it takes. ``scripts/metal_route.py`` writes the patched layout with every other net as special
+wiring, which the router can neither move nor reroute; the router routes the touched nets on M1 to M5, and their
+wiring is spliced back into the patched layout. V5 and every layer above it, the cells, their places and the fill
+keep the base's, and sign-off's frozen check holds them. The masks that revision 2 changes are therefore M1 to M5
+and V1 to V4 at most; the run record names the ones that the routes used.
+
 Verification
 ------------
 
@@ -664,6 +784,11 @@ Run                    Contents
 ``flow``               gaps on ``op_valid``, held and random ``res_ready``, back-to-back jobs
 ``image_entries``      the image's other test entries against the model's vectors
 ====================== =====================================================================================
+
+For revision 2, ``eco/rev2/bench.patch`` expects the new ``ID`` and models ``STATUS[4:3]`` in every ``STATUS``
+check, and opens the ``flow`` run with the revision 2 cases, because sign-off takes at most 12 runs: jobs of both
+curves with and without the is-one result and a failed job, each reset alone and both together in mid-traffic, and
+the last beat taken on each ``clk`` edge of a ``cfg_clk`` period against a ``STATUS`` read.
 
 The ``registers`` run ends with a word write while ``scan_en`` is high. In the RTL the write is refused; in the
 stitched netlist ``scan_en`` shifts every chain, so the same stimulus has no functional meaning there. The bench

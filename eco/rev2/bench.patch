@@ -10,7 +10,7 @@
    // Clocks and resets
    logic clk = 1'b0;
    logic cfg_clk = 1'b0;
-@@ -187,6 +190,14 @@
+@@ -187,6 +190,18 @@
    longint jobs_started = 0;
    longint results_total = 0;
  
@@ -18,6 +18,10 @@
 +  // stood at the cfg_clk edge that took the latest read address
 +  logic [1:0] last_flags = 2'b00;
 +  logic [1:0] last_flags_next = 2'b00;
++  logic [1:0] beat_flags = 2'b00;
++  bit beat_flags_valid = 1'b0;
++  logic [1:0] done_flags = 2'b00;
++  bit done_flags_valid = 1'b0;
 +  logic [1:0] read_flags = 2'b00;
 +  longint read_taken_cycle = 0;
 +  longint last_taken_cycle = 0;
@@ -25,11 +29,12 @@
    // Configuration port counters
    int write_addresses = 0;
    int write_data = 0;
-@@ -338,8 +349,25 @@
+@@ -338,8 +353,34 @@
        read_addresses++;
    endfunction
  
-+  // Follow the last-job bits, which the last result beat sets and rst_n clears at clk edges
++  // Follow the last-job bits, which take the last result beat's flags at the second clk edge after the one that
++  // takes the beat, and which rst_n clears at clk edges
 +  // A read returns them as they stood before the edge that takes its address.
 +  function automatic void follow_last_flags();
 +    last_flags = last_flags_next;
@@ -39,9 +44,17 @@
 +    end
 +    if (rst_n !== 1'b1) begin
 +      last_flags_next = 2'b00;
-+    end else if (res_valid === 1'b1 && res_ready && res_last === 1'b1) begin
-+      last_flags_next = {res_error, res_is_one};
-+      last_taken_cycle = cycle;
++      beat_flags_valid = 1'b0;
++      done_flags_valid = 1'b0;
++    end else begin
++      if (done_flags_valid)
++        last_flags_next = done_flags;
++      done_flags_valid = beat_flags_valid;
++      done_flags = beat_flags;
++      beat_flags_valid = res_valid === 1'b1 && res_ready && res_last === 1'b1;
++      beat_flags = {res_error, res_is_one};
++      if (beat_flags_valid)
++        last_taken_cycle = cycle;
 +    end
 +  endfunction
 +
@@ -51,7 +64,7 @@
      if (cycle > watchdog_cycles) begin
        $display("BENCH FAIL: %s: the watchdog ran out after %0d cycles", test_name, watchdog_cycles);
        $finish;
-@@ -638,6 +666,18 @@
+@@ -638,6 +679,18 @@
        fail($sformatf("%s: read of %h gave %h, expected %h", what, address, data & mask, expected & mask));
    endtask
  
@@ -70,7 +83,7 @@
    // Read in the first cfg_clk cycle, from an edge of cfg_clk
    task automatic first_read_expect(logic [15:0] address, logic [31:0] expected, string what);
      logic [31:0] data;
-@@ -1050,7 +1090,7 @@
+@@ -1050,7 +1103,7 @@
      int addresses;
      int responses;
      note("offering a read while a response waits");
@@ -79,7 +92,7 @@
      wait (!read_busy);
      step_cfg();
      s_axi_araddr <= ADDR_ID;
-@@ -1098,8 +1138,8 @@
+@@ -1098,8 +1151,8 @@
  
      // Read the reset values
      note("reading the reset values");
@@ -90,7 +103,7 @@
      read_expect(ADDR_CONTROL, 32'h0, "CONTROL after reset");
      read_expect(ADDR_ENTRY, 32'h0, "ENTRY after reset");
      read_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
-@@ -1147,11 +1187,11 @@
+@@ -1147,11 +1200,11 @@
      store_known[10'h2aa] = 1'b1;
      axi_write(ADDR_ID, 32'h0, response);
      axi_write(ADDR_STATUS, 32'h7, response);
@@ -105,7 +118,7 @@
  
      // Read and write at the same time
      note("reading while writing");
-@@ -1162,7 +1202,7 @@
+@@ -1162,7 +1215,7 @@
          read_register(ADDR_ENTRY, value);
          if (value !== 32'h155 && (value < 32'h100 || value > 32'h107))
            fail($sformatf("ENTRY read %h while it was written", value));
@@ -114,7 +127,7 @@
        end
      join
      write_ok(ADDR_ENTRY, 32'h155);
-@@ -1183,26 +1223,26 @@
+@@ -1183,26 +1236,26 @@
      read_expect(ADDR_UCODE_ADDR, 32'h2ab, "UCODE_ADDR after partial strobes");
      read_expect(ADDR_UCODE_DATA0, 32'h01234567, "UCODE_DATA0 after partial strobes");
      read_expect(ADDR_UCODE_DATA3, 32'h76543210, "UCODE_DATA3 after partial strobes");
@@ -148,7 +161,7 @@
      end
      store[SCRATCH] = {32'h0, 32'hfedcba98, 32'h89abcdef, 32'h0};
      store_known[SCRATCH] = 1'b1;
-@@ -1295,7 +1335,7 @@
+@@ -1295,7 +1348,7 @@
                @(negedge clk);
            else
              wait_clk(job_phase == 1 ? 40 : 20);
@@ -157,7 +170,7 @@
            write_expect(ADDR_CONTROL, 32'h1, RESP_SLVERR, "COMMIT while busy");
            write_expect(ADDR_ENTRY, 32'h0, RESP_SLVERR, "ENTRY while busy");
            write_expect(ADDR_UCODE_ADDR, 32'h0, RESP_SLVERR, "UCODE_ADDR while busy");
-@@ -1304,7 +1344,7 @@
+@@ -1304,7 +1357,7 @@
            write_expect(ADDR_UCODE_DATA2, 32'h0, RESP_SLVERR, "UCODE_DATA2 while busy");
            write_expect(ADDR_UCODE_DATA3, 32'h0, RESP_SLVERR, "UCODE_DATA3 while busy");
            write_ok(ADDR_IRQ_ENABLE, 32'h0);
@@ -166,7 +179,7 @@
            step_clk();
            ready_manual = 1'b0;
          end
-@@ -1313,7 +1353,7 @@
+@@ -1313,7 +1366,7 @@
        if (received)
          check_result(result, expected, $sformatf("job with refused writes in phase %0d", job_phase));
        wait_idle();
@@ -175,7 +188,7 @@
        read_expect(ADDR_ENTRY, MIX_ENTRY, "ENTRY after refused writes");
        read_expect(ADDR_UCODE_ADDR, 32'h123, "UCODE_ADDR after refused writes");
        read_expect(ADDR_UCODE_DATA0, 32'h11111111, "UCODE_DATA0 after refused writes");
-@@ -1557,7 +1597,7 @@
+@@ -1557,7 +1610,7 @@
            end
            begin
              read_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an abandoned job", RESP_OKAY, 32'h1);
@@ -184,7 +197,7 @@
            end
          join
          wait_cfg(4);
-@@ -1576,21 +1616,21 @@
+@@ -1576,21 +1629,21 @@
      step_clk();
      rst_n <= 1'b0;
      wait_clk(4);
@@ -209,7 +222,7 @@
      commit();
      run_checked(random_job(CURVE_BLS), CURVE_BLS, "job after rst_n with refused writes");
  
-@@ -1621,7 +1661,7 @@
+@@ -1621,7 +1674,7 @@
    // cfg_rst_n alone
  
    task automatic check_config_reset_values(string what);
@@ -218,7 +231,7 @@
      read_expect(ADDR_ENTRY, 32'h0, {what, ": ENTRY"});
      read_expect(ADDR_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS"});
      read_expect(ADDR_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE"});
-@@ -1669,7 +1709,7 @@
+@@ -1669,7 +1722,7 @@
            traffic_stop = 1'b1;
            pulse_config_reset(2, 1'b1);
            axi_read(ADDR_STATUS, value, response, 0, 1'b1);
@@ -227,7 +240,7 @@
              fail($sformatf("the first read after cfg_rst_n gave %h, %b", value, response));
          end
        join
-@@ -1798,7 +1838,7 @@
+@@ -1798,7 +1851,7 @@
        end
        write_ok(ADDR_IRQ_STATUS, 32'h3);
        write_ok(ADDR_IRQ_ENABLE, 32'h0);
@@ -236,7 +249,7 @@
      end
  
      // Cut a word write with cfg_rst_n
-@@ -1816,7 +1856,7 @@
+@@ -1816,7 +1869,7 @@
          end
        join
        store_known[SCRATCH + 20] = 1'b0;
@@ -245,7 +258,7 @@
        check_config_reset_values("after a cut word write");
      end
      commit();
-@@ -1910,7 +1950,7 @@
+@@ -1910,7 +1963,7 @@
            end
            begin
              axi_read(ADDR_STATUS, value, response, 0, 1'b1);
@@ -254,7 +267,7 @@
                fail($sformatf("the first read after both resets gave %h, %b", value, response));
              read_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
              read_expect(ADDR_ENTRY, 32'h0, "ENTRY after both resets");
-@@ -2594,6 +2634,307 @@
+@@ -2594,6 +2647,307 @@
                       reference[CURVE_BN]));
    endtask
  
@@ -378,7 +391,7 @@
 +    wait_result(result, received);
 +    if (received)
 +      check_result(result, expected, what);
-+    wanted = (offset > 0) ? flags : previous;
++    wanted = (offset > 2) ? flags : previous;
 +    if (!response_taken)
 +      fail({what, ": the STATUS read got no response"});
 +    else if (read_taken_cycle - last_taken_cycle != offset)
@@ -418,7 +431,7 @@
 +    logic [1:0] previous;
 +    logic [1:0] prior;
 +    logic [1:0] cut;
-+    int offsets [5];
++    int offsets [6];
 +    string resets [3];
 +    beat_queue_t beats;
 +    beat_queue_t first;
@@ -454,7 +467,7 @@
 +    flags_expect(2'b01, "STATUS after a write");
 +
 +    // Meet the last beat with a read at each clk edge around it
-+    offsets = '{-2, 0, 2, -1, 1};
++    offsets = '{-2, 0, 2, -1, 1, 3};
 +    previous = 2'b01;
 +    for (int c = 0; c < 2; c++) begin
 +      foreach (offsets[index]) begin
@@ -562,7 +575,7 @@
    // Image-based runs
  
    uword_t image_words [1024];
-@@ -2785,7 +3126,7 @@
+@@ -2785,7 +3139,7 @@
      $display("[0] %s: starting with seed %0d", test_name, seed);
      if (!(test_name inside {"workload", "registers", "core_reset", "config_reset", "both_resets", "framing",
                              "operand_checks", "arithmetic", "sequencer", "flow", "random_programs",
@@ -571,7 +584,7 @@
        fail($sformatf("unknown test '%s'", test_name));
        $display("BENCH FAIL: no such run");
        $finish;
-@@ -2880,6 +3221,8 @@
+@@ -2880,6 +3234,8 @@
    initial begin : run_flow
      wait (run_started);
      if (test_name == "flow") begin
@@ -580,7 +593,7 @@
        test_flow();
        run_done = 1'b1;
      end
-@@ -2892,6 +3235,14 @@
+@@ -2892,6 +3248,14 @@
        run_done = 1'b1;
      end
    end
