@@ -308,7 +308,7 @@ The last column names the bench run (``test=NAME``), project script or flow run 
        a resynthesized patched RTL matches nothing in the base and its cones flag a few hundred gates, many of
        types that no cluster holds
      - serious
-     - The patch is written at the changed D pins as a function of the base's own nets (24 spare gates and 2 spare
+     - The patch is written at the changed D pins as a function of the base's own nets (28 spare gates and 2 spare
        flops) and mapped onto spare types, used spare flops take the RTL's register names, and equivalence proves
        the patched base equal to the patched RTL before routing
      - ``make equivalence-rev2-patch``, which the route step waits for and which failed on a patch with one wrong
@@ -326,8 +326,9 @@ The last column names the bench run (``test=NAME``), project script or flow run 
        what that costs; held layers taken from what the routes left untouched could never fail
      - serious
      - Only the touched nets are routed, every other net is held as special wiring and the routes are spliced back;
-       the held layers (V5 to M9) are set before routing in the configuration's frozen table, which keeps the clock
-       tree; the count of rerouted nets is a goal; setup and hold are read again in both modes at both corners
+       a touched net loses its old wiring, so the patch taps no net that the base routes above M5; the held layers
+       (V5 to M9) are set before routing in the configuration's frozen table, which keeps the clock tree; the count
+       of rerouted nets is a goal; setup and hold are read again in both modes at both corners
      - sign-off's frozen check and timing of the revision 2 configuration
    * - R29
      - databases are rebuilt and never committed, so a rebuild that legalized one cell differently would carry

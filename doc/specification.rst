@@ -717,11 +717,14 @@ Revision 2
 ----------
 
 Revision 2 sets ``ID[3:0]`` to 2 and adds ``STATUS[3]`` (``LAST_IS_ONE``) and ``STATUS[4]`` (``LAST_ERROR``), as
-the Nephrite-PE interface document describes in its section Revisions. In the RTL (``eco/rev2/rtl.patch``)
-config_port takes the last-beat handshake (``res_valid``, ``res_ready`` and ``res_last`` high) with
-``res_is_one`` and ``res_error``, and two ``clk`` flops with a synchronous clear by ``rst_n`` keep them. The flags
-are taken on ``clk`` because the last beat can be taken on any ``clk`` edge, and ``cfg_clk`` sees only every
-second one. Make applies the patch to copies in ``build/rev2/src``, so ``rtl/`` still builds revision 1.
+the Nephrite-PE interface document describes in its section Revisions. In the RTL (``eco/rev2/rtl.patch``) two
+``clk`` flops in config_port, with a synchronous clear by ``rst_n``, take the job's flags when the registered job
+done pulse (``job_done_q``) is high, two cycles after the last beat: the packer's is-one flag with its error flag
+(``one_q`` and ``error_q``, which hold until the next result starts) and config_port's registered job error. The
+flags are taken on ``clk`` because the last beat can be taken on any ``clk`` edge, and ``cfg_clk`` sees only every
+second one. Every input of the capture comes from a register, because at the beat itself the handshake and
+``rst_n`` arrive late in their 340 ps port budgets, and the capture missed setup by up to 60 ps there. Make
+applies the patch to copies in ``build/rev2/src``, so ``rtl/`` still builds revision 1.
 
 Revision 2 is made on the leakage ECO's database by the metal masks alone. Synthesis folded the constant
 revision bits and the zero ``STATUS`` bits into config_port's read multiplexer, so a new synthesis of the patched
@@ -734,31 +737,32 @@ D pin                           Function in the patch
 ``rdata_q[0]``                  the old D, low when a read of ``ID`` is accepted
 ``rdata_q[1]``                  the old D, high when a read of ``ID`` is accepted
 ``rdata_q[3]``, ``rdata_q[4]``  the old D, or the flag when a read of ``STATUS`` is accepted
-``last_is_one_q``,              on the last-beat handshake the beat's flag, otherwise the flop's own value, and
-``last_error_q``                low while ``rst_n`` is low
+``last_is_one_q``,              with ``job_done_q`` the job's flag, otherwise the flop's own value, both low while
+``last_error_q``                ``rst_n`` is low
 =============================== ===================================================================================
 
-The base nets are named by a pin of a synthesized cell that they connect: the accepted read with
-``cfg_rst_n`` (``_133468_/Y``), the decodes of address bits 3:0 at 0 and at 4, 7:4 at 0 and 15:8 at 0, the four
-old D nets, the D net of the packer's ``emit_done_q``, which is the last-beat handshake with ``rst_n``, an
-inverted ``rst_n`` and the outputs of the packer's ``res_is_one_q`` and ``res_error_q``. The patch is 24 gates (8
-inverters, 3 buffers, 3 NAND2, 5 NOR2, 5 OAI22) and 2 flops. Because the packer's two flag flops also drive
-``res_is_one`` and ``res_error``, whose 340 ps output budget leaves no room for a long wire, a spare buffer
-beside each takes the tap, and another isolates the tap on the reset net.
+The base nets are named by a pin that they connect: the accepted read with ``cfg_rst_n`` (``_133468_/Y``), the
+decodes of address bits 3:0 at 0 and at 4, 7:4 at 0 and 15:8 at 0, the four old D nets, the outputs of
+config_port's ``job_done_q`` and ``job_done_error_q`` and of the packer's ``one_q`` and ``error_q``, and an
+inverted ``rst_n``. The patch is 28 gates (11 inverters, 1 buffer, 5 NAND2, 6 NOR2, 5 OAI22) and 2 flops. The
+reset tap comes late in the port's budget, so a spare buffer beside its gate takes the tap and the kept value's
+loop stands there with the spare flops.
 
 ``scripts/base_digest.py`` checks first that the start is the committed base (``eco/rev2/base.digest``), which
 holds every instance's master, origin and orientation, the fill and the spare map. ``scripts/spare_bind.py`` then
 binds each patch cell to the nearest free spare of its type, and each flop to the nearest spare flop on ``clk``,
-aiming every cell at the mean place of the nets and cells that it connects and repeating until the binding holds.
-``flow/rev2_patch.tcl`` connects the pins and gives the two spare flops the RTL's register names. Equivalence then
-proves the patched base equal to the patched RTL before any net is routed.
+aiming every cell at the mean place of the nets and cells that it connects, or at the pin that a ``near=`` names,
+and repeating until the binding holds. ``flow/rev2_patch.tcl`` connects the pins and gives the two spare flops the
+RTL's register names. Equivalence then proves the patched base equal to the patched RTL, and routing waits for
+that proof.
 
-Only the nets that the patch touches are routed: its own, the base nets that it taps or cuts, and the tie nets of
-the spares that it takes. ``scripts/metal_route.py`` writes the patched layout with every other net as special
-wiring, which the router can neither move nor reroute; the router routes the touched nets on M1 to M5, and their
-wiring is spliced back into the patched layout. V5 and every layer above it, the cells, their places and the fill
-keep the base's, and sign-off's frozen check holds them. The masks that revision 2 changes are therefore M1 to M5
-and V1 to V4 at most; the run record names the ones that the routes used.
+Only the nets that the patch touches are routed: its own, the base nets that it taps or cuts, the two spare flops'
+outputs and the tie nets of the clusters whose spares it takes, 50 in all. ``scripts/metal_route.py`` writes the
+patched layout with every other net as special wiring, which the router can neither move nor reroute; the router
+routes the touched nets on M1 to M5, and their wiring is spliced back into the patched layout. A touched net loses
+all of its old wiring, so the patch taps no net that the base routes above M5, and the hold step refuses one that
+does. V5 and every layer above it, the cells, their places and the fill keep the base's, and sign-off's frozen
+check holds them. Revision 2 changes the masks of M1 to M5 and V1 to V4 (``scripts/metal_route.py masks``).
 
 Verification
 ------------
@@ -788,7 +792,8 @@ Run                    Contents
 For revision 2, ``eco/rev2/bench.patch`` expects the new ``ID`` and models ``STATUS[4:3]`` in every ``STATUS``
 check, and opens the ``flow`` run with the revision 2 cases, because sign-off takes at most 12 runs: jobs of both
 curves with and without the is-one result and a failed job, each reset alone and both together in mid-traffic, and
-the last beat taken on each ``clk`` edge of a ``cfg_clk`` period against a ``STATUS`` read.
+the last beat taken on each ``clk`` edge of a ``cfg_clk`` period, from two edges before a ``STATUS`` read to three
+after it.
 
 The ``registers`` run ends with a word write while ``scan_en`` is high. In the RTL the write is refused; in the
 stitched netlist ``scan_en`` shifts every chain, so the same stimulus has no functional meaning there. The bench
