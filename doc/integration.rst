@@ -435,6 +435,19 @@ inverse of the standard one.
 A job that fails an operand check still takes the full latency and returns 18 zero beats with ``res_error`` high
 (the interface document, section Operand checks).
 
+Revisions
+~~~~~~~~~
+
+Revision 2 is built from revision 1's base layers by new masks for M1 to M5 and V1 to V4 alone; every cell, its
+place, the fill and V5 to M9 are revision 1's. Read ``ID[3:0]`` to tell the two apart: it gives 1 or 2. Revision
+2 adds two read-only bits to ``STATUS``: bit 3, ``LAST_IS_ONE``, and bit 4, ``LAST_ERROR``, the ``res_is_one``
+and ``res_error`` of the last job whose last result beat was taken. They change on the second ``clk`` edge after
+that beat and before ``IRQ_STATUS.DONE`` is set, so a read of ``STATUS`` after ``DONE`` returns that job's flags
+without any watch on the result port. ``rst_n`` clears them, and ``cfg_rst_n`` leaves them (the interface
+document, section Revisions). Nothing else changes: ports, pins, timing budgets, cycle counts, the microcode image
+and every other register are revision 1's, so a revision 1 driver runs unchanged on revision 2 unless it
+checks that the reserved bits of ``STATUS`` read 0.
+
 Scan
 ----
 

@@ -28,7 +28,8 @@ gds = "$rev2_dir/nephrite_pe.gds"
 start = "build/flow/eco/nephrite_pe.def"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "revision 2 is a metal-only ECO: spare cells of the base take the patch, and only the nets that it touches are routed again"
+except = ["spare_g2_7_flop1", "spare_g2_7_flop2", "u_config_port.last_is_one_q$_SDFFE_PP0P_", "u_config_port.last_error_q$_SDFFE_PP0P_"]
+reason = "revision 2 is a metal-only ECO: spare cells of the base take the patch, and only the nets that it touches are routed again; the two spare flops that it takes keep their place, clock and scan connections and take the RTL's register names, which the clock tree and the cell counts see as one flop removed and one added each"
 
 [power]
 corner = "$power_corner"
@@ -39,6 +40,20 @@ corner = "$power_corner"
 [[goal]]
 figure = "nets_rerouted"
 max = 50
+
+# No cell moves or changes size; the two renamed spare flops are the only
+# cells counted as added and removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2
 
 # Leakage under the leakage ECO's ceilings (2.17 mW at TT, 2.84 mW at SS)
 [[goal]]
