@@ -50,6 +50,9 @@ signoff-09   ``05c9cbc``  sign-off   +31.3    0          +11.9  0        0     1
 signoff-10   ``05c9cbc``  sign-off   +20.1    0          +12.8  0        0     17,088  113,965  ``signoff-09-release.rst``
 signoff-11   ``d6034c6``  sign-off   +31.3    0          +11.9  0        0     17,088  113,965  ``signoff-09-release.rst``
 signoff-12   ``d6034c6``  sign-off   +20.1    0          +12.8  0        0     17,088  113,965  ``signoff-09-release.rst``
+route-sp     ``868431b``  route      +25.7    0          +13.2  0        0     26,421  123,078  ``spare-02-revision2.rst``
+eco-sp       ``868431b``  ECO        +20.0    0          +13.2  0        0     n/r     123,078  ``spare-02-revision2.rst``
+rev2-sp      ``7d4783f``  ECO        +19.9    0          +13.2  0        0     n/r     123,078  ``spare-02-revision2.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -84,4 +87,8 @@ repair on the global routes held to the cells of failing paths; its slack is rea
 the leakage ECO on its routed database. signoff-09 and signoff-10 are the record runs of release 1.2 and
 signoff-11 and signoff-12 its release runs on a clean checkout; they and signoff-12s are in
 ``signoff-09-release.rst``.
+
+route-sp is the flow of release 1.3 with the spare clusters, eco-sp the leakage ECO on its routed database and
+rev2-sp revision 2 on eco-sp's database; rev2-sp's hold and slack are those of its extraction, and its cell count
+is the base's, which it keeps. rev2-f1 was sign-off's frozen check alone on rev2-sp.
 

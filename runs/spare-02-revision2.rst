@@ -5,7 +5,7 @@ Release 1.3 adds spare cells to the frozen design and makes revision 2 on the le
 metal masks alone. This record gives the spares' measured cost against the prediction of the run record "Spare
 cells: prediction", the attempts that the reach target took, the patch of revision 2 and how its timing was
 closed, the masks that it changes, and the checks that were seen to fail on a bad input. The flow runs are
-route-sp (the frozen design at ``868431b``), eco-sp (its leakage ECO) and rev2-sp (revision 2 at ``bc1006b``).
+route-sp (the frozen design at ``868431b``), eco-sp (its leakage ECO) and rev2-sp (revision 2 at ``7d4783f``).
 
 Spare cells
 -----------
