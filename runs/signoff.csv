@@ -1,17 +1,17 @@
 name,figure,value
 nephrite_pe,bench_fp12_mul_cycles,2208
-nephrite_pe,cell_area_um2,17088.2
+nephrite_pe,cell_area_um2,17206
 nephrite_pe,core_area_um2,38494.1
 nephrite_pe,die_area_um2,39358.4
 nephrite_pe,excepted_endpoints,0
 nephrite_pe,exceptions,2
-nephrite_pe,hold_slack_ns,0.011923
+nephrite_pe,hold_slack_ns,0.013187
 nephrite_pe,period_ns,0.851
-nephrite_pe,power_mw,77.1137
-nephrite_pe,setup_slack_ns,0.031324
+nephrite_pe,power_mw,77.661
+nephrite_pe,setup_slack_ns,0.02997
 nephrite_pe,synth_cells,103874
-nephrite_pe,timed_endpoints,89353
-nephrite_pe,wire_length_um,846893
+nephrite_pe,timed_endpoints,89497
+nephrite_pe,wire_length_um,845704
 nephrite_pe_leakage,bench_fp12_mul_cycles,2208
 nephrite_pe_leakage,cell_area_um2,17088.2
 nephrite_pe_leakage,core_area_um2,38494.1
