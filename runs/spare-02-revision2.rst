@@ -43,8 +43,39 @@ Router violations               0                0
 Leakage ECO's setup floor       +20.0 ps         +20.0 ps
 =============================== ================ ================
 
-Two builds of the base gave the same digest: the flow run of route-sp, and a second one that a changed settings
-file started from the floorplan, which ``scripts/base_digest.py --check`` passed at the start of revision 2.
+Sign-off's record run of the frozen design, signoff-13 (on ``bc1006b``), gave SIGNOFF PASS with 28 checks passed.
+Against release 1.2's release run signoff-11:
+
+=============================== ================ ================
+Sign-off figure                 signoff-11 (1.2) signoff-13
+=============================== ================ ================
+Power on the workload, TT       77.114 mW        77.661 mW
+Clock, registers, other logic   7.201, 18.192,   7.608, 18.272,
+                                6.703 mW         6.764 mW
+Spare cells' own power          none             0.100 mW
+Leakage, TT                     2.182 mW         2.179 mW
+Setup, SS                       +31.3 ps         +30.0 ps
+Hold, FF                        +11.9 ps         +13.2 ps
+Skew at the port registers      29.6 ps          26.6 ps
+Clock skew                      43.0 ps          44.7 ps
+Clock slew at a register, TT    35.0 ps          31.2 ps
+Static IR drop, worst rail      0.66%            0.66%
+Routed wire                     846,893 um       845,704 um
+=============================== ================ ================
+
+The spare cells' own power, 0.100 mW in sign-off's instance report (almost all of it the clock pins of the 72
+flops), matches the prediction of 0.084 mW for 60 flops. The clock network took 0.407 mW more, against about
+0.07 mW predicted for 2 fF a sink: the tree builder's wire grew from 28,525 to 30,187 um (5.8%) to reach the 45
+clusters, which stand away from other registers on a 25 um grid, and the mean insertion at SS from 300.1 to
+308.3 ps. Clock skew grew by 1.7 ps. On the routed database at SS the latest ``clk`` sinks are registers of
+``u_operand_unpacker`` and ``u_sequencer`` (348.4 ps in the flow's extraction) and the earliest a register of lane
+2 (307.4 ps), while the 68 spare flops on ``clk`` arrive between 311.6 and 342.8 ps; the growth comes from the
+tree that the builder made for the changed placement, not from the spares' own branches. The block takes 0.71%
+more power than release 1.2's frozen design, of which the prediction covered 0.15 mW.
+
+Three builds of the base gave the same digest: the flow run of route-sp, a second one that a changed settings file
+started from the floorplan, and a third in a clean clone of ``7d4783f`` that passed ``make ci`` in 52 minutes
+(sharing the machine with signoff-13). Each passed ``scripts/base_digest.py --check`` at the start of revision 2.
 
 Revision 2
 ----------
