@@ -308,7 +308,7 @@ The last column names the bench run (``test=NAME``), project script or flow run 
        a resynthesized patched RTL matches nothing in the base and its cones flag a few hundred gates, many of
        types that no cluster holds
      - serious
-     - The patch is written at the changed D pins as a function of the base's own nets (28 spare gates and 2 spare
+     - The patch is written at the changed D pins as a function of the base's own nets (29 spare gates and 2 spare
        flops) and mapped onto spare types, used spare flops take the RTL's register names, and equivalence proves
        the patched base equal to the patched RTL before routing
      - ``make equivalence-rev2-patch``, which the route step waits for and which failed on a patch with one wrong

@@ -744,9 +744,10 @@ D pin                           Function in the patch
 The base nets are named by a pin that they connect: the accepted read with ``cfg_rst_n`` (``_133468_/Y``), the
 decodes of address bits 3:0 at 0 and at 4, 7:4 at 0 and 15:8 at 0, the four old D nets, the outputs of
 config_port's ``job_done_q`` and ``job_done_error_q`` and of the packer's ``one_q`` and ``error_q``, and an
-inverted ``rst_n``. The patch is 28 gates (11 inverters, 1 buffer, 5 NAND2, 6 NOR2, 5 OAI22) and 2 flops. The
+inverted ``rst_n``. The patch is 29 gates (11 inverters, 2 buffers, 5 NAND2, 6 NOR2, 5 OAI22) and 2 flops. The
 reset tap comes late in the port's budget, so a spare buffer beside its gate takes the tap and the kept value's
-loop stands there with the spare flops.
+loop stands there with the spare flops; the packer's is-one flag is formed beside the packer and crosses to them
+through the other buffer.
 
 ``scripts/base_digest.py`` checks first that the start is the committed base (``eco/rev2/base.digest``), which
 holds every instance's master, origin and orientation, the fill and the spare map. ``scripts/spare_bind.py`` then
@@ -757,7 +758,7 @@ RTL's register names. Equivalence then proves the patched base equal to the patc
 that proof.
 
 Only the nets that the patch touches are routed: its own, the base nets that it taps or cuts, the two spare flops'
-outputs and the tie nets of the clusters whose spares it takes, 50 in all. ``scripts/metal_route.py`` writes the
+outputs and the tie nets of the clusters whose spares it takes, 51 in all. ``scripts/metal_route.py`` writes the
 patched layout with every other net as special wiring, which the router can neither move nor reroute; the router
 routes the touched nets on M1 to M5, and their wiring is spliced back into the patched layout. A touched net loses
 all of its old wiring, so the patch taps no net that the base routes above M5, and the hold step refuses one that

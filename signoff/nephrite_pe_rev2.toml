@@ -34,12 +34,12 @@ reason = "revision 2 is a metal-only ECO: spare cells of the base take the patch
 [power]
 corner = "$power_corner"
 
-# Rerouted nets: the patch's 28 nets, the outputs of the 2 spare flops that it
+# Rerouted nets: the patch's 29 nets, the outputs of the 2 spare flops that it
 # takes, the 14 base nets that it taps or cuts, and the 6 tie nets of the
 # clusters whose spares it takes
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 51
 
 # No cell moves or changes size; the two renamed spare flops are the only
 # cells counted as added and removed

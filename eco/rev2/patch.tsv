@@ -29,12 +29,15 @@ net packer_error_n u_result_packer.error_q$_SDFFE_PP0P_/QN
 # The reset enters on both sides of the mux, through a buffer beside the
 # reset net's gate that isolates the tap. rst_n reaches that gate late in its
 # 340 ps budget, so the kept value's loop stands there with the spare flops.
+# The packer's is-one flag is formed beside the packer and crosses to them
+# through a buffer, because a NOR2xp33 over that wire broke the slew limit.
 cell reset_copy         buffer    A=core_reset near=core_reset
 cell reset_off          inverter  A=reset_copy
 cell done               inverter  A=done_q_n
 cell packer_error       inverter  A=packer_error_n
 cell one_ok             nor       A=one_q_n B=packer_error
-cell last_is_one_new_n  nand      A=reset_off B=one_ok
+cell one_ok_copy        buffer    A=one_ok near=one_q_n
+cell last_is_one_new_n  nand      A=reset_off B=one_ok_copy
 cell job_error          inverter  A=error_q_n
 cell last_error_new_n   nand      A=reset_off B=job_error
 cell last_is_one_keep   nor       A=reset_copy B=last_is_one_n
