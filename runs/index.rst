@@ -53,6 +53,8 @@ signoff-12   ``d6034c6``  sign-off   +20.1    0          +12.8  0        0     1
 route-sp     ``868431b``  route      +25.7    0          +13.2  0        0     26,421  123,078  ``spare-02-revision2.rst``
 eco-sp       ``868431b``  ECO        +20.0    0          +13.2  0        0     n/r     123,078  ``spare-02-revision2.rst``
 rev2-sp      ``7d4783f``  ECO        +19.9    0          +13.2  0        0     n/r     123,078  ``spare-02-revision2.rst``
+signoff-13   ``bc1006b``  sign-off   +30.0    0          +13.2  0        0     17,206  n/r      ``spare-02-revision2.rst``
+signoff-14   ``8e58be3``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``spare-02-revision2.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -90,5 +92,7 @@ signoff-11 and signoff-12 its release runs on a clean checkout; they and signoff
 
 route-sp is the flow of release 1.3 with the spare clusters, eco-sp the leakage ECO on its routed database and
 rev2-sp revision 2 on eco-sp's database; rev2-sp's hold and slack are those of its extraction, and its cell count
-is the base's, which it keeps. rev2-f1 was sign-off's frozen check alone on rev2-sp.
+is the base's, which it keeps. rev2-f1 was sign-off's frozen check alone on rev2-sp. signoff-13 is the record run
+of release 1.3's frozen design (SIGNOFF PASS) and signoff-14 that of revision 2 (SIGNOFF FAIL on one slew);
+rev2-fix ran sign-off's electrical and slack checks alone on revision 2 after the slew fix of ``5ccb420``.
 

@@ -26,3 +26,18 @@ nephrite_pe_leakage,setup_slack_ns,0.02006
 nephrite_pe_leakage,synth_cells,103874
 nephrite_pe_leakage,timed_endpoints,89353
 nephrite_pe_leakage,wire_length_um,846893
+nephrite_pe_rev2,bench_fp12_mul_cycles,2208
+nephrite_pe_rev2,cell_area_um2,17206
+nephrite_pe_rev2,core_area_um2,38494.1
+nephrite_pe_rev2,die_area_um2,39358.4
+nephrite_pe_rev2,excepted_endpoints,0
+nephrite_pe_rev2,exceptions,2
+nephrite_pe_rev2,hold_slack_ns,0.013187
+nephrite_pe_rev2,leakage_over_ceiling_mw,-0.0285533
+nephrite_pe_rev2,period_ns,0.851
+nephrite_pe_rev2,power_change_pct,0.754798
+nephrite_pe_rev2,power_mw,77.4391
+nephrite_pe_rev2,setup_slack_ns,0.020031
+nephrite_pe_rev2,synth_cells,104104
+nephrite_pe_rev2,timed_endpoints,89501
+nephrite_pe_rev2,wire_length_um,846192

@@ -80,13 +80,13 @@ started from the floorplan, and a third in a clean clone of ``7d4783f`` that pas
 Revision 2
 ----------
 
-The patch is 28 gates and 2 flops on spares of four clusters (``build/flow/rev2/binding.tsv``):
+The patch is 29 gates and 2 flops on spares of four clusters (``build/flow/rev2/binding.tsv``):
 
 ============= ========= ===================================================
 Type          Used      Clusters
 ============= ========= ===================================================
 INVx1         11        g1_8, g2_7, g2_8, g3_6
-BUFx2         1         g2_7
+BUFx2         2         g2_7, g3_6
 NAND2xp5      5         g1_8, g2_7
 NOR2xp33      6         g1_8, g2_7, g3_6
 OAI22xp5      5         g1_8, g2_7, g2_8
@@ -117,17 +117,17 @@ Timing took six attempts, all judged on the routed revision with the flow's extr
    loop was bound beside the reset tap with the spare flops (``near=`` in the patch table). The interface
    document and the bench patch were changed to match (the bits now change on the second ``clk`` edge after the
    beat, which the bench's read-against-beat cases check at offsets -2 to +3), and new paths keep +111.1 ps of
-   setup at SS and +40.1 ps of hold at FF.
+   setup at SS and +40.1 ps of hold at FF. The slew fix below moved the least setup to +103.8 ps.
 
 ======================================= ================== ==================
 Endpoints (rev2-sp, flow timing)        Setup, SS          Hold, FF
 ======================================= ================== ==================
-``last_is_one_q``, ``last_error_q``     +138.9 ps          +52.6 ps
-``rdata_q[0,1,3,4]``                    +111.1 ps          +40.1 ps
+``last_is_one_q``, ``last_error_q``     +139.0 ps          +52.5 ps
+``rdata_q[0,1,3,4]``                    +103.8 ps          +40.3 ps
 Rest of the design                      +19.9 ps           +13.2 ps
 ======================================= ================== ==================
 
-Fifty nets are rerouted: the patch's 28, the outputs of the 2 spare flops that it takes, the 14 base nets that
+Fifty-one nets are rerouted: the patch's 29, the outputs of the 2 spare flops that it takes, the 14 base nets that
 it taps or cuts and the 6 tie nets of the clusters whose spares it takes. The router routed them beside the held
 wiring with no violation. ``scripts/metal_route.py masks`` compares every wire and via of the base and of
 revision 2:
@@ -135,18 +135,50 @@ revision 2:
 ===== ============ ============ ======= ======= =======
 Layer Before       After        Gone    New     Nets
 ===== ============ ============ ======= ======= =======
-M1    404,585      404,637      129     181     50
-M2    942,283      942,366      293     376     50
-M3    518,611      518,943      99      431     50
-M4    201,874      202,152      13      291     46
-M5    135,867      135,926      1       60      21
-V1    404,585      404,613      137     165     50
-V2    458,079      458,148      105     174     50
-V3    149,483      149,670      15      202     46
-V4    65,491       65,602       2       113     21
+M1    404,585      404,640      128     183     51
+M2    942,283      942,360      295     372     51
+M3    518,611      518,936      100     425     51
+M4    201,874      202,155      13      294     47
+M5    135,867      135,927      1       61      22
+V1    404,585      404,614      136     165     51
+V2    458,079      458,143      106     170     51
+V3    149,483      149,665      15      197     47
+V4    65,491       65,605       2       116     22
 ===== ============ ============ ======= ======= =======
 
 V5 and every layer above it are unchanged, so revision 2 needs new masks for M1 to M5 and V1 to V4. Sign-off's
-frozen check (partial run rev2-f1) found the cells, their places and the fill unchanged, no change on V5 to V9,
-50 nets rerouted, and the two renamed spare flops as the only change to the clock tree, which the configuration
-now lists.
+frozen check (partial run rev2-f1, on the layout before the slew fix) found the cells, their places and the fill
+unchanged, no change on V5 to V9, 50 nets rerouted, and the two renamed spare flops as the only change to the
+clock tree, which the configuration now lists.
+
+Sign-off of revision 2
+----------------------
+
+The record run signoff-14 (on ``8e58be3``, the layout before the slew fix) gave SIGNOFF FAIL with 28 checks
+passed and one failed::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst spare_g2_7_nand4/B 0.3355 ns (at most 0.32)
+
+A NOR2xp33 beside the packer drove the 37 um to the spare flops' cluster. A spare BUFx2 beside it now drives that
+wire (commit ``5ccb420``), and sign-off's electrical and slack checks alone on the fixed layout (partial run
+rev2-fix) passed 13 of 13 and 36 of 36 items. Everything else of signoff-14 passed:
+
+=================================== ======================================================================
+Check or figure                     signoff-14
+=================================== ======================================================================
+Bench, coverage, gate-level runs    16 of 16, 3 of 3, 24 of 24 items
+Mutants                             100% of all, 90% of control (the two survivors of release 1.2)
+Equivalence with the patched RTL    6 of 6 (equiv), 7 of 7 (rtl)
+Frozen                              16 of 16; 50 nets rerouted, 0 cells moved or resized
+Setup and hold                      +20.0 ps at SS, +13.2 ps at FF, both modes at SS, TT and FF
+Power on the workload, TT           77.439 mW, 0.75% over the leakage ECO's of release 1.2 (76.859 mW)
+Leakage, TT                         2.141 mW, under the 2.17 mW ceiling
+Clock skew, port skew, clock slew   44.7 ps, 26.7 ps, 31.2 ps
+Static IR drop                      0.66%
+DRC                                 no judged marker in 82 of the 408 windows
+=================================== ======================================================================
+
+The power goal compared revision 2 with release 1.2's leakage ECO, because the leakage ECO of release 1.3 had no
+record run yet; ``make signoff`` passes that run's own figure. Leakage at SS was not judged in a run of its own.
+
