@@ -145,7 +145,8 @@ $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts
 # Whole sign-off from a clean checkout, with the project's own scripts (outside CI):
 # the frozen design, then the leakage-recovery ECO with its hand-off views, then
 # revision 2 with its own. The ECOs' leakage goals are judged at TT in their
-# whole runs and at SS in runs of the power check alone. SIGNOFF_ARGS=--record
+# whole runs and at SS in runs of the power check; revision 2's SS run adds the
+# frozen check, whose figures its other goals read. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv, and SIGNOFF_ARGS=--release runs the release bars.
 LEAKAGE_CONFIG := signoff/nephrite_pe_leakage.toml
 .PHONY: signoff-frozen signoff-leakage signoff-rev2
@@ -166,7 +167,7 @@ signoff-rev2: signoff-leakage rev2-digest check-pins-rev2 equivalence-rev2 scan-
 	  --out build/signoff/rev2
 	$(SIGNOFF) run $(REV2_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage-ss/report.json) \
-	  --only lock,bench,placement,power,goals --out build/signoff/rev2-ss
+	  --only lock,bench,placement,frozen,power,goals --out build/signoff/rev2-ss
 
 ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins spare-map bench-ci scan-shift-routed equivalence-route eco check-pins-eco bench-rev2 rev2 check-pins-rev2 equivalence-rev2 scan-shift-rev2
 	@echo "ci: all steps passed"
