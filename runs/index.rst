@@ -55,6 +55,8 @@ eco-sp       ``868431b``  ECO        +20.0    0          +13.2  0        0     n
 rev2-sp      ``7d4783f``  ECO        +19.9    0          +13.2  0        0     n/r     123,078  ``spare-02-revision2.rst``
 signoff-13   ``bc1006b``  sign-off   +30.0    0          +13.2  0        0     17,206  n/r      ``spare-02-revision2.rst``
 signoff-14   ``8e58be3``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``spare-02-revision2.rst``
+signoff-15   ``fc2b065``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
+signoff-16   ``fc2b065``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -95,4 +97,7 @@ rev2-sp revision 2 on eco-sp's database; rev2-sp's hold and slack are those of i
 is the base's, which it keeps. rev2-f1 was sign-off's frozen check alone on rev2-sp. signoff-13 is the record run
 of release 1.3's frozen design (SIGNOFF PASS) and signoff-14 that of revision 2 (SIGNOFF FAIL on one slew);
 rev2-fix ran sign-off's electrical and slack checks alone on revision 2 after the slew fix of ``5ccb420``.
+signoff-15 is the record run of release 1.3's leakage ECO and signoff-16 that of revision 2 after the fix (both
+SIGNOFF PASS); they, their power checks at SS (signoff-15s, signoff-16s) and the further DRC draws on revision
+2's GDS are in the run record "Release 1.3".
 
