@@ -146,26 +146,27 @@ $(FLOW_BUILD)/final/nephrite_pe.gds: $(FLOW_BUILD)/final/nephrite_pe.odb scripts
 # the frozen design, then the leakage-recovery ECO with its hand-off views, then
 # revision 2 with its own. The ECOs' leakage goals are judged at TT in their
 # whole runs and at SS in runs of the power check; revision 2's SS run adds the
-# frozen check, whose figures its other goals read. SIGNOFF_ARGS=--record
+# frozen check, whose figures its other goals read. Every run takes SIGNOFF_JOBS
+# jobs; 4 and 8 gave the same figures (the run record "Release 1.3"). SIGNOFF_ARGS=--record
 # renews runs/signoff.csv, and SIGNOFF_ARGS=--release runs the release bars.
 LEAKAGE_CONFIG := signoff/nephrite_pe_leakage.toml
 .PHONY: signoff-frozen signoff-leakage signoff-rev2
 signoff: signoff-frozen signoff-leakage signoff-rev2
 
 signoff-frozen: gds check-route check-pin-plan check-pins lane-spread vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x spare-map
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 
 signoff-leakage: signoff-frozen eco check-pins-eco port-timing
-	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 $(SIGNOFF_ARGS) --out build/signoff/leakage
-	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
+	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/leakage
+	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  --only lock,bench,placement,power,goals --out build/signoff/leakage-ss
 
 # Revision 2 is judged against the leakage ECO's power of the same run, at TT and at SS
 SIGNOFF_POWER = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1))
 signoff-rev2: signoff-leakage rev2-digest check-pins-rev2 equivalence-rev2 scan-shift-rev2 views-rev2
-	$(SIGNOFF) run $(REV2_CONFIG) -j 4 $(SIGNOFF_ARGS) -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage/report.json) \
+	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage/report.json) \
 	  --out build/signoff/rev2
-	$(SIGNOFF) run $(REV2_CONFIG) -j 4 -D power_corner=SS -D leakage_ceiling_mw=2.84 \
+	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage-ss/report.json) \
 	  --only lock,bench,placement,frozen,power,goals --out build/signoff/rev2-ss
 

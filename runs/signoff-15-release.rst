@@ -23,7 +23,10 @@ signoff-16   ``fc2b065``  whole sign-off of revision 2 with ``--record``: SIGNOF
                           passed
 signoff-16s  ``fc2b065``  revision 2's power check at SS with its frozen check, run alone after the same
                           make run
-drc-rev2-sN  ``fc2b065``  sign-off's DRC alone on revision 2's GDS with ``--seed`` N, N from 2 to 5
+signoff-15j  ``f4a2fde``  whole sign-off of the leakage ECO's design with 8 jobs in place of 4, without
+                          ``--record``: SIGNOFF PASS, 30 passed (with ``record``)
+drc-rev2-sN  ``fc2b065``  sign-off's DRC alone on revision 2's GDS with ``--seed`` N, for N of 2 to 5, 7, 8,
+                          10 and 14
 ============ ============ ==============================================================================
 
 signoff-15 and signoff-15s are one ``make -o signoff-frozen signoff-leakage SIGNOFF_ARGS=--record`` (83
@@ -37,6 +40,10 @@ alone. All ran on the layouts of eco-sp and of rev2-sp after ``5ccb420`` in the 
 whole run at a time. signoff-16 compared revision 2's power with signoff-15's, as ``make
 signoff`` does. Their ``runs/signoff.csv`` rows are in the commit that adds this record, which changes no design,
 flow or configuration file.
+
+signoff-15j repeated signoff-15 with ``-j 8``: all 96 figures came out equal but the RTL simulation's run time,
+its ``record`` check passed against the rows just written, and it took 47 minutes in place of 68. ``make
+signoff`` now gives every run ``SIGNOFF_JOBS`` (8) jobs.
 
 Leakage ECO
 -----------
