@@ -9,25 +9,25 @@ release run.
 Runs
 ----
 
-============ ============ ==============================================================================
-Run          Commit       What it was
-============ ============ ==============================================================================
-signoff-13   ``bc1006b``  whole sign-off of the frozen design with ``--record``: SIGNOFF PASS, 28 passed
-signoff-14   ``8e58be3``  whole sign-off of revision 2 with ``--record``, before the slew fix: SIGNOFF FAIL,
-                          28 passed, ``electrical`` failed
-rev2-fix     ``5ccb420``  sign-off's ``electrical`` and ``slack`` alone on revision 2 after the slew fix
-signoff-15   ``fc2b065``  whole sign-off of the leakage ECO's design with ``--record``: SIGNOFF PASS, 29
-                          passed
-signoff-15s  ``fc2b065``  the same make run, the leakage ECO's power check at SS
-signoff-16   ``fc2b065``  whole sign-off of revision 2 with ``--record``: SIGNOFF PASS, 29
-                          passed
-signoff-16s  ``fc2b065``  revision 2's power check at SS with its frozen check, run alone after the same
-                          make run
-signoff-15j  ``f4a2fde``  whole sign-off of the leakage ECO's design with 8 jobs in place of 4, without
-                          ``--record``: SIGNOFF PASS, 30 passed (with ``record``)
-drc-rev2-sN  ``fc2b065``  sign-off's DRC alone on revision 2's GDS with ``--seed`` N, for N of 2 to 5, 7, 8,
-                          10 and 14
-============ ============ ==============================================================================
+============= ============ ========================================================================================
+Run           Commit       What it was
+============= ============ ========================================================================================
+signoff-13    ``bc1006b``  whole sign-off of the frozen design with ``--record``: SIGNOFF PASS, 28 passed
+signoff-14    ``8e58be3``  whole sign-off of revision 2 with ``--record``, before the slew fix: SIGNOFF FAIL, 28
+                           passed, ``electrical`` failed
+rev2-fix      ``5ccb420``  sign-off's ``electrical`` and ``slack`` alone on revision 2 after the slew fix
+signoff-15    ``fc2b065``  whole sign-off of the leakage ECO's design with ``--record``: SIGNOFF PASS, 29 passed
+signoff-15s   ``fc2b065``  the same make run, the leakage ECO's power check at SS
+signoff-16    ``fc2b065``  whole sign-off of revision 2 with ``--record``: SIGNOFF PASS, 29 passed
+signoff-16s   ``fc2b065``  revision 2's power check at SS with its frozen check, run alone after the same make run
+signoff-15j   ``2c482d4``  whole sign-off of the leakage ECO's design with 8 jobs in place of 4, without
+                           ``--record``, against the rows of signoff-15 and 16 (committed in ``f4a2fde``): SIGNOFF
+                           PASS, 30 passed
+drc-rev2-sN   ``fc2b065``  sign-off's DRC alone on revision 2's GDS with ``--seed`` N, for N of 2 to 5, 7, 8, 10
+                           and 14
+drc-frozen-sN ``2c482d4``  the same on the frozen design's GDS, N from 2 to 5
+drc-eco-sN    ``488f245``  the same on the leakage ECO's GDS, N from 2 to 5
+============= ============ ========================================================================================
 
 signoff-15 and signoff-15s are one ``make -o signoff-frozen signoff-leakage SIGNOFF_ARGS=--record`` (83
 minutes, make's exit status 0, so the pins check and the port timing on the hand-off views passed too), and
@@ -129,15 +129,16 @@ on 20,000 random cycles rather than a proof.
 DRC draws
 ---------
 
-Sign-off's DRC runs on a sample of the die's 10 um windows, 82 of 408 a draw, and a draw's windows follow its
-seed alone, so a seed takes the same windows on every configuration. ``scripts/drc_windows.py`` with ``--wires``
-and ``--nets`` places the routed wiring of the 51 rerouted nets (``build/flow/rev2/touched_nets.txt`` on
-``build/flow/rev2/nephrite_pe.def``) in windows, segment by segment: they run through 26 windows, and signoff-16's
-own draw took 9 of them. Four more draws (seeds 2 to 5, as in release 1.2) took 12 of the other 17. Seeds 6 to 16
-were then started and stopped once their clips were written, only to read which windows each would take; seeds
-7, 8, 10 and 14 take the last five, and ran in full. All nine draws on revision 2's GDS passed with no judged
-marker, and together they took 298 of the 408 windows. The script's report on them
-(``build/signoff/drc-rev2-windows.txt``) ends::
+Sign-off's DRC runs on a sample of the die's 10 um windows, 82 of 408 a draw. On the three GDS of release 1.3 each
+seed took the same 82 windows (the whole runs signoff-13, 15, 15j and 16, and seeds 2 to 5 on the frozen design and
+on revision 2). ``scripts/drc_windows.py`` with ``--wires`` and ``--nets`` places the routed wiring of the 51
+rerouted nets (``build/flow/rev2/touched_nets.txt`` on ``build/flow/rev2/nephrite_pe.def``) in windows, segment by
+segment: they run through 26 windows, and signoff-16's own draw took 9 of them. Four more draws (seeds 2 to 5, as
+in release 1.2) took 12 of the other 17. Seeds 6 to 16 were then started and stopped once their clips were written,
+only to read which windows each would take; seeds 7, 8, 10 and 14 take the last five, and ran in full. All nine
+draws on revision 2's GDS passed with no judged marker, and together they took 298 of the 408 windows. The script's
+report on them (``build/signoff/drc-rev2-windows.txt``) gives, in its summary line and four of its 26 window
+lines::
 
    wires: 51 nets run through 26 windows, 26 of them taken, 0 unchecked
      window column 6 row 19: 10 nets; taken by build/signoff/rev2 build/signoff/drc-rev2-s14
@@ -145,7 +146,11 @@ marker, and together they took 298 of the 408 windows. The script's report on th
      window column 4 row 22: 18 nets; taken by build/signoff/drc-rev2-s7
      window column 7 row 22: 9 nets; taken by build/signoff/rev2
 
-(four of its 26 window lines). Column 4 of row 22 holds cluster g1_8, rows 19 and 20 of columns 6 and 7 cluster
-g2_7, row 22 of columns 6 and 7 cluster g2_8, and column 9 of row 17 cluster g3_6. The router also reported no
-violation on any rerouted net (0 violations in ``build/flow/rev2/route.log``). The windows that no draw took, 110
-on revision 2's GDS, hold none of revision 2's new wiring.
+Column 4 of row 22 holds cluster g1_8, rows 19 and 20 of columns 6 and 7 cluster g2_7, row 22 of columns 6 and 7
+cluster g2_8, and column 9 of row 17 cluster g3_6. The router also reported no violation on any rerouted net (0
+violations in ``build/flow/rev2/route.log``). The windows that no draw took, 110 on revision 2's GDS, hold none of
+revision 2's new wiring.
+
+On the GDS of the frozen design and of the leakage ECO, four more draws each (seeds 2 to 5, runs drc-frozen-sN and
+drc-eco-sN) ran as in release 1.2. With the whole runs' draw they took 244 of the 408 windows on each GDS, with no
+judged marker, and left 164 unchecked (``scripts/drc_windows.py`` on the five runs of each).
