@@ -336,8 +336,8 @@ The last column names the bench run (``test=NAME``), project script or flow run 
      - serious
      - A digest of the base (every instance's master, origin and orientation, the fill and the spare map) is
        committed with its generator, and the ECO stops when its start differs; the base is built twice
-     - ``scripts/base_digest.py --check`` at the start of the ECO, seen to fail on a moved cell in its tests; two
-       builds of the base with one digest (run record "Spare cells and revision 2")
+     - ``scripts/base_digest.py --check`` at the start of the ECO, seen to fail on a moved cell in its tests; four
+       builds of the base with one digest (run records "Spare cells and revision 2" and "Release 1.3")
    * - R30
      - the cluster holds 24 cells, not 26; only 26 to 33 of the 54 grid points clear the macros, halos and
        channels; cells round the register file and in the pin channels lie 30 to 60 um from a cluster; clusters

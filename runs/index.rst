@@ -57,6 +57,9 @@ signoff-13   ``bc1006b``  sign-off   +30.0    0          +13.2  0        0     1
 signoff-14   ``8e58be3``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``spare-02-revision2.rst``
 signoff-15   ``fc2b065``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
 signoff-16   ``fc2b065``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
+signoff-17   ``8be3b75``  sign-off   +30.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
+signoff-18   ``8be3b75``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
+signoff-19   ``8be3b75``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -100,4 +103,7 @@ rev2-fix ran sign-off's electrical and slack checks alone on revision 2 after th
 signoff-15 is the record run of release 1.3's leakage ECO and signoff-16 that of revision 2 after the fix (both
 SIGNOFF PASS); they, their power checks at SS (signoff-15s, signoff-16s) and the further DRC draws on revision
 2's GDS are in the run record "Release 1.3".
+signoff-17, signoff-18 and signoff-19 are the release runs of release 1.3 on a clean checkout, one ``make
+signoff SIGNOFF_ARGS=--release``, with the power checks at SS signoff-18s and signoff-19s; they are in the same
+record.
 

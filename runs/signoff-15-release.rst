@@ -3,8 +3,7 @@ Release 1.3
 
 Release 1.3 puts spare cells into the frozen design and makes revision 2 on the leakage ECO's database with the
 metal masks alone (the run record "Spare cells and revision 2"). This record gives the record runs of the leakage
-ECO and of revision 2 after its slew fix, the further DRC draws on revision 2's GDS, and what is left for the
-release run.
+ECO and of revision 2 after its slew fix, the further DRC draws on the three GDS, and the release runs.
 
 Runs
 ----
@@ -27,6 +26,11 @@ drc-rev2-sN   ``fc2b065``  sign-off's DRC alone on revision 2's GDS with ``--see
                            and 14
 drc-frozen-sN ``2c482d4``  the same on the frozen design's GDS, N from 2 to 5
 drc-eco-sN    ``488f245``  the same on the leakage ECO's GDS, N from 2 to 5
+signoff-17    ``8be3b75``  ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout, frozen design
+signoff-18    ``8be3b75``  the same make run, the leakage ECO's design
+signoff-18s   ``8be3b75``  the same make run, the leakage ECO's power check at SS
+signoff-19    ``8be3b75``  the same make run, revision 2
+signoff-19s   ``8be3b75``  the same make run, revision 2's power check at SS with its frozen check
 ============= ============ ========================================================================================
 
 signoff-15 and signoff-15s are one ``make -o signoff-frozen signoff-leakage SIGNOFF_ARGS=--record`` (83
@@ -154,3 +158,58 @@ revision 2's new wiring.
 On the GDS of the frozen design and of the leakage ECO, four more draws each (seeds 2 to 5, runs drc-frozen-sN and
 drc-eco-sN) ran as in release 1.2. With the whole runs' draw they took 244 of the 408 windows on each GDS, with no
 judged marker, and left 164 unchecked (``scripts/drc_windows.py`` on the five runs of each).
+
+Release runs
+------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran in one piece on a clean checkout of ``8be3b75`` in 144 minutes,
+with make's exit status 0, so every project script of ``make signoff`` passed too: the pins, scan shift, reset,
+floorplan, Vt mix, lane spread and spare map checks, the hand-off views and their port timing for both
+revisions, and revision 2's digest, pins, equivalence and scan shift. The flow rebuilt every stage from the
+committed files. Its routed and final DEFs equal those of the working build that the record runs judged, and its
+leakage ECO's database matched ``eco/rev2/base.digest``, the fourth build of the base with that digest (after
+route-sp, the rebuild from the floorplan and the CI clone of ``7d4783f``).
+
+=========== ================================================== ===========================================
+Run         Result                                             Figures
+=========== ================================================== ===========================================
+signoff-17  SIGNOFF PASS nephrite_pe: 29 passed                77.661 mW, setup +30.0 ps, hold +13.2 ps
+signoff-18  SIGNOFF PASS nephrite_pe_leakage: 30 passed        77.438 mW, setup +20.0 ps, hold +13.2 ps,
+                                                               leakage 0.029 mW under 2.17 mW at TT
+signoff-18s power check at SS: 5 passed                        leakage 0.156 mW under 2.84 mW (2.684 mW)
+signoff-19  SIGNOFF PASS nephrite_pe_rev2: 30 passed           77.439 mW (+0.001%), 51 nets rerouted,
+                                                               setup +20.0 ps, hold +13.2 ps
+signoff-19s power check at SS with the frozen check: 6 passed  leakage 2.684 mW at SS, goals 10 of 10
+=========== ================================================== ===========================================
+
+The verdict line of each run in the make log::
+
+   SIGNOFF PASS nephrite_pe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nephrite_pe_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL nephrite_pe_leakage (not signed off): 5 passed; not run: design, coverage, mutants, ...
+   SIGNOFF PASS nephrite_pe_rev2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL nephrite_pe_rev2 (not signed off): 6 passed; not run: design, coverage, mutants, ...
+
+The two SS runs check only lock, bench, placement, power and goals (and frozen for revision 2), so their verdict
+is PARTIAL by design; the release bars are judged by the whole runs.
+
+Each whole run passed its ``record`` check against the rows of signoff-13, signoff-15 and signoff-16, so the
+figures of those record runs, which this record and the README give, are the release's. The other figures of
+the five runs also equal those of signoff-13, 15, 15s, 16 and 16s, except the RTL simulation's run time, and so
+do the port groups' slacks and the new paths' endpoint rows below. The port timing on the views of the release
+run left at least +20.2 ps of setup (``res_error``) and +15.8 ps of hold (``s_axi_awaddr[2]``) for revision 1,
+and +20.3 and +15.8 ps for revision 2, as on the views of the record runs.
+
+Sign-off's own slack on revision 2's new paths, from the endpoint rows of signoff-16 and signoff-19 (``sta.tsv``
+of each corner):
+
+======================================= ================== ==================
+Endpoints (signoff-16, signoff-19)      Setup, SS          Hold, FF
+======================================= ================== ==================
+``last_is_one_q``, ``last_error_q``     +137.9 ps          +55.5 ps
+``rdata_q[0,1,3,4]``                    +102.7 ps          +42.5 ps
+Rest of the design                      +20.0 ps           +13.2 ps
+======================================= ================== ==================
+
+The flow read the same paths at +139.0 and +103.8 ps of setup and +52.5 and +40.3 ps of hold (rev2-sp, the run
+record "Spare cells and revision 2").
