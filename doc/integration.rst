@@ -243,9 +243,9 @@ Reset         Clock    Minimum length                            Outside the blo
 ============= ======== ========================================= ===================
 
 These lengths let every receiver of an event between the domains see the sender's reset value at least once.
-Registered outputs fall at the first edge that samples a reset low, and no event is created or repeated when a
-reset ends. After a reset ends, the next rising edge of its clock may already carry an access (a beat, an AXI
-address or data, or ``res_ready``).
+Every output of a reset's own clock domain, data included, is 0 from the first edge that samples the reset low,
+and no event is created or repeated when a reset ends. After a reset ends, the next rising edge of its clock may
+already carry an access (a beat, an AXI address or data, or ``res_ready``).
 
 ==================================== ================================================ =================================================
 Ports                                While ``rst_n`` is low                           While ``cfg_rst_n`` is low
@@ -262,16 +262,19 @@ Ports                                While ``rst_n`` is low                     
 ==================================== ================================================ =================================================
 
 ``rst_n`` keeps the microcode image and ``IMAGE_VALID``, so ``op_ready`` returns after ``rst_n`` rises without
-a new image load. Beats
-that the scheduler still holds when ``rst_n`` rises start a new job, which ends at the next ``op_last`` and
-fails its checks. A microcode word that reaches the store in the ``clk`` cycle in which ``rst_n`` falls is
-written, but the reset clears the core's record of it, so the write is answered with SLVERR. ``UCODE_ADDR`` stays
-where it was and the staged word is kept, so write ``UCODE_DATA3`` again once ``rst_n`` is high. Writing the same
-word twice leaves the store as one write would (the interface document, section Loading the microcode).
+a new image load. Beats that the scheduler still holds when ``rst_n`` rises start a new job, which ends at the
+next ``op_last`` and is checked as any job, so it fails when beats of it were taken before the reset. A job whose
+results have all been taken sets no ``DONE`` when ``rst_n`` is first sampled low at the first, second or third
+``clk`` edge after its last result beat, or at the fourth when the third is not a ``cfg_clk`` edge. It keeps
+``DONE`` from the fifth edge.
+
+A microcode word that reaches the store is answered OKAY, even when ``rst_n`` falls in that cycle. A word write
+whose request reaches the core while ``rst_n`` is low is answered with SLVERR and has no effect, so write
+``UCODE_DATA3`` again once ``rst_n`` is high (the interface document, section Loading the microcode).
 
 ``cfg_rst_n`` clears ``IMAGE_VALID``, ``ENTRY``, the interrupt registers, ``UCODE_ADDR`` and the staged word, so
-the image must be loaded and committed again before the next job. A job that ends while ``cfg_rst_n`` is low,
-or in the ``clk`` cycle after it rises, sets no ``DONE``.
+the image must be loaded and committed again before the next job. A job whose last result beat is taken two or
+more ``clk`` edges before the first ``cfg_clk`` edge that samples ``cfg_rst_n`` high sets no ``DONE``.
 
 Both resets together act as each alone, and after both rise no event is created or repeated. At power-up, hold
 both low for their minimum lengths with the clocks running, then load the image. The full rules are in the
@@ -425,11 +428,11 @@ handshakes (section Job sequence). In short:
 #. The result leaves as 18 beats on ``res_*``. ``res_is_one`` and ``res_error`` are valid only on the beat with
    ``res_last``, and ``IRQ_STATUS.DONE`` is set when that beat has been taken.
 
-From the ``op_last`` handshake to the last result beat, with the image of ``tests/cases`` and ``res_ready``
-held high, a job takes 986,467 cycles on BLS12-381 and 555,087 on BN254 (the full-job runs of the testbench,
-``make full-jobs``), that is 0.84 ms and 0.47 ms at 851 ps. The latency depends on the image and the curve only.
-The image multiplies the lines of the Miller loop into f as sparse values (the specification, section
-Reference model and microcode).
+From the ``op_last`` handshake to the first result beat, with the image of ``tests/cases`` and four lanes
+(``ID[7:4]`` = 4), a job takes 986,467 cycles on BLS12-381 and 555,087 on BN254 (the full-job runs of the
+testbench, ``make full-jobs``), that is 0.84 ms and 0.47 ms at 851 ps. The latency depends on the image, the curve
+and the number of lanes only. The image multiplies the lines of the Miller loop into f as sparse values (the
+specification, section Reference model and microcode).
 
 The result holds the twelve Fp coefficients of an Fp12 value in canonical form (below p, not in Montgomery
 form), in the tower Fp2 = Fp[u]/(u^2+1), Fp6 = Fp2[v]/(v^3 - xi), Fp12 = Fp6[w]/(w^2 - v), in the order c0.c0.c0,

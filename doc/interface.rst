@@ -80,14 +80,15 @@ Job sequence
 2. The first accepted beat starts the job and samples ``op_curve``. ``op_ready`` stays high until the beat with
    ``op_last`` has been accepted. Gaps in ``op_valid`` only stretch the operand phase.
 3. The microcode runs from ``ENTRY``, which is taken with the first beat, starting a fixed 14 cycles after the
-   ``op_last`` handshake. Its latency to the first result beat depends on the image and the curve alone, never on
-   the operand values or the number of beats. With the image in ``tests/cases`` a job takes 986,467 cycles on
-   BLS12-381 and 555,087 on BN254 from the ``op_last`` handshake to the last result beat with ``res_ready`` held
-   high.
-4. The 18 result beats leave under ``res_ready``, one every 4 or 5 cycles, 80 cycles for a result with
-   ``res_ready`` held high. Holding ``res_ready`` low only stretches the result phase.
-5. When the last result beat has been taken, ``IRQ_STATUS.DONE`` is set and the next job's first beat can be
-   accepted in the following cycle.
+   ``op_last`` handshake. Its latency to the first result beat depends on the image, the curve and the number of
+   lanes alone, never on the operand values or the number of beats. With the image in ``tests/cases`` and four
+   lanes (``ID[7:4]`` = 4) the first result beat comes 986,467 cycles after the ``op_last`` handshake on
+   BLS12-381 and 555,087 on BN254. With two lanes it comes after 1,736,203 and 975,533 cycles.
+4. The 18 result beats leave under ``res_ready``, one every 4 or 5 cycles, 74 cycles from the first to the last
+   beat with ``res_ready`` held high. Holding ``res_ready`` low only stretches the result phase.
+5. When the last result beat has been taken, ``IRQ_STATUS.DONE`` is set, and once the ``END`` word has retired
+   the next job's first beat can be accepted, with the image in ``tests/cases`` from the third ``clk`` edge after
+   the last beat.
 
 Results leave in job order, and at most one job is in the engine at a time.
 
@@ -124,8 +125,9 @@ Address   Name            Access Fields
                                  [4] ``LAST_ERROR`` (revision 2 only, see Revisions)
 ``0x008`` ``CONTROL``     WO     [0] ``COMMIT``: writing 1 sets ``IMAGE_VALID``. Reads 0.
 ``0x00C`` ``ENTRY``       RW     [9:0] microcode address where the next job starts, reset 0
-``0x010`` ``IRQ_STATUS``  RW1C   [0] ``DONE``: a job's last result beat was taken.
-                                 [1] ``ERROR``: that job had ``res_error``.
+``0x010`` ``IRQ_STATUS``  RW1C   [0] ``DONE``: a job's last result beat was taken, held until written 1.
+                                 [1] ``ERROR``: set with the ``DONE`` of a job that had ``res_error``, held
+                                 until written 1.
 ``0x014`` ``IRQ_ENABLE``  RW     [1:0] enables for ``IRQ_STATUS``
 ``0x100`` ``UCODE_ADDR``  RW     [9:0] store address of the next microcode word; increments after each word
 ``0x104`` ``UCODE_DATA0`` RW     bits 31:0 of the staged 128-bit word
@@ -179,17 +181,13 @@ written into the store and SLVERR when it was refused. ``UCODE_ADDR`` moves to t
 software repeats a refused word at the same address. Any accepted write to ``UCODE_ADDR`` or
 ``UCODE_DATA0`` to ``UCODE_DATA3`` clears ``IMAGE_VALID``, so no job can start on a half-loaded image.
 
-A word that reaches the store in the ``clk`` cycle in which ``rst_n`` falls is written, but the reset clears the
-core's record of it, so the answer is SLVERR. After any SLVERR to ``UCODE_DATA3`` the store word at ``UCODE_ADDR``
-holds either its old value or the new word, ``UCODE_ADDR`` is unchanged and ``IMAGE_VALID`` stays clear. The
-staged word is kept, so software writes ``UCODE_DATA3`` again once ``rst_n`` is high (or all four data registers,
-which gives the same word) and continues with the next word. Writing the same word twice leaves the store as one
-write would, so the image after ``COMMIT`` is the intended one in every case.
-
 A write to ``CONTROL``, ``ENTRY``, ``UCODE_ADDR`` or ``UCODE_DATA0`` to ``UCODE_DATA3`` is refused with SLVERR
 and has no effect while ``BUSY`` is set or ``rst_n`` is low. A ``UCODE_DATA3`` word write is also refused when the
 core cannot perform it: a job started in the same cycle, ``rst_n`` went low before the write was made, or
-``scan_en`` is high.
+``scan_en`` is high. A word that reaches the store is answered OKAY, even when ``rst_n`` falls in that cycle.
+
+A ``UCODE_DATA3`` write answered SLVERR has no effect: the store word, ``UCODE_ADDR``, the staged bits 127:96 and
+``IMAGE_VALID`` keep their values. Writing ``UCODE_DATA3`` again repeats the word.
 
 Where requests meet
 -------------------
@@ -217,15 +215,20 @@ Access to an unmapped address                   SLVERR, read data 0.
 in the same cycle
 ``rst_n`` low during the operand phase          The beats seen so far are dropped and ``op_ready`` goes low. Beats
                                                 that the sender still holds after ``rst_n`` rises start a new job,
-                                                which ends at the next ``op_last`` and fails its checks.
+                                                which ends at the next ``op_last`` and is checked as any job, so it
+                                                fails when beats of it were taken before the reset.
 ``rst_n`` low while a job runs or results leave The job is abandoned, ``res_valid`` goes low, no ``DONE`` event is
                                                 sent. ``IMAGE_VALID`` and the image are kept.
-``rst_n`` low during a microcode word write     The write is answered with SLVERR when its answer comes back, and the
-                                                store word holds its old value or the new word (see Loading the
-                                                microcode). The AXI port never hangs.
-``cfg_rst_n`` low while a job runs              The job continues and its result leaves normally. Its ``DONE`` event
-                                                is dropped if ``cfg_rst_n`` is still low when the job ends, or rose
-                                                only in the ``clk`` cycle before.
+``rst_n`` low just after a job                  A job whose results have all been taken sets no ``DONE`` when
+                                                ``rst_n`` is first sampled low at the first, second or third ``clk``
+                                                edge after its last result beat, or at the fourth when the third is
+                                                not a ``cfg_clk`` edge. It keeps ``DONE`` from the fifth edge.
+``rst_n`` low during a microcode word write     The write is answered OKAY when the word has reached the store, and
+                                                SLVERR when its request reaches the core while ``rst_n`` is low
+                                                (see Loading the microcode). The AXI port never hangs.
+``cfg_rst_n`` low while a job runs              The job continues and its result leaves normally. A job whose last
+                                                result beat is taken two or more ``clk`` edges before the first
+                                                ``cfg_clk`` edge that samples ``cfg_rst_n`` high sets no ``DONE``.
 ``cfg_rst_n`` low during AXI traffic            Open transactions are dropped with no response, every AXI ready and
                                                 valid output is low and ``irq`` is low until ``cfg_rst_n`` rises.
                                                 ``IMAGE_VALID``, ``ENTRY``, ``IRQ_*``, ``UCODE_ADDR`` and the staged
@@ -259,9 +262,9 @@ Both resets are synchronous and active low. ``rst_n`` must be held for at least 
 sender's reset value at least once while the reset is asserted. After a reset ends, the next rising edge of its
 clock may already carry an access: a beat, an AXI address or data, or ``res_ready``.
 
-Registered outputs fall at the first edge that samples the reset low. No event is created or repeated when a
-reset ends. A job-done event sent toward ``cfg_clk`` while ``cfg_rst_n`` is low is dropped, and a word write that
-reaches the core while ``rst_n`` is low is answered with SLVERR.
+Every output of the reset's own clock domain, data included, is 0 from the first edge that samples the reset
+low. No event is created or repeated when a reset ends. A word write that reaches the core while ``rst_n`` is low
+is answered with SLVERR. The jobs whose ``DONE`` event a reset drops are listed in Where requests meet.
 
 Scan
 ----

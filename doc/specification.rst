@@ -136,10 +136,10 @@ Bits      Field      Meaning
 127:63               zero
 ========= ========== ==================================================================================
 
-A register address is (base + offset) mod 128. A word whose predicate is false does nothing and takes one issue
-cycle. A word with ``LDC`` must carry no operation, because both would write the destination, and the assembler
-refuses such a word. The operation of a word uses the bases and the counter as they were before the word, and its control
-action comes after.
+A register address is (base + offset) mod 128. Microcode addresses wrap at 1,024. A word whose predicate is false
+does nothing and takes one issue cycle. A word with ``LDC`` must carry no operation, because both would write the
+destination, and the assembler refuses such a word. The operation of a word uses the bases and the counter as they
+were before the word, and its control action comes after.
 
 ===== ============ =============================================================================================
 ctl   Action       Meaning
@@ -155,8 +155,8 @@ ctl   Action       Meaning
 8     ``SETBASE``  base[imm[9:8]] = (imm[10] ? base[imm[12:11]] : 0) + imm[6:0], mod 128
 9     ``LDC``      load the 384-bit constant held in words target, target+1 and target+2 (low part first)
                    into the destination
-10    ``EMIT``     wait until every unit is idle, then send the 12 registers from the destination upwards as
-                   the 18 result beats, and continue when the last beat has been taken
+10    ``EMIT``     wait until every unit is idle, then send the 12 registers from the destination upwards,
+                   mod 128, as the 18 result beats, and continue when the last beat has been taken
 11    ``END``      wait until every unit is idle, then end the job
 12-15              as ``NEXT``
 ===== ============ =============================================================================================
@@ -180,8 +180,9 @@ Issue and timing
 The sequencer issues words in order, one a cycle. A word waits, with every word after it, while an operand or its
 destination has a register write pending, while no lane can accept a ``MUL``, or while the constant register of a
 previous ``LDC`` is still full. A scoreboard holds one busy bit for each register, set at issue and cleared in the
-cycle that the write port writes that register. A ``MUL`` goes to the lowest-numbered lane that can accept it.
-Fetch takes two cycles, so a taken branch costs two cycles, and ``LDC`` holds fetch while it reads its three words.
+cycle that the write port writes that register. A ``MUL`` goes to the lowest-numbered lane that can accept it. A
+lane can accept while its staging register is free, even while it runs a product. Fetch takes two cycles, so a
+taken branch costs two cycles, and ``LDC`` holds fetch while it reads its three words.
 
 The assembler orders the words of a routine to keep the lanes busy, but the hardware checks every dependency, so
 correctness never rests on the assembler's timing. Each wait depends only on the image, the curve and fixed
