@@ -91,6 +91,15 @@ $(DETAIL_ROUTE_DIR)/nephrite_pe.odb: $(GLOBAL_ROUTE_DIR)/nephrite_pe.odb flow/de
 	@grep -h '^Total wire length =\|^detail_route: [0-9]' $(DETAIL_ROUTE_DIR)/detail_route.log | tail -2
 	@head -4 $(DETAIL_ROUTE_DIR)/timing.rpt
 
+# Shift-mode timing of a routed design on its extracted wires
+# The route stages time the functional constraints alone, so the route check
+# reads shift at both corners from here.
+%/shift_timing.rpt: %/nephrite_pe.odb flow/shift_timing.tcl flow/corners.tcl flow/settings.tcl constraints/nephrite_pe.shift.sdc
+	@echo "shift-timing: laypnr on $*, log in $*/shift_timing.log"
+	@TIMED_DIR=$* $(LAYPNR) -log $*/shift_timing.log flow/shift_timing.tcl > /dev/null 2>&1 \
+	  || { tail -20 $*/shift_timing.log; exit 1; }
+	@grep -h '^shift_timing:' $*/shift_timing.log
+
 # Pictures are drawn by OpenROAD from the DEF.
 .PHONY: place-picture
 place-picture: $(PLACE_DIR)/nephrite_pe.odb
