@@ -21,7 +21,7 @@ help:
 	@echo "make test-unit   unit testbenches"
 	@echo "make bench       sign-off bench on the RTL"
 	@echo "make synth, floorplan, place, cts, global-route, detail-route   the layout flow"
-	@echo "make check-route  router violations and slack of the routed design"
+	@echo "make check-route  router violations and slack in both modes of the routed design (-eco, -rev2: of the others)"
 	@echo "make pin-plan    write flow/pin_plan.tsv from the floorplan's edge spans; check-pin-plan compares it"
 	@echo "make check-pins  the routed pins against the pin plan (check-pins-eco: the ECO's)"
 	@echo "make lane-spread each lane's spread and pieces, placed and routed"
@@ -99,9 +99,18 @@ figures: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
 	$(PYTHON) scripts/units.py --netlist $(FLOW_BUILD)/synth/nephrite_pe.v --def $(PLACE_DIR)/nephrite_pe.def \
 	  --def $(FLOW_BUILD)/detail_route/nephrite_pe.def --png doc/figures/units.png
 
-# Router violations and extracted slack of the routed design, against the open items
-check-route: $(FLOW_BUILD)/detail_route/nephrite_pe.odb
-	$(PYTHON) scripts/check_route.py $(FLOW_BUILD)/detail_route
+# Router violations, overflow and extracted slack in both modes, against the open items
+# The leakage ECO routes nothing, so only its timing is judged.
+.PHONY: check-route-eco check-route-rev2
+check-route: $(DETAIL_ROUTE_DIR)/nephrite_pe.odb $(DETAIL_ROUTE_DIR)/shift_timing.rpt
+	$(PYTHON) scripts/check_route.py $(DETAIL_ROUTE_DIR) --congestion $(GLOBAL_ROUTE_DIR)/congestion.rpt \
+	  --adjustment $$(sed -n 's/^set route_adjustment //p' flow/settings.tcl)
+
+check-route-eco: $(ECO_DIR)/nephrite_pe.odb $(ECO_DIR)/shift_timing.rpt
+	$(PYTHON) scripts/check_route.py $(ECO_DIR) --name eco --no-drc
+
+check-route-rev2: $(REV2_DIR)/nephrite_pe.odb $(REV2_DIR)/shift_timing.rpt
+	$(PYTHON) scripts/check_route.py $(REV2_DIR) --name rev2 --drc route_drc.rpt --congestion $(REV2_DIR)/route_congestion.rpt
 
 # Lane groups and pins
 # The floorplan reads each lane's cells, labelled from the synthesized netlist,
@@ -156,21 +165,21 @@ signoff: signoff-frozen signoff-leakage signoff-rev2
 signoff-frozen: gds check-route check-pin-plan check-pins lane-spread vt-mix vt-mix-routed floorplan-check scan-shift scan-shift-negative scan-shift-routed reset-x spare-map
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full
 
-signoff-leakage: signoff-frozen eco check-pins-eco port-timing
+signoff-leakage: signoff-frozen eco check-route-eco check-pins-eco port-timing
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/leakage
 	$(SIGNOFF) run $(LEAKAGE_CONFIG) -j $(SIGNOFF_JOBS) -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  --only lock,bench,placement,power,goals --out build/signoff/leakage-ss
 
 # Revision 2 is judged against the leakage ECO's power of the same run, at TT and at SS
 SIGNOFF_POWER = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1))
-signoff-rev2: signoff-leakage rev2-digest check-pins-rev2 equivalence-rev2 scan-shift-rev2 views-rev2
+signoff-rev2: signoff-leakage rev2-digest check-route-rev2 check-pins-rev2 equivalence-rev2 scan-shift-rev2 views-rev2
 	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage/report.json) \
 	  --out build/signoff/rev2
 	$(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) -D power_corner=SS -D leakage_ceiling_mw=2.84 \
 	  -D eco_power_mw=$(call SIGNOFF_POWER,build/signoff/leakage-ss/report.json) \
 	  --only lock,bench,placement,frozen,power,goals --out build/signoff/rev2-ss
 
-ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins spare-map bench-ci scan-shift-routed equivalence-route eco check-pins-eco bench-rev2 rev2 check-pins-rev2 equivalence-rev2 scan-shift-rev2
+ci: test-model test-scripts check-image test-unit full-jobs reset-x place floorplan-check vt-mix scan-shift scan-shift-negative early equivalence equivalence-place detail-route check-route check-pin-plan check-pins spare-map bench-ci scan-shift-routed equivalence-route eco check-route-eco check-pins-eco bench-rev2 rev2 check-route-rev2 check-pins-rev2 equivalence-rev2 scan-shift-rev2
 	@echo "ci: all steps passed"
 
 # Setup slack of the macro enables and of the macro clock gates' enables at the slow corner, on the

@@ -16,8 +16,20 @@ set rev2_bottom_layer M1
 set rev2_top_layer M5
 set_routing_layers -signal $rev2_bottom_layer-$rev2_top_layer
 
-# Route the touched nets
-global_route -guide_file $out_dir/held.guide -allow_congestion
+# Route the touched nets globally
+# Overflow does not stop the global route, so that the detailed route still
+# shows where the touched nets meet trouble. The route check judges the
+# congestion report.
+file delete -force $out_dir/route_congestion.rpt
+global_route -guide_file $out_dir/held.guide -allow_congestion -congestion_report_file $out_dir/route_congestion.rpt
+
+# Leave an empty report where no edge is over its capacity
+# The router writes the report only when an edge is over.
+if {![file exists $out_dir/route_congestion.rpt]} {
+  close [open $out_dir/route_congestion.rpt w]
+}
+
+# Route them in detail
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer $rev2_bottom_layer \
   -top_routing_layer $rev2_top_layer -verbose 1
 write_def $out_dir/held_routed.def
