@@ -60,6 +60,9 @@ signoff-16   ``fc2b065``  sign-off   +20.0    0          +13.2  0        0     1
 signoff-17   ``8be3b75``  sign-off   +30.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
 signoff-18   ``8be3b75``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
 signoff-19   ``8be3b75``  sign-off   +20.0    0          +13.2  0        0     17,206  n/r      ``signoff-15-release.rst``
+route-rc     ``9caa689``  route      +25.7    0          +13.2  0        0     n/r     123,078  ``route-04-route-checks.rst``
+eco-rc       ``9caa689``  ECO        +20.0    0          +13.2  n/a      n/a   n/r     123,078  ``route-04-route-checks.rst``
+rev2-rc      ``9caa689``  ECO        +19.9    0          +13.2  0        0     n/r     123,078  ``route-04-route-checks.rst``
 ============ ============ ========== ======== ========== ====== ======== ===== ======= ======== ===========================
 
 The synthesis estimate of synth-01 includes wires, the clock tree and port buffers. Runs with the suffix ``n`` are
@@ -106,4 +109,7 @@ SIGNOFF PASS); they, their power checks at SS (signoff-15s, signoff-16s) and the
 signoff-17, signoff-18 and signoff-19 are the release runs of release 1.3 on a clean checkout, one ``make
 signoff SIGNOFF_ARGS=--release``, with the power checks at SS signoff-18s and signoff-19s; they are in the same
 record.
+
+route-rc, eco-rc and rev2-rc are release 1.3's flow built again, with the route check of both modes and of
+revision 2's routes; their shift slack is in their record.
 
